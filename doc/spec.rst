@@ -1,0 +1,559 @@
+SSB sync tracker specification
+==============================
+
+The sync tracker follows the serving cell and one handover target of an
+air-to-ground modem while the aircraft passes over a ground site. Once per
+synchronization-signal window it captures the samples of both antennas from
+the DFE, correlates them against each cell's sign-quantized PSS/SSS reference
+over 16 Doppler hypotheses and 128 timing offsets, keeps a leaky delay-Doppler
+map and a sorted list of the four strongest bins for each cell, and closes a
+second-order frequency loop and a first-order timing loop back to the DFE.
+
+The block is one flat level, ``ssb_tracker``, hardened in ASAP7 with a core
+clock of 1.0 GHz and a register-port clock of 100 MHz. Its ports and
+registers are specified in *SSB sync tracker interface*. The Python model in
+``model/`` is the bit-exact reference for every format below, and the
+testbench compares every output of the RTL with it.
+
+Sizes
+-----
+
+You set one parameter, ``LANES``, the number of correlator lanes. It is 16,
+32 or 64, because it must divide the 128 offsets and keep each pass inside
+the 1,023 captured samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Sample rate
+     - 7.68 Msps, one sample every 130.2 core cycles
+     - DFE output
+   * - Reference length ``L``
+     - 8 to 896 positions
+     - 64 words of 14 two-bit positions in one 64x28 SRAM
+   * - Capture length
+     - ``L`` + 127 samples, at most 1,023
+     - offset 127 needs samples up to 127 + ``L`` - 1
+   * - Capture storage
+     - 1,024 words of 64 bits
+     - four 256x64 SRAMs, bank = sample index bits [9:8]
+   * - Derotated sample
+     - 13-bit I and Q for each antenna
+     - a rotated 12-bit sample reaches 2,896 in magnitude
+   * - Broadcast terms
+     - ``A = I + Q`` and ``B = I - Q``, 14 bits each
+     - ``|I +/- Q| <= 4,096``
+   * - Lane accumulator
+     - 24 bits, exact
+     - 896 x 4,096 < 2^22, one bit of headroom kept
+   * - Passes per update
+     - 2 cells x 16 hypotheses x (128 / ``LANES``)
+     - 128 at 32 lanes
+   * - Cycles per pass
+     - ``L`` + ``LANES`` - 1, back to back
+     - 927 at 32 lanes and ``L`` = 896
+   * - Fill and drain
+     - at most 64 cycles an update
+     - bound below
+   * - Update of both cells
+     - at most 2 x 16 x (128 / ``LANES``) x 960 cycles
+     - 122,880 at 32 lanes, inside the 250,000-cycle loop allowance
+   * - Map
+     - 4,096 bins of 16 bits
+     - 2 cells x 16 hypotheses x 128 offsets
+
+The shortest reference is 8 positions. Below that, at 64 lanes, the last lane
+of one pass and the first lanes of the next would reach the drain in the same
+cycle, because each group of eight lanes sees the samples one cycle later
+than the group before it.
+
+Operation
+---------
+
+Normal operation runs as follows. You load both references through the
+register port, set the configuration registers and set ``CTRL.ENABLE``. The
+DFE streams samples continuously and flags the first sample of each window in
+``s_axis_tuser[0]``. For every accepted window the tracker captures the
+samples, runs one update of both cells, updates the loops, and sends a report
+packet (and, if enabled, the whole map) on ``m_axis_*``.
+
+Window start
+~~~~~~~~~~~~
+
+A sample is transferred when ``s_axis_tvalid`` and ``s_axis_tready`` are both
+high at a rising edge of ``clk``. ``s_axis_tready`` is high whenever the core
+is out of reset, so the stream is never back-pressured in operation. A
+transfer with ``s_axis_tuser[0]`` set is a window start.
+
+A window start is accepted when ``CTRL.ENABLE`` is set and the tracker is
+idle. The tracker is busy from an accepted window start until its update,
+loop update, report and map dump have all been sent, and during the map clear
+after a core reset. A window start that arrives while the tracker is busy, and
+``CTRL.ENABLE`` is set, is ignored and counted in ``MISSED``. With
+``CTRL.ENABLE`` clear, window starts are ignored and not counted.
+
+Configuration snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers are copied into a snapshot in the cycle that a
+window start is accepted. The capture, the update, the loop update, the report
+and the dump of that window use the snapshot only. A register write during
+any of them takes effect at the next accepted window. The snapshot holds
+every field of ``CTRL`` but ``ENABLE``, and ``SPAN``, ``GAP``, ``PSHIFT``,
+``LOOP``, ``THRESH``, ``FREQ_HYP0`` to ``FREQ_HYP3`` and ``RATE_HYP0`` to
+``RATE_HYP3``.
+
+``SPAN`` is taken into the snapshot as ``L`` = ``SPAN``, limited to the range
+8 to 896.
+
+Capture
+~~~~~~~
+
+The accepted window start is sample 0. The tracker writes samples 0 to
+``L`` + 126, one for each transfer, into the capture SRAMs. Sample ``n`` goes
+to bank ``n[9:8]`` at address ``n[7:0]``, as ``{16'b0, s_axis_tdata}``. A
+transfer can arrive in every cycle.
+
+Update
+~~~~~~
+
+The update starts once the last sample is written. It runs the passes of cell
+0 and then cell 1. For each cell it runs hypotheses ``h`` = 0 to 15, and for
+each hypothesis the base offsets ``b`` = 0, ``LANES``, ... up to 128 -
+``LANES``. A pass correlates the offsets ``b`` to ``b`` + ``LANES`` - 1 and
+replays samples ``b`` to ``b`` + ``LANES`` + ``L`` - 2, one a cycle, with no gap
+between passes.
+
+A cell whose ``CTRL.LOAD`` bit is set in the snapshot is skipped. Its map and
+candidate list are left unchanged by the update, its candidate list is
+reported empty, and the update is shorter by its 16 x (128 / ``LANES``)
+passes. Each cell has a fresh flag, which is set in every cycle that its
+``CTRL.LOAD`` bit is set and is cleared at the end of an update that ran the
+cell. When the flag is set in the snapshot of an update that runs the cell,
+every old bin of that cell is taken as zero. So a cell whose reference was
+reloaded under its load bit starts from an empty map, and the old target's
+peaks never reach the new target's candidates.
+
+Hypotheses
+~~~~~~~~~~
+
+Hypothesis ``h`` has rate index ``r = h[3:2]`` and frequency index
+``f = h[1:0]``. It starts each pass of offset base 0 with
+
+- ``phase(0) = 0`` (24 bits),
+- ``freq(0) = FREQ_HYP[f]`` (32 bits, two's complement),
+- ``rate = RATE_HYP[r]`` (32 bits, two's complement),
+
+and advances once a sample, both as single-cycle loops, wrapping modulo their
+width::
+
+    phase(n + 1) = phase(n) + sign_extend_24(freq(n)[31:16])
+    freq(n + 1)  = freq(n) + rate
+
+Sample ``n`` is derotated with ``phase(n)``. Note that every pass of a
+hypothesis continues the same sequence, so the pass at base ``b`` starts
+from ``phase(b)`` and ``freq(b)``, never from zero.
+
+One LSB of ``freq`` is 2^-40 cycles a sample (7.0 uHz at 7.68 Msps), so
+``freq`` spans +/-15.4 kHz. One LSB of ``rate`` is 2^-40 cycles a sample
+squared, or 53.6 Hz/s. The 16 fraction bits below the phase LSB keep a
+realistic Doppler rate representable: at 333 m/s, 1 km from the site and
+7.125 GHz the rate is at most 2.6 kHz/s, or 49 LSB.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The table index is ``k = phase(n)[23:12]``. A quarter-wave table holds::
+
+    T[i] = floor(2047 * cos(2 * pi * i / 4096) + 0.5)   for i = 0 to 1024
+
+which is cosine rounded half up at amplitude 2,047. With quadrant
+``q = k[11:10]`` and ``i = k[9:0]``, cosine ``c`` and sine ``s`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - ``c``
+     - ``s``
+   * - 0
+     - ``T[i]``
+     - ``T[1024 - i]``
+   * - 1
+     - ``-T[1024 - i]``
+     - ``T[i]``
+   * - 2
+     - ``-T[i]``
+     - ``-T[1024 - i]``
+   * - 3
+     - ``T[1024 - i]``
+     - ``-T[i]``
+
+Both are 12-bit two's complement values in -2,047 to 2,047. The table is
+generated by ``model/gen_sincos.py`` into ``rtl/sincos_table.sv``.
+
+Samples and derotation
+~~~~~~~~~~~~~~~~~~~~~~
+
+A sample holds, from bit 0 up, antenna 0 I, antenna 0 Q, antenna 1 I and
+antenna 1 Q, 12 bits each, two's complement. Each antenna's sample ``(x, y)``
+is multiplied by the conjugate phasor and rounded half up::
+
+    I = (x * c + y * s + 1024) >>> 11
+    Q = (y * c - x * s + 1024) >>> 11
+
+where ``>>>`` is an arithmetic shift. I and Q are 13-bit two's complement
+values. Their magnitude is at most 2,896, since ``|x|``, ``|y|`` <= 2,048 and
+``c^2 + s^2`` <= 2,047^2 x 2. The derotator then forms, for each antenna::
+
+    A = I + Q
+    B = I - Q
+
+as 14-bit two's complement values (``|A|``, ``|B|`` <= 4,096).
+
+Reference
+~~~~~~~~~
+
+Reference position ``j`` of a cell is word ``j / 14``, slot ``j % 14`` of the
+cell's reference SRAM. Slot ``s`` holds bits ``2s`` (sign of I) and ``2s + 1``
+(sign of Q), where 1 means -1 and 0 means +1. Position ``j`` is valid when
+``j < L`` and it is not masked by the gap, that is, unless
+``GAP.START <= j < GAP.START + GAP.LENGTH``.
+
+Lanes
+~~~~~
+
+Lane ``k`` of the pass at base ``b`` correlates offset ``o = b + k``: for
+positions ``j`` = 0 to ``L`` - 1 it takes sample ``o + j`` and reference
+position ``j``. For each antenna it forms a real and an imaginary term from the
+reference signs ``(sI, sQ)``, which equal the real and imaginary parts of the
+sample times the conjugate reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sI``
+     - ``sQ``
+     - real term
+     - imaginary term
+   * - 0
+     - 0
+     - ``+A``
+     - ``-B``
+   * - 0
+     - 1
+     - ``+B``
+     - ``+A``
+   * - 1
+     - 0
+     - ``-B``
+     - ``-A``
+   * - 1
+     - 1
+     - ``-A``
+     - ``+B``
+
+A masked position gives terms of zero. Each lane has four 24-bit two's
+complement accumulators: antenna 0 real and imaginary (``R0``, ``J0``) and
+antenna 1 real and imaginary (``R1``, ``J1``). At position 0 each accumulator
+loads its term, and at every later position it adds the term. The sum is exact,
+so it never wraps.
+
+Power
+~~~~~
+
+For each lane the power unit forms::
+
+    P = R0^2 + J0^2 + R1^2 + J1^2            (48 bits, unsigned, exact)
+    p = min(P >> PSHIFT, 65535)              (16 bits)
+
+``P`` is below 2^46. ``PSHIFT`` (0 to 63) sets the scale, so a weak cell is
+not lost to truncation: a noise-free, aligned cell at about 20 dB below full
+scale with 512 valid positions gives ``P`` of about 4.7e10, which is ``p`` =
+10 at a shift of 32 but 2,814 at a shift of 24.
+
+Map
+~~~
+
+The map holds one 16-bit bin for every cell ``c``, hypothesis ``h`` and offset
+``o``, four bins to a 64-bit word. The bin is in bank ``o[6:5]``, word address
+``{c, h, o[4:2]}``, bits ``16 * o[1:0]`` + 15 down to ``16 * o[1:0]``. Each
+update replaces every bin of each cell it runs with::
+
+    new = old - (old >> 4) + (p >> 4)
+
+saturating at 65,535. Note that the sum never exceeds 65,535, because
+``old - (old >> 4)`` is at most 61,440 and ``p >> 4`` at most 4,095. ``old`` is
+taken as zero for a cell whose fresh flag is set in the snapshot.
+
+A core reset does not clear the SRAMs. After every core reset the tracker
+clears the whole map (256 cycles, all four banks at once) before it accepts a
+window start.
+
+Candidates
+~~~~~~~~~~
+
+Each cell has a list of four entries sorted by value, strongest first. An
+entry holds a bin's new value (16 bits), its offset (7 bits) and its
+hypothesis (4 bits). An entry of value zero is empty. At the start of each
+cell's passes in an update, its list is emptied, and every new bin value of
+the cell is then offered to it, one a cycle, in the order the bins are
+updated (pass order, and offsets in increasing order within a word). An
+offered value ``v`` is inserted above the first entry whose value is less
+than ``v``, and the last entry drops out. A value equal to an entry's stays
+below it, so of equal values the first offered ranks higher, and a value of
+zero is never inserted. After reset all lists are empty.
+
+Strongest power
+~~~~~~~~~~~~~~~
+
+During the passes of the serving cell (``CTRL.SERVING`` in the snapshot) the
+tracker keeps the largest ``p`` of the update, with its offset and
+hypothesis. A later ``p`` replaces it only when it is greater, so ties keep the
+first in pass order. It starts each update at power zero, offset zero and
+hypothesis zero. The loops steer on this current power, not on the leaky map,
+because after a handover the map lags the new serving cell by many updates
+and would pull its peak out of the offset window.
+
+Loops
+~~~~~
+
+After the update, the loops update when ``CTRL.TRACK`` is set, the serving
+cell was not skipped, and the strongest power is at least ``THRESH``. With
+``h`` and ``o`` the hypothesis and offset of the strongest power, and all
+arithmetic on two's complement values::
+
+    e_freq   = FREQ_HYP[h[1:0]]                        (32 bits)
+    dfe_freq = sat32(dfe_freq + (e_freq >>> LOOP.FREQ_SHIFT))
+    dfe_rate = sat32(dfe_rate + (e_freq >>> LOOP.RATE_SHIFT))
+    e_time   = o - LOOP.TARGET                         (8 bits, -127 to 127)
+    dfe_timing = sign_extend_16(e_time >>> LOOP.TIME_SHIFT)
+
+``sat32`` limits a sum to -2^31 to 2^31 - 1. The frequency loop is second
+order: ``dfe_rate`` integrates the frequency error across windows, and the
+DFE adds it to its frequency once a sample, so the Doppler rate is fed forward
+between windows. The rate hypothesis of the strongest power is reported but
+not fed forward, because over one window a rate step of one LSB moves the phase
+by less than half a table step, so the power of one window cannot separate
+the rates. ``dfe_timing`` is the shift, in samples, that the DFE applies once.
+``dfe_freq`` and ``dfe_rate`` use the units of ``freq`` and ``rate`` above.
+
+When the loops update, ``dfe_valid`` is high for exactly one cycle with the
+new values. ``dfe_freq``, ``dfe_rate`` and ``dfe_timing`` hold their values
+between updates, and are zero after a core reset.
+
+Report
+~~~~~~
+
+When ``CTRL.REPORT`` is set in the snapshot, the tracker sends one packet of
+seven 64-bit beats after the loops update, with ``m_axis_tlast`` on the last.
+Entries of the candidate lists are packed as ``{4'b0, hypothesis, 1'b0,
+offset, value}`` (32 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Content
+   * - 0
+     - [15:0]
+     - ``UPDATES`` after this update
+   * - 0
+     - [31:16]
+     - ``MISSED``
+   * - 0
+     - [35:32]
+     - cell 1 skipped, cell 0 skipped, loops updated, serving cell (bit 32)
+   * - 0
+     - [63:56]
+     - packet tag, 0x5B
+   * - 1
+     - [31:0], [63:32]
+     - ``dfe_freq``, ``dfe_rate`` after this update
+   * - 2
+     - [15:0], [31:16]
+     - ``dfe_timing``, strongest power
+   * - 2
+     - [38:32], [43:40]
+     - offset and hypothesis of the strongest power
+   * - 3, 4
+     - [31:0], [63:32]
+     - cell 0 entries 0 and 1, then 2 and 3
+   * - 5, 6
+     - [31:0], [63:32]
+     - cell 1 entries 0 and 1, then 2 and 3
+
+Unlisted bits are zero. When ``CTRL.DUMP`` is set in the snapshot, a second
+packet of 1,024 beats follows (or stands alone if ``CTRL.REPORT`` is clear):
+beat ``i`` is the map word of cell ``i[9]``, hypothesis ``i[8:5]`` and offsets
+``4 * i[4:0]`` to ``4 * i[4:0] + 3``, that is bank ``i[4:3]``, address
+``{i[9:5], i[2:0]}``, and ``m_axis_tlast`` is set on beat 1,023. The report
+and dump hold their beats under back-pressure as AXI4-Stream requires, for as
+long as ``m_axis_tready`` stays low.
+
+Throughput
+----------
+
+An update runs ``2 x 16 x (128 / LANES)`` passes of ``L + LANES - 1`` cycles
+back to back. The NCO state for the next pass, its cell and its reference
+address are held in shadow registers during the current pass, so no pass
+waits for the one before it. Filling the pipeline from the replay to the map
+write-back, and draining it after the last pass, take at most 64 cycles an
+update. At 32 lanes and ``L`` = 896 an update of both cells therefore takes
+at most 128 x 927 + 64 = 118,720 cycles, against the bound of 122,880. At 64
+lanes the margin is 64 x (960 - 959) = 64 cycles, which is why fill and drain
+are limited to 64.
+
+The update time is measured at the ports, from the rising edge at which the
+last sample of the window is transferred to the rising edge at which the
+first beat of the report is valid.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 1.0 ns (10 ns in scan shift)
+     - everything but the configuration side of the register port
+   * - ``cfg_clk``
+     - 10 ns
+     - the configuration side of the register port, asynchronous to ``clk``
+
+Each domain has its own reset pin, ``rst_n`` for the core and ``cfg_rst_n``
+for the register port. Each reset pin is synchronized into every clock domain
+that it resets, for assertion as well as release, through two flip-flops of
+the receiving clock. Every other flip-flop has a synchronous reset from a
+synchronizer's registered output, and every clock gate's functional enable
+includes that reset, so gated registers are reset too. The handshake outputs
+``s_axis_tready``, ``m_axis_tvalid``, ``dfe_valid`` and ``cfg_ack`` are gated
+by the same registered reset, so every output changes only after a clock edge
+and none is high in a cycle in which the logic behind it is in reset. A short
+glitch on a reset pin can therefore not reset part of a register group.
+
+In test mode (``test_mode`` = 1) each synchronizer is bypassed, and its
+output follows its reset pin directly.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` resets every register of the core: configuration, snapshot,
+sequencer, datapath valids, candidates, loops, counters and report. It does
+not reset the core-side half of the register port. An access that the port
+has accepted is held during the core reset and performed after it ends, and
+an access to the map also waits for the map clear. A transfer in flight on
+``s_axis_*`` or ``m_axis_*`` is dropped: ``s_axis_tready`` and
+``m_axis_tvalid`` are low from the first cycle of the reset, and a report or
+dump that was being sent is not resumed.
+
+Configuration reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` resets the configuration side of the register port and, through
+its own synchronizer into ``clk``, the core-side half. The core and its
+registers keep running. An access that the core-side half has accepted but not
+yet issued to a register or SRAM is dropped. One already issued completes, and
+its acknowledge is discarded. After the reset the configuration side forwards
+no new request until it sees the core's acknowledge low, so a stale acknowledge
+never completes a new access.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - 1 cycle for the pin to meet a clock edge, 2 synchronizer stages, 1 for
+       the clock gates to open, 1 for the gated registers, 3 cycles of margin
+       for the registered reset fan-out
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - the same count at 10 ns, which also gives the core-side half at least
+       70 ``clk`` cycles of reset
+
+Both clocks must run during a reset. The resets may overlap in any way, and
+either may end first.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.0 ns, ``cfg_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+Scan is full. Every flip-flop but the reset synchronizers' is a scan
+flip-flop on one of 16 chains, stitched by location: chains 0 to 14 hold
+``clk`` flip-flops and chain 15 holds the ``cfg_clk`` ones, so no chain
+crosses a clock, and no chain ends on a synchronizer's first stage.
+``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. Every clock
+gate's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The outline is derived from the first synthesis at the chosen lane count, and
+is fixed at RTL freeze. The derivation and the figures are recorded in the run
+records; this section gives the arrangement.
+
+Data flows from west to east. The capture banks stand as a back-to-back pair of
+columns near the west edge, the western column in R0 with its pins facing the
+sample input registers and the eastern one in MY with its pins facing the
+derotator. The two reference banks sit at the head of the lane array, pins
+facing east. The lane groups run from west to east in the order of the
+reference chain, so the drain bus ends at the power unit. The map banks stand
+as a back-to-back pair near the east edge, with the power unit and the map
+update on both pin sides. The register port, register file and sequencer sit
+in the north-west, and the report and loops in the north-east. Macros keep R0
+or MY, because their M4 supply pins must cross M5 straps.
+
+Signals and clocks route on M1 to M7. The supply mesh is on M8 and M9, stitched
+down through sparse M5 and M6 straps to the M1 and M2 rails. West and east pins
+use M4 and M6, north and south pins M5 and M7.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_capture.u_bank0`` to ``u_bank3``
+     - ``fakeram_256x64``
+     - capture, one sample of both antennas a word
+   * - ``u_map.u_bank0`` to ``u_bank3``
+     - ``fakeram_256x64``
+     - map, four bins a word
+   * - ``u_ref.u_bank0``, ``u_bank1``
+     - ``fakeram7_64x28``
+     - reference of cell 0 and cell 1
+
+The SRAM views are typical-only (clock to output 218 ps, setup 50 ps), so
+timing figures that rest on them are estimates. Every SRAM read is registered
+next to its bank before it is used.
