@@ -362,3 +362,242 @@ def dump_beats(bins):
             word |= (bins[4 * beat + lane] & MASK16) << (16 * lane)
         beats.append(word)
     return beats
+
+
+# Transaction-level model
+
+class Snapshot:
+
+    def __init__(self, registers, fresh):
+        self.ctrl = registers[CTRL]
+        self.length = clamp_span(registers[SPAN])
+        self.gap_start = registers[GAP] & 0x3FF
+        self.gap_length = (registers[GAP] >> 16) & 0x3FF
+        self.pshift = registers[PSHIFT]
+        self.loop = registers[LOOP]
+        self.thresh = registers[THRESH]
+        self.freq_hyp = [registers[FREQ_HYP + index] for index in range(4)]
+        self.rate_hyp = [registers[RATE_HYP + index] for index in range(4)]
+        self.fresh = list(fresh)
+
+    @property
+    def serving(self):
+        return 1 if self.ctrl & CTRL_SERVING else 0
+
+    def skipped(self, cell):
+        return bool(self.ctrl & CTRL_LOAD[cell])
+
+
+class WindowResult:
+
+    def __init__(self, report, dump, dfe_valid, dfe, update_passes, pass_cycles):
+        self.report = report
+        self.dump = dump
+        self.dfe_valid = dfe_valid
+        self.dfe = dfe
+        self.update_passes = update_passes
+        self.pass_cycles = pass_cycles
+
+
+class Tracker:
+
+    def __init__(self, lanes=32):
+        if lanes not in LANE_COUNTS:
+            raise ValueError(f"LANES must be one of {LANE_COUNTS}, not {lanes}")
+        self.lanes = lanes
+        self.reference = [[0] * REF_WORDS for _ in range(CELLS)]
+        self.core_reset()
+
+    def core_reset(self):
+        self.registers = {address: reset for address, (reset, _) in WRITABLE.items()}
+        self.missed = 0
+        self.updates = 0
+        self.dfe_freq = 0
+        self.dfe_rate = 0
+        self.dfe_timing = 0
+        self.best_entry = EMPTY_ENTRY
+        self.lists = [[EMPTY_ENTRY] * 4 for _ in range(CELLS)]
+        self.fresh_flags = [False] * CELLS
+        self.map = [0] * MAP_BINS
+
+    # Register port
+
+    def write(self, addr, data):
+        addr &= MASK16
+        data &= MASK32
+        if addr in WRITABLE:
+            self.registers[addr] = data & WRITABLE[addr][1]
+            if addr == CTRL:
+                self._follow_load_bits()
+        elif REF <= addr < REF + CELLS * REF_WORDS:
+            cell, word = divmod(addr - REF, REF_WORDS)
+            self.reference[cell][word] = data & 0x0FFFFFFF
+
+    def read(self, addr):
+        addr &= MASK16
+        if addr == ID:
+            return ID_VALUE
+        if addr == CAPS:
+            return self.lanes | (HYPOTHESES << 8) | (SPAN_MAX << 16)
+        if addr == STATUS:
+            return self.status()
+        if addr == MISSED:
+            return self.missed
+        if addr == UPDATES:
+            return self.updates
+        if addr in WRITABLE:
+            return self.registers[addr]
+        if addr == DFE_FREQ:
+            return to_unsigned(self.dfe_freq, 32)
+        if addr == DFE_RATE:
+            return to_unsigned(self.dfe_rate, 32)
+        if addr == DFE_TIMING:
+            return to_unsigned(self.dfe_timing, 32)
+        if addr == BEST:
+            return pack_entry(*self.best_entry)
+        if CAND <= addr < CAND + 4 * CELLS:
+            cell, entry = divmod(addr - CAND, 4)
+            return pack_entry(*self.lists[cell][entry])
+        if REF <= addr < REF + CELLS * REF_WORDS:
+            cell, word = divmod(addr - REF, REF_WORDS)
+            return self.reference[cell][word]
+        if MAP <= addr < MAP + MAP_BINS:
+            return self.map[addr - MAP]
+        return 0
+
+    def status(self):
+        value = STATUS_IDLE
+        for cell in range(CELLS):
+            if self.fresh_flags[cell]:
+                value |= STATUS_FRESH[cell]
+        return value
+
+    def _follow_load_bits(self):
+        for cell in range(CELLS):
+            if self.registers[CTRL] & CTRL_LOAD[cell]:
+                self.fresh_flags[cell] = True
+
+    # Window starts
+
+    def miss(self):
+        self.missed = min(self.missed + 1, MASK16)
+
+    def window(self, samples, during=()):
+        """Run one accepted window.
+
+        during lists register-port events between the window start and the
+        report, in order: ("write", addr, data) or ("miss",). A REF access is
+        held until the update ends, and the port carries one access at a
+        time, so that access and every event after it land after the update.
+        """
+        if not self.registers[CTRL] & CTRL_ENABLE:
+            raise ValueError("window start with CTRL.ENABLE clear is not accepted")
+        snapshot = Snapshot(self.registers, self.fresh_flags)
+        length = snapshot.length
+        count = length + OFFSETS - 1
+        if len(samples) < count:
+            raise ValueError(f"window needs {count} samples, got {len(samples)}")
+        capture = [word & MASK48 for word in samples[:count]]
+
+        # Split events at the first held access
+        early = []
+        late = []
+        for event in during:
+            held = event[0] == "write" and REF <= (event[1] & MASK16) < REF + CELLS * REF_WORDS
+            (late if late or held else early).append(event)
+        self._apply(early)
+
+        # Update
+        ran = [not snapshot.skipped(cell) for cell in range(CELLS)]
+        self.best_entry = EMPTY_ENTRY
+        streams = None
+        if any(ran):
+            streams = self._derotate_hypotheses(capture, snapshot)
+        for cell in range(CELLS):
+            if ran[cell]:
+                self._update_cell(cell, streams, snapshot)
+        self.updates = (self.updates + 1) & MASK16
+        for cell in range(CELLS):
+            if ran[cell]:
+                self.fresh_flags[cell] = False
+        self._follow_load_bits()
+        self._apply(late)
+
+        # Loops
+        serving = snapshot.serving
+        power_best, offset_best, h_best = self.best_entry
+        loops_updated = (bool(snapshot.ctrl & CTRL_TRACK) and ran[serving]
+                         and power_best >= snapshot.thresh)
+        if loops_updated:
+            e_freq = snapshot.freq_hyp[h_best & 3]
+            self.dfe_freq, self.dfe_rate, self.dfe_timing = loop_update(
+                self.dfe_freq, self.dfe_rate, e_freq, offset_best, snapshot.loop)
+
+        # Report and dump
+        report = None
+        if snapshot.ctrl & CTRL_REPORT:
+            report = pack_report(self.updates, self.missed, serving, loops_updated,
+                                 [not flag for flag in ran], self.dfe_freq, self.dfe_rate,
+                                 self.dfe_timing, self.best_entry, self.lists)
+        dump = dump_beats(self.map) if snapshot.ctrl & CTRL_DUMP else None
+
+        passes = sum(ran) * HYPOTHESES * (OFFSETS // self.lanes)
+        return WindowResult(report, dump, loops_updated, self.dfe(), passes,
+                            length + self.lanes - 1)
+
+    def _apply(self, events):
+        for event in events:
+            if event[0] == "write":
+                self.write(event[1], event[2])
+            elif event[0] == "miss":
+                self.miss()
+            else:
+                raise ValueError(f"unknown event {event!r}")
+
+    def _derotate_hypotheses(self, capture, snapshot):
+        streams = []
+        for h in range(HYPOTHESES):
+            freq, rate = hypothesis_start(h, snapshot.freq_hyp, snapshot.rate_hyp)
+            phases, _ = nco_sequence(freq, rate, len(capture))
+            streams.append(derotate_window(capture, phases))
+        return streams
+
+    def _update_cell(self, cell, streams, snapshot):
+        positions = reference_positions(self.reference[cell], snapshot.length,
+                                        snapshot.gap_start, snapshot.gap_length)
+        u, v = reference_weights(positions)
+        fresh = snapshot.fresh[cell]
+        serving = cell == snapshot.serving
+        entries = [EMPTY_ENTRY] * 4
+        best = self.best_entry
+        for h in range(HYPOTHESES):
+            powers = power_array(correlate_offsets(streams[h], u, v), snapshot.pshift).tolist()
+            for offset in range(OFFSETS):
+                p = powers[offset]
+                index = map_index(cell, h, offset)
+                old = 0 if fresh else self.map[index]
+                new = map_leak(old, p)
+                self.map[index] = new
+                entries = candidate_insert(entries, new, offset, h)
+                if serving:
+                    best = strongest_update(best, p, offset, h)
+        self.lists[cell] = entries
+        self.best_entry = best
+
+    # Inspection
+
+    def dfe(self):
+        return (to_unsigned(self.dfe_freq, 32), to_unsigned(self.dfe_rate, 32),
+                to_unsigned(self.dfe_timing, 16))
+
+    def map_bin(self, cell, h, offset):
+        return self.map[map_index(cell, h, offset)]
+
+    def candidates(self, cell):
+        return list(self.lists[cell])
+
+    def best(self):
+        return self.best_entry
+
+    def fresh(self, cell):
+        return self.fresh_flags[cell]
