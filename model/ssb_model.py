@@ -288,7 +288,7 @@ def map_index(cell, h, offset):
 
 def map_location(cell, h, offset):
     bank = (offset >> 5) & 3
-    address = (cell << 8) | (h << 3) | ((offset >> 2) & 7)
+    address = (cell << 7) | (h << 3) | ((offset >> 2) & 7)
     return bank, address, 16 * (offset & 3)
 
 
