@@ -127,12 +127,12 @@ each hypothesis the base offsets ``b`` = 0, ``LANES``, ... up to 128 -
 replays samples ``b`` to ``b`` + ``LANES`` + ``L`` - 2, one a cycle, with no gap
 between passes.
 
-A cell whose ``CTRL.LOAD`` bit is set in the snapshot is skipped. Its map and
-candidate list are left unchanged by the update, its candidate list is
-reported empty, and the update is shorter by its 16 x (128 / ``LANES``)
-passes. Each cell has a fresh flag, which is set in every cycle that its
-``CTRL.LOAD`` bit is set and is cleared at the end of an update that ran the
-cell. When the flag is set in the snapshot of an update that runs the cell,
+A cell whose ``CTRL.LOAD`` bit is set in the snapshot is skipped. Its map is
+left unchanged by the update, its candidate list is emptied, and the update is
+shorter by its 16 x (128 / ``LANES``) passes. Each cell has a fresh flag,
+which is set in every cycle that its ``CTRL.LOAD`` bit is set and is cleared
+at the end of an update that ran the cell. Where both happen in one cycle the
+flag stays set. When the flag is set in the snapshot of an update that runs the cell,
 every old bin of that cell is taken as zero. So a cell whose reference was
 reloaded under its load bit starts from an empty map, and the old target's
 peaks never reach the new target's candidates.
@@ -271,9 +271,9 @@ For each lane the power unit forms::
     p = min(P >> PSHIFT, 65535)              (16 bits)
 
 ``P`` is below 2^46. ``PSHIFT`` (0 to 63) sets the scale, so a weak cell is
-not lost to truncation: a noise-free, aligned cell at about 20 dB below full
-scale with 512 valid positions gives ``P`` of about 4.7e10, which is ``p`` =
-10 at a shift of 32 but 2,814 at a shift of 24.
+not lost to truncation: a noise-free, aligned cell of amplitude 150 on I and Q
+of both antennas, with 512 valid positions, gives ``P`` of about 4.7e10, which
+is ``p`` = 10 at a shift of 32 but about 2,800 at a shift of 24.
 
 Map
 ~~~
@@ -286,7 +286,8 @@ update replaces every bin of each cell it runs with::
     new = old - (old >> 4) + (p >> 4)
 
 saturating at 65,535. Note that the sum never exceeds 65,535, because
-``old - (old >> 4)`` is at most 61,440 and ``p >> 4`` at most 4,095. ``old`` is
+``old - (old >> 4)`` is at most 61,440 and ``p >> 4`` at most 4,095. From a
+cleared map, a bin fed with ``p`` = 65,535 settles at 65,520. ``old`` is
 taken as zero for a cell whose fresh flag is set in the snapshot.
 
 A core reset does not clear the SRAMs. After every core reset the tracker
@@ -301,7 +302,7 @@ entry holds a bin's new value (16 bits), its offset (7 bits) and its
 hypothesis (4 bits). An entry of value zero is empty. At the start of each
 cell's passes in an update, its list is emptied, and every new bin value of
 the cell is then offered to it, one a cycle, in the order the bins are
-updated (pass order, and offsets in increasing order within a word). An
+updated (hypotheses in order, and offsets in increasing order). An
 offered value ``v`` is inserted above the first entry whose value is less
 than ``v``, and the last entry drops out. A value equal to an entry's stays
 below it, so of equal values the first offered ranks higher, and a value of
@@ -364,7 +365,7 @@ offset, value}`` (32 bits).
      - ``UPDATES`` after this update
    * - 0
      - [31:16]
-     - ``MISSED``
+     - ``MISSED`` after the loops update
    * - 0
      - [35:32]
      - cell 1 skipped, cell 0 skipped, loops updated, serving cell (bit 32)

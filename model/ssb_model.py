@@ -516,6 +516,8 @@ class Tracker:
         for cell in range(CELLS):
             if ran[cell]:
                 self._update_cell(cell, streams, snapshot)
+            else:
+                self.lists[cell] = [EMPTY_ENTRY] * 4
         self.updates = (self.updates + 1) & MASK16
         for cell in range(CELLS):
             if ran[cell]:

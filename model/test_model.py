@@ -508,7 +508,7 @@ def test_skip_fresh_and_snapshot():
     assert result.report[0] >> 32 & 0xF == 0b0100
     assert result.report[3:5] == [0, 0] and not result.dfe_valid
     assert tracker.map_bin(0, 6, 37) == planted
-    assert tracker.candidates(0)[0] == (planted, 37, 6)
+    assert tracker.candidates(0) == [(0, 0, 0)] * 4
     assert tracker.best() == (0, 0, 0)
     assert tracker.fresh(0)
 
