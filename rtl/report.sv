@@ -217,7 +217,7 @@ module report (
     end
   end
 
-  // Output register
+  // Output register, with its data selected from registers so m_axis_tready reaches only the gate
   logic out_clk;
 
   clock_gate u_out_gate (
@@ -230,7 +230,7 @@ module report (
   always_ff @(posedge out_clk) begin
     if (rst) begin
       m_axis_tdata <= '0;
-    end else if (load_report) begin
+    end else if (report_next) begin
       m_axis_tdata <= report_word;
     end else begin
       m_axis_tdata <= fifo_word[read_pointer];
