@@ -50,6 +50,7 @@ module cfg_port (
   assign complete = request && acknowledge_seen;
   assign capture_read = complete && !request_write;
 
+  // Drop the request level as soon as the acknowledge arrives
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       request <= 1'b0;
@@ -60,6 +61,7 @@ module cfg_port (
     end
   end
 
+  // Hold cfg_ack until the host drops its request
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       ack_held <= 1'b0;
@@ -126,11 +128,13 @@ module cfg_port (
   );
 
   assign latch_access = request_seen && !held && !issued && !acknowledge;
-  assign access_start = held && !rst && !access_busy;
   assign finish = issued && access_done;
   assign latch_read = finish && !access_write;
 
   // Issue only while the core is out of reset and no dropped access is still running
+  assign access_start = held && !rst && !access_busy;
+
+  // Hold the accepted access until it is issued
   always_ff @(posedge clk) begin
     if (port_reset) begin
       held <= 1'b0;
@@ -152,6 +156,7 @@ module cfg_port (
     end
   end
 
+  // Raise the acknowledge level when the access is done
   always_ff @(posedge clk) begin
     if (port_reset) begin
       acknowledge <= 1'b0;

@@ -37,7 +37,8 @@ module report (
   output logic                  post_done
 );
 
-  // Five words cover the three-cycle read latency and the cycle into the output register
+  // Keep one dump read a cycle: a word is reserved from its grant, through the three-cycle read,
+  // until it leaves the buffer, which takes five words
   localparam int DEPTH = 5;
 
   logic       out_valid;
