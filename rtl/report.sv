@@ -148,11 +148,12 @@ module report (
     end
   end
 
-  // Dump buffer
+  // Dump buffer, with one-hot pointers so every read selects a written word
 
-  logic [DEPTH-1:0][63:0] fifo_word;
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
+  logic [DEPTH-1:0]       write_slot;
+  logic [DEPTH-1:0]       read_slot;
+  logic [DEPTH-1:0][63:0] selected_word;
+  logic [63:0]            fifo_head;
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_fifo
     logic        word_clk;
@@ -160,7 +161,7 @@ module report (
 
     clock_gate u_word_gate (
       .clk         (clk),
-      .enable      ((dump_valid && write_pointer == 3'(slot)) || rst),
+      .enable      ((dump_valid && write_slot[slot]) || rst),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -173,22 +174,29 @@ module report (
       end
     end
 
-    assign fifo_word[slot] = word;
+    assign selected_word[slot] = word & {64{read_slot[slot]}};
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= '0;
-    end else if (dump_valid) begin
-      write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+  always_comb begin
+    fifo_head = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      fifo_head = fifo_head | selected_word[slot];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer <= '0;
+      write_slot <= DEPTH'(1);
+    end else if (dump_valid) begin
+      write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_slot <= DEPTH'(1);
     end else if (load_dump) begin
-      read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+      read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
     end
   end
 
@@ -234,7 +242,7 @@ module report (
     end else if (report_next) begin
       m_axis_tdata <= report_word;
     end else begin
-      m_axis_tdata <= fifo_word[read_pointer];
+      m_axis_tdata <= fifo_head;
     end
   end
 
