@@ -1,0 +1,36 @@
+# Tool commands and options of the flow
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Layout stages, one script a run
+PNR := laypnr -exit
+
+# Synthesis at the slow corner
+SYNTH_INPUTS := tools/synth.tcl
+define run_synthesis
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD)/1_synth SYNTH_THREADS=$(THREADS) SYNTH_PARAMS="LANES=$(LANES)" \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_LIBS="$(SS_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	gatesyn tools/synth.tcl 2>&1 | tee $(BUILD)/logs/1_synth.log
+endef
+
+# The timer only warns of a constraint that matches nothing, so such a line in a stage's log stops the flow
+define unmatched_constraints
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(1); then echo "Constraints match nothing, see $(1)"; exit 1; fi
+endef
+
+# Equivalence of the stitched netlist with the RTL, scan held off and the scan outputs taken away.
+# The checker refuses paths through symbolic links and inputs in its own folder.
+EQUIV_DIR = $(realpath $(BUILD))/equivalence
+EQUIV_NETLIST = $(BUILD)/5_scan_stitch.v
+define run_equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(BUILD)/1_synth/stages $(EQUIV_DIR)/in/stages
+	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+		-o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES)
+	python3 tools/equivalence.py --netlist $(EQUIV_NETLIST) --top $(TOP) --libs $(SS_LIBS) \
+		--clocks clk cfg_clk --remove-port scan_out --threads $(THREADS) --folder $(EQUIV_DIR)
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
+endef
