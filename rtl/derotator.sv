@@ -54,20 +54,20 @@ module derotator (
   logic        negate_sine;
 
   logic               product_clk;
-  logic signed [11:0] x0;
-  logic signed [11:0] y0;
-  logic signed [11:0] x1;
-  logic signed [11:0] y1;
-  logic signed [11:0] cosine;
-  logic signed [11:0] sine;
-  logic signed [22:0] x0_cosine;
-  logic signed [22:0] y0_sine;
-  logic signed [22:0] y0_cosine;
-  logic signed [22:0] x0_sine;
-  logic signed [22:0] x1_cosine;
-  logic signed [22:0] y1_sine;
-  logic signed [22:0] y1_cosine;
-  logic signed [22:0] x1_sine;
+  logic [1:0][11:0]   x;
+  logic [1:0][11:0]   y;
+  logic signed [5:0]  cosine_high;
+  logic signed [6:0]  cosine_low;
+  logic signed [5:0]  sine_high;
+  logic signed [6:0]  sine_low;
+  logic [1:0][16:0]   x_cosine_high;
+  logic [1:0][17:0]   x_cosine_low;
+  logic [1:0][16:0]   y_sine_high;
+  logic [1:0][17:0]   y_sine_low;
+  logic [1:0][16:0]   y_cosine_high;
+  logic [1:0][17:0]   y_cosine_low;
+  logic [1:0][16:0]   x_sine_high;
+  logic [1:0][17:0]   x_sine_low;
   logic               product_negate_cosine;
   logic               product_negate_sine;
 
@@ -199,13 +199,15 @@ module derotator (
     negate_sine <= address_negate_sine;
   end
 
-  // Multiply by the magnitudes, signs applied in the sum
-  assign x0 = sample_data[11:0];
-  assign y0 = sample_data[23:12];
-  assign x1 = sample_data[35:24];
-  assign y1 = sample_data[47:36];
-  assign cosine = {1'b0, cosine_magnitude};
-  assign sine = {1'b0, sine_magnitude};
+  // Multiply by the upper and lower bits of each magnitude, signs applied in the sum
+  assign x[0] = sample_data[11:0];
+  assign y[0] = sample_data[23:12];
+  assign x[1] = sample_data[35:24];
+  assign y[1] = sample_data[47:36];
+  assign cosine_high = {1'b0, cosine_magnitude[10:6]};
+  assign cosine_low = {1'b0, cosine_magnitude[5:0]};
+  assign sine_high = {1'b0, sine_magnitude[10:6]};
+  assign sine_low = {1'b0, sine_magnitude[5:0]};
 
   clock_gate u_product_gate (
     .clk         (clk),
@@ -214,40 +216,61 @@ module derotator (
     .gated_clk   (product_clk)
   );
 
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : gen_product
+    logic signed [11:0] sample_i;
+    logic signed [11:0] sample_q;
+
+    assign sample_i = x[antenna];
+    assign sample_q = y[antenna];
+
+    always_ff @(posedge product_clk) begin
+      x_cosine_high[antenna] <= sample_i * cosine_high;
+      x_cosine_low[antenna] <= sample_i * cosine_low;
+      y_sine_high[antenna] <= sample_q * sine_high;
+      y_sine_low[antenna] <= sample_q * sine_low;
+      y_cosine_high[antenna] <= sample_q * cosine_high;
+      y_cosine_low[antenna] <= sample_q * cosine_low;
+      x_sine_high[antenna] <= sample_i * sine_high;
+      x_sine_low[antenna] <= sample_i * sine_low;
+    end
+  end
+
   always_ff @(posedge product_clk) begin
-    x0_cosine <= x0 * cosine;
-    y0_sine <= y0 * sine;
-    y0_cosine <= y0 * cosine;
-    x0_sine <= x0 * sine;
-    x1_cosine <= x1 * cosine;
-    y1_sine <= y1 * sine;
-    y1_cosine <= y1 * cosine;
-    x1_sine <= x1 * sine;
     product_negate_cosine <= negate_cosine;
     product_negate_sine <= negate_sine;
   end
 
   // Rotate and round half up
   function automatic logic [12:0] rotate(
-    input logic [22:0] first,
+    input logic [16:0] first_high,
+    input logic [17:0] first_low,
     input logic        negate_first,
-    input logic [22:0] second,
+    input logic [16:0] second_high,
+    input logic [17:0] second_low,
     input logic        negate_second
   );
-    logic [23:0] first_term;
-    logic [23:0] second_term;
+    logic [23:0] first_high_term;
+    logic [23:0] first_low_term;
+    logic [23:0] second_high_term;
+    logic [23:0] second_low_term;
     logic [23:0] rounding;
-    // Negate as inverted bits plus one, with both ones folded into the rounding constant
-    first_term = {first[22], first} ^ {24{negate_first}};
-    second_term = {second[22], second} ^ {24{negate_second}};
-    rounding = {13'd0, 1'b1, 8'd0, negate_first & negate_second, negate_first ^ negate_second};
-    rotate = 13'((first_term + second_term + rounding) >> 11);
+    // Negate as inverted bits plus one, with the four ones folded into the rounding constant
+    first_high_term = {first_high[16], first_high, 6'd0} ^ {24{negate_first}};
+    first_low_term = {{6{first_low[17]}}, first_low} ^ {24{negate_first}};
+    second_high_term = {second_high[16], second_high, 6'd0} ^ {24{negate_second}};
+    second_low_term = {{6{second_low[17]}}, second_low} ^ {24{negate_second}};
+    rounding = {13'd0, 1'b1, 7'd0, negate_first & negate_second, negate_first ^ negate_second, 1'b0};
+    rotate = 13'((first_high_term + first_low_term + second_high_term + second_low_term + rounding) >> 11);
   endfunction
 
-  assign i0_next = rotate(x0_cosine, product_negate_cosine, y0_sine, product_negate_sine);
-  assign q0_next = rotate(y0_cosine, product_negate_cosine, x0_sine, !product_negate_sine);
-  assign i1_next = rotate(x1_cosine, product_negate_cosine, y1_sine, product_negate_sine);
-  assign q1_next = rotate(y1_cosine, product_negate_cosine, x1_sine, !product_negate_sine);
+  assign i0_next = rotate(x_cosine_high[0], x_cosine_low[0], product_negate_cosine,
+                          y_sine_high[0], y_sine_low[0], product_negate_sine);
+  assign q0_next = rotate(y_cosine_high[0], y_cosine_low[0], product_negate_cosine,
+                          x_sine_high[0], x_sine_low[0], !product_negate_sine);
+  assign i1_next = rotate(x_cosine_high[1], x_cosine_low[1], product_negate_cosine,
+                          y_sine_high[1], y_sine_low[1], product_negate_sine);
+  assign q1_next = rotate(y_cosine_high[1], y_cosine_low[1], product_negate_cosine,
+                          x_sine_high[1], x_sine_low[1], !product_negate_sine);
 
   clock_gate u_iq_gate (
     .clk         (clk),

@@ -8,11 +8,12 @@ module lane (
   input  logic [13:0] b0,
   input  logic [13:0] a1,
   input  logic [13:0] b1,
-  input  logic        sign_i,
-  input  logic        sign_q,
-  input  logic        valid,
+  input  logic [1:0]  same,
+  input  logic [1:0]  sign_i,
+  input  logic [1:0]  sign_q,
+  input  logic [1:0]  valid,
+  input  logic [1:0]  first,
   input  logic        active,
-  input  logic        first,
   input  logic        last,
   output logic [23:0] real0,
   output logic [23:0] imag0,
@@ -22,9 +23,6 @@ module lane (
 );
 
   logic accumulate_clk;
-  logic same_signs;
-  logic negate_real;
-  logic negate_imag;
 
   // Load at the first position, add after it, add zero when masked
   function automatic logic [23:0] accumulate(
@@ -41,11 +39,6 @@ module lane (
     accumulate = base + addend + {23'd0, valid_term & negate};
   endfunction
 
-  // Pick A or B and its sign from the reference signs
-  assign same_signs = sign_i == sign_q;
-  assign negate_real = sign_i;
-  assign negate_imag = !sign_q;
-
   clock_gate u_gate (
     .clk         (clk),
     .enable      (active | rst),
@@ -53,11 +46,12 @@ module lane (
     .gated_clk   (accumulate_clk)
   );
 
+  // Pick A or B and its sign from the reference signs, each antenna with its own copy of the controls
   always_ff @(posedge accumulate_clk) begin
-    real0 <= accumulate(real0, same_signs ? a0 : b0, negate_real, valid, first);
-    imag0 <= accumulate(imag0, same_signs ? b0 : a0, negate_imag, valid, first);
-    real1 <= accumulate(real1, same_signs ? a1 : b1, negate_real, valid, first);
-    imag1 <= accumulate(imag1, same_signs ? b1 : a1, negate_imag, valid, first);
+    real0 <= accumulate(real0, same[0] ? a0 : b0, sign_i[0], valid[0], first[0]);
+    imag0 <= accumulate(imag0, same[0] ? b0 : a0, !sign_q[0], valid[0], first[0]);
+    real1 <= accumulate(real1, same[1] ? a1 : b1, sign_i[1], valid[1], first[1]);
+    imag1 <= accumulate(imag1, same[1] ? b1 : a1, !sign_q[1], valid[1], first[1]);
   end
 
   // Result ready after the last position

@@ -30,12 +30,13 @@ module lane_array #(
   logic [GROUPS-1:0][13:0] bus_a1;
   logic [GROUPS-1:0][13:0] bus_b1;
 
-  logic [LANES-1:0] chain_sign_i;
-  logic [LANES-1:0] chain_sign_q;
-  logic [LANES-1:0] chain_valid;
-  logic [LANES-1:0] chain_active;
-  logic [LANES-1:0] chain_first;
-  logic [LANES-1:0] chain_last;
+  logic [LANES-2:0] chain_same;
+  logic [LANES-2:0] chain_sign_i;
+  logic [LANES-2:0] chain_sign_q;
+  logic [LANES-2:0] chain_valid;
+  logic [LANES-2:0] chain_first;
+  logic [LANES-2:0] chain_active;
+  logic [LANES-2:0] chain_last;
 
   logic [LANES-1:0][23:0] lane_real0;
   logic [LANES-1:0][23:0] lane_imag0;
@@ -70,15 +71,24 @@ module lane_array #(
   end
 
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
-    logic feed_sign_i;
-    logic feed_sign_q;
-    logic feed_valid;
-    logic feed_active;
-    logic feed_first;
-    logic feed_last;
+    logic       feed_same;
+    logic       feed_sign_i;
+    logic       feed_sign_q;
+    logic       feed_valid;
+    logic       feed_active;
+    logic       feed_first;
+    logic       feed_last;
+    logic [1:0] same;
+    logic [1:0] sign_i;
+    logic [1:0] sign_q;
+    logic [1:0] valid;
+    logic [1:0] first;
+    logic       active;
+    logic       last;
 
     // Reference chain, with one more register at each group boundary to match the bus
     if (k == 0) begin : gen_head
+      assign feed_same = reference_sign_i == reference_sign_q;
       assign feed_sign_i = reference_sign_i;
       assign feed_sign_q = reference_sign_q;
       assign feed_valid = reference_valid;
@@ -87,6 +97,7 @@ module lane_array #(
       assign feed_last = reference_last;
     end else if (k % 8 == 0) begin : gen_boundary
       always_ff @(posedge clk) begin
+        feed_same <= chain_same[k - 1];
         feed_sign_i <= chain_sign_i[k - 1];
         feed_sign_q <= chain_sign_q[k - 1];
       end
@@ -105,6 +116,7 @@ module lane_array #(
         end
       end
     end else begin : gen_link
+      assign feed_same = chain_same[k - 1];
       assign feed_sign_i = chain_sign_i[k - 1];
       assign feed_sign_q = chain_sign_q[k - 1];
       assign feed_valid = chain_valid[k - 1];
@@ -113,23 +125,36 @@ module lane_array #(
       assign feed_last = chain_last[k - 1];
     end
 
+    // One copy of each lane control for each antenna, to halve their loads
     always_ff @(posedge clk) begin
-      chain_sign_i[k] <= feed_sign_i;
-      chain_sign_q[k] <= feed_sign_q;
+      same <= {2{feed_same}};
+      sign_i <= {2{feed_sign_i}};
+      sign_q <= {2{feed_sign_q}};
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        chain_valid[k] <= 1'b0;
-        chain_active[k] <= 1'b0;
-        chain_first[k] <= 1'b0;
-        chain_last[k] <= 1'b0;
+        valid <= 2'd0;
+        first <= 2'd0;
+        active <= 1'b0;
+        last <= 1'b0;
       end else begin
-        chain_valid[k] <= feed_valid;
-        chain_active[k] <= feed_active;
-        chain_first[k] <= feed_first;
-        chain_last[k] <= feed_last;
+        valid <= {2{feed_valid}};
+        first <= {2{feed_first}};
+        active <= feed_active;
+        last <= feed_last;
       end
+    end
+
+    // The first copy also feeds the next lane
+    if (k < LANES - 1) begin : gen_tail
+      assign chain_same[k] = same[0];
+      assign chain_sign_i[k] = sign_i[0];
+      assign chain_sign_q[k] = sign_q[0];
+      assign chain_valid[k] = valid[0];
+      assign chain_first[k] = first[0];
+      assign chain_active[k] = active;
+      assign chain_last[k] = last;
     end
 
     lane u_lane (
@@ -140,12 +165,13 @@ module lane_array #(
       .b0      (bus_b0[k / 8]),
       .a1      (bus_a1[k / 8]),
       .b1      (bus_b1[k / 8]),
-      .sign_i  (chain_sign_i[k]),
-      .sign_q  (chain_sign_q[k]),
-      .valid   (chain_valid[k]),
-      .active  (chain_active[k]),
-      .first   (chain_first[k]),
-      .last    (chain_last[k]),
+      .same    (same),
+      .sign_i  (sign_i),
+      .sign_q  (sign_q),
+      .valid   (valid),
+      .first   (first),
+      .active  (active),
+      .last    (last),
       .real0   (lane_real0[k]),
       .imag0   (lane_imag0[k]),
       .real1   (lane_real1[k]),

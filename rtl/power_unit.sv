@@ -25,11 +25,14 @@ module power_unit (
 
   logic [3:0][23:0] component;
 
-  logic                    part_valid;
-  logic                    part_clk;
-  logic [3:0][19:0]        high_square;
-  logic [3:0][23:0]        cross_product;
-  logic [3:0][23:0]        low_square;
+  logic             part_valid;
+  logic             part_clk;
+  logic [3:0][11:0] top_square;
+  logic [3:0][15:0] middle_square;
+  logic [3:0][15:0] bottom_square;
+  logic [3:0][16:0] top_middle;
+  logic [3:0][16:0] top_bottom;
+  logic [3:0][15:0] middle_bottom;
 
   logic             square_valid;
   logic             square_clk;
@@ -66,7 +69,7 @@ module power_unit (
     end
   end
 
-  // Partial squares of the signed high and unsigned low halves
+  // Products of the signed top byte and the unsigned middle and bottom bytes
   clock_gate u_part_gate (
     .clk         (clk),
     .enable      (drain_valid | rst),
@@ -75,16 +78,21 @@ module power_unit (
   );
 
   for (genvar n = 0; n < 4; n++) begin : gen_part
-    logic signed [11:0] high;
-    logic signed [12:0] low;
+    logic signed [7:0] top;
+    logic signed [8:0] middle;
+    logic signed [8:0] bottom;
 
-    assign high = component[n][23:12];
-    assign low = {1'b0, component[n][11:0]};
+    assign top = component[n][23:16];
+    assign middle = {1'b0, component[n][15:8]};
+    assign bottom = {1'b0, component[n][7:0]};
 
     always_ff @(posedge part_clk) begin
-      high_square[n] <= high * high;
-      cross_product[n] <= high * low;
-      low_square[n] <= component[n][11:0] * component[n][11:0];
+      top_square[n] <= top * top;
+      middle_square[n] <= component[n][15:8] * component[n][15:8];
+      bottom_square[n] <= component[n][7:0] * component[n][7:0];
+      top_middle[n] <= top * middle;
+      top_bottom[n] <= top * bottom;
+      middle_bottom[n] <= component[n][15:8] * component[n][7:0];
     end
   end
 
@@ -98,7 +106,10 @@ module power_unit (
 
   always_ff @(posedge square_clk) begin
     for (int n = 0; n < 4; n++) begin
-      square[n] <= {high_square[n], low_square[n]} + {{7{cross_product[n][23]}}, cross_product[n], 13'd0};
+      square[n] <= {top_square[n], middle_square[n], bottom_square[n]}
+                 + {{2{top_middle[n][16]}}, top_middle[n], 25'd0}
+                 + {{10{top_bottom[n][16]}}, top_bottom[n], 17'd0}
+                 + {19'd0, middle_bottom[n], 9'd0};
     end
   end
 
