@@ -1,0 +1,101 @@
+# SSB tracker build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := ssb_tracker
+LANES ?= 32
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OUTLINE ?= flow/outline.tcl
+SDC := constraints/func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+SIGNOFF_CONFIG ?= signoff/ssb_tracker.toml
+STAMP := python3 flow/stamp.py
+
+include flow/platform.mk
+include tools/tools.mk
+
+export TOP THREADS OUTLINE SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS DONT_USE
+export FLOW_DIR := flow
+export REPORTS := $(BUILD)/reports
+
+.PHONY: all synth floorplan place detail report picture equivalence check-floorplan check-floorplan-fails early outline ci FORCE
+all: report picture
+
+$(BUILD)/logs $(BUILD)/reports:
+	mkdir -p $@
+
+# Synthesis
+$(BUILD)/1_synth.stamp: FORCE | $(BUILD)/logs
+	@$(STAMP) $@ --value "$(TOP) LANES=$(LANES) $(SYNTH_VERSION) $(THREADS)" $(RTL_FILES) $(SYNTH_INPUTS) \
+		$(SDC_FILES) flow/platform.mk
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(run_synthesis)
+	cp $(BUILD)/1_synth/synth.v $@
+synth: $(BUILD)/1_synth.v
+
+# Layout stages, each from the checkpoint of the one before
+STAGE_INPUTS := flow/settings.tcl flow/open.tcl $(OUTLINE) $(SDC_FILES) flow/platform.mk
+define layout_stage
+$(BUILD)/$(1).stamp: $(2) FORCE | $(BUILD)/logs $(BUILD)/reports
+	@$$(STAMP) $$@ --value "$$(PNR_VERSION) $$(THREADS)" flow/$(3).tcl $$(STAGE_INPUTS) $(2)
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $$(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+	$$(call unmatched_constraints,$(BUILD)/logs/$(1).log)
+endef
+$(eval $(call layout_stage,2_floorplan,$(BUILD)/1_synth.v,floorplan))
+$(eval $(call layout_stage,3_scan_swap,$(BUILD)/2_floorplan.odb,scan_swap))
+$(eval $(call layout_stage,4_global_place,$(BUILD)/3_scan_swap.odb,global_place))
+$(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,6_repair,$(BUILD)/5_scan_stitch.odb,repair))
+$(eval $(call layout_stage,7_detail_place,$(BUILD)/6_repair.odb,detail_place))
+$(eval $(call layout_stage,8_report,$(BUILD)/7_detail_place.odb,report))
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+$(BUILD)/%.v: $(BUILD)/%.odb ;
+
+floorplan: $(BUILD)/3_scan_swap.odb
+place: $(BUILD)/5_scan_stitch.odb
+detail: $(BUILD)/7_detail_place.odb
+report: $(BUILD)/8_report.odb
+
+# Layout picture, drawn by OpenROAD from the DEF because the placer draws none
+$(BUILD)/layout.png: $(BUILD)/7_detail_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$< STAGE_OUT=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
+		2>&1 | tee $(BUILD)/logs/picture.log
+picture: $(BUILD)/layout.png
+
+# Equivalence of the last netlist of the placement flow with the RTL
+equivalence: $(BUILD)/5_scan_stitch.v $(BUILD)/1_synth.v
+	$(run_equivalence)
+
+# Floorplan and scan targets on the placed design
+FLOORPLAN_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl --outline $(OUTLINE) \
+	--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --floorplan $(BUILD)/3_scan_swap.def
+check-floorplan: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
+	$(FLOORPLAN_CHECK) --placed $(BUILD)/5_scan_stitch.def
+
+# The same check must reject a copy of the placed DEF with one capture bank flipped from R0 (N) to MX (FS)
+check-floorplan-fails: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
+	sed -E '/^ *- u_capture\.u_bank0\S* fakeram/ s/\) N ;$$/) FS ;/' $(BUILD)/5_scan_stitch.def > $(BUILD)/flipped.def
+	! cmp -s $(BUILD)/5_scan_stitch.def $(BUILD)/flipped.def
+	! $(FLOORPLAN_CHECK) --placed $(BUILD)/flipped.def
+	@echo "The floorplan check rejects the flipped bank, as it must"
+
+# Constraints and taps of the placed design
+early: $(BUILD)/5_scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Outline from the synthesis, derived once the lane count is chosen and then committed
+outline: $(BUILD)/1_synth.v
+	python3 flow/derive_outline.py --cells $(BUILD)/1_synth/cells.rpt --lanes $(LANES) --unscanned 6 --output $(OUTLINE) \
+		--lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# What CI runs on every landing
+ci: place equivalence check-floorplan check-floorplan-fails early
+
+FORCE:

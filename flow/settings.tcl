@@ -1,0 +1,68 @@
+# Flow settings by stage
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+# The die edge is 2.16 um outside the core, room for the pins and their first vias.
+set core_margin 2.16
+
+# Macros: halo kept free of rows around every SRAM, in um, x then y.
+# The x halo is the pin channel on the SRAMs' west or east face.
+set macro_halo {2.7 1.35}
+# Capture pair: distance of its west column from the core's west edge, room for the input registers
+set capture_west 16.2
+# Both pairs stand this far above the core's south edge, clear of the scan and clock pins
+set pair_south 16.2
+# Gap between the backs of a pair, and between two banks of one column
+set pair_gap 1.08
+set bank_gap 2.7
+# Map pair: distance of its east column from the core's east edge, room for the power unit and update logic
+set map_east 21.6
+# Reference banks: west of the lane array, this far east of the capture pair and below the north edge
+set ref_east_of_capture 27.0
+set ref_below_north 21.6
+set ref_gap 2.7
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins, by edge
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set west_pins {s_axis_tdata[*] s_axis_tuser* s_axis_tvalid s_axis_tready dfe_freq[*] dfe_rate[*] dfe_timing[*] dfe_valid}
+set north_pins {m_axis_tdata[*] m_axis_tvalid m_axis_tready m_axis_tlast cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr[*]
+    cfg_wdata[*] cfg_ack cfg_rdata[*]}
+set south_pins {clk rst_n scan_en test_mode}
+# Scan pins stand in pairs along the south edge, chain 15 (cfg_clk) at the west end, then chains 0 to 14.
+set scan_pin_order {15 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+
+# Power grid: rails on M1 and M2, sparse straps on M5 and M6, mesh on M8 and M9
+set rail_width 0.018
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7}
+set m8_mesh {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4}
+set m9_mesh {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4}
+# M6 and M8 run alike, so the M6 straps join the M9 mesh through stacked vias. Their cut pitches
+# keep the deck's spacing on V6 to V8.
+set cut_pitch_m6_m9 {0.34 0.1}
+set cut_pitch_m8_m9 0.114
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+set scan_cell SDFHx1_ASAP7_75t_L
+set plain_flop DFFHQNx1_ASAP7_75t_L
+# Reset synchronizers, one for each clock a reset reaches; their flip-flops stay off the chains
+set reset_ports {rst_n cfg_rst_n}
+set reset_synchronizers {{rst_n clk} {cfg_rst_n cfg_clk} {cfg_rst_n clk}}
+set scan_chains 16
+
+# Placement
+set place_density 0.68
+
+# Repair
+set setup_margin 0
