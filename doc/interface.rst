@@ -195,8 +195,9 @@ The register port is a four-phase handshake on ``cfg_clk``:
 
 The port carries one access at a time. ``cfg_rdata`` keeps the last read value
 until the next read completes, and is zero after a configuration reset. An
-access to a register takes about eight ``cfg_clk`` cycles from request to
-acknowledge, most of it in the two synchronizers. An access to an SRAM may be
+access to a register takes about five ``cfg_clk`` cycles from request to
+acknowledge, and about eight for the whole handshake, most of it in the two
+synchronizers. An access to an SRAM may be
 held longer (see below).
 
 Registers

@@ -432,9 +432,11 @@ Clocks and resets
 Each domain has its own reset pin, ``rst_n`` for the core and ``cfg_rst_n``
 for the register port. Each reset pin is synchronized into every clock domain
 that it resets, for assertion as well as release, through two flip-flops of
-the receiving clock. Every other flip-flop has a synchronous reset from a
-synchronizer's registered output, and every clock gate's functional enable
-includes that reset, so gated registers are reset too. The handshake outputs
+the receiving clock. Every flip-flop that holds control state (valids,
+states, counters, handshakes) has a synchronous reset from a synchronizer's
+registered output, and every clock gate's functional enable includes that
+reset, so gated registers are reset too. Data registers, whose contents are
+qualified by a valid, and the stages of the data synchronizers have no reset. The handshake outputs
 ``s_axis_tready``, ``m_axis_tvalid``, ``dfe_valid`` and ``cfg_ack`` are gated
 by the same registered reset, so every output changes only after a clock edge
 and none is high in a cycle in which the logic behind it is in reset. A short

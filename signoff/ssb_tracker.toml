@@ -43,3 +43,14 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, so scan controls the resets directly"
+
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.request", "u_port.acknowledge"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.request_write", "u_port.request_address", "u_port.request_data", "u_port.response_data"]
+reason = "held stable by the handshake from before the request rises until after the acknowledge falls"
