@@ -25,7 +25,8 @@ module candidates (
 
     assign insert = offer_valid & (offer_cell == list);
 
-    // Entries the offer ranks above, so equal values keep the earlier entry first
+    // Compare the offer with each entry
+    // An equal value ranks below, so the earlier offer stays first.
     for (genvar entry = 0; entry < 4; entry++) begin : gen_compare
       assign above[entry] = offer_value > value[entry];
     end
@@ -37,7 +38,7 @@ module candidates (
       .gated_clk   (list_clk)
     );
 
-    // Insert above the first weaker entry and drop the last
+    // Insert and drop the last
     always_ff @(posedge list_clk) begin
       if (rst | cand_clear[list]) begin
         value <= '0;

@@ -35,10 +35,10 @@ module capture (
   logic [47:0]      selected;
   logic             sample_clk;
 
-  // Never back-pressure, but refuse transfers in reset
+  // Refuse transfers only in reset
   assign s_axis_tready = !rst;
 
-  // Input registers
+  // Register the stream
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_valid <= 1'b0;
@@ -60,7 +60,9 @@ module capture (
     stream_data <= s_axis_tdata;
   end
 
-  // Bank access, a capture write or a replay read
+  // Issue a write or a replay read
+  assert property (@(posedge clk) disable iff (rst) !(capture_write && step_valid));
+
   assign access_bank = capture_write ? capture_index[9:8] : replay_index[9:8];
 
   always_ff @(posedge clk) begin
@@ -95,7 +97,7 @@ module capture (
     access_data <= stream_data;
   end
 
-  // Capture banks, each read registered beside its bank
+  // Register each read beside its bank
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 4'd0;

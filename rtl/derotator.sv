@@ -83,7 +83,7 @@ module derotator (
 
   logic        output_clk;
 
-  // Step controls
+  // Register the step controls
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
@@ -101,7 +101,7 @@ module derotator (
     stage_hyp <= step_hyp;
   end
 
-  // Advance the NCO, or load the start of a pass
+  // Advance the NCO or start a pass
   always_comb begin
     if (stage_first) begin
       phase_next = stage_base_zero ? 24'd0 : shadow_phase;
@@ -135,7 +135,7 @@ module derotator (
     rate <= snap_rate_hyp[stage_hyp[3:2]];
   end
 
-  // Keep the state at sample b + LANES for the next pass
+  // Save the next pass's start
   clock_gate u_shadow_gate (
     .clk         (clk),
     .enable      (stage_shadow | rst),
@@ -148,7 +148,7 @@ module derotator (
     shadow_freq <= freq_next;
   end
 
-  // Valid pipeline
+  // Track the valid stages
   always_ff @(posedge clk) begin
     if (rst) begin
       nco_valid <= 1'b0;
@@ -165,7 +165,7 @@ module derotator (
     end
   end
 
-  // Fold the phase into the first quadrant
+  // Fold the phase into a quadrant
   assign table_step = phase[21:12];
   assign table_mirror = 11'd1024 - {1'b0, table_step};
 
@@ -199,7 +199,9 @@ module derotator (
     negate_sine <= address_negate_sine;
   end
 
-  // Multiply by the upper and lower bits of each magnitude, signs applied in the sum
+  // Multiply by the magnitude halves
+  // Each magnitude is split into its upper five and lower six bits, so that no stage holds a
+  // 12-bit multiplier. The quadrant signs are applied in the next stage.
   assign x[0] = sample_data[11:0];
   assign y[0] = sample_data[23:12];
   assign x[1] = sample_data[35:24];
@@ -254,7 +256,8 @@ module derotator (
     logic [23:0] second_high_term;
     logic [23:0] second_low_term;
     logic [23:0] rounding;
-    // Negate as inverted bits plus one, with the four ones folded into the rounding constant
+    // A term is negated by inverting its bits, and the four ones that this leaves out join the
+    // rounding constant.
     first_high_term = {first_high[16], first_high, 6'd0} ^ {24{negate_first}};
     first_low_term = {{6{first_low[17]}}, first_low} ^ {24{negate_first}};
     second_high_term = {second_high[16], second_high, 6'd0} ^ {24{negate_second}};
@@ -286,7 +289,7 @@ module derotator (
     q1 <= q1_next;
   end
 
-  // Sum and difference for the lanes
+  // Form A and B for the lanes
   clock_gate u_output_gate (
     .clk         (clk),
     .enable      (iq_valid | rst),

@@ -24,7 +24,8 @@ module lane (
 
   logic accumulate_clk;
 
-  // Load at the first position, add after it, add zero when masked
+  // Load at position 0, then add
+  // A masked position adds zero.
   function automatic logic [23:0] accumulate(
     input logic [23:0] total,
     input logic [13:0] term,
@@ -46,7 +47,7 @@ module lane (
     .gated_clk   (accumulate_clk)
   );
 
-  // Pick A or B and its sign from the reference signs, each antenna with its own copy of the controls
+  // Select and sign each term
   always_ff @(posedge accumulate_clk) begin
     real0 <= accumulate(real0, same[0] ? a0 : b0, sign_i[0], valid[0], first[0]);
     imag0 <= accumulate(imag0, same[0] ? b0 : a0, !sign_q[0], valid[0], first[0]);
@@ -54,7 +55,7 @@ module lane (
     imag1 <= accumulate(imag1, same[1] ? b1 : a1, !sign_q[1], valid[1], first[1]);
   end
 
-  // Result ready after the last position
+  // Flag the finished result
   always_ff @(posedge clk) begin
     if (rst) begin
       done <= 1'b0;

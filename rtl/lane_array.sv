@@ -56,7 +56,7 @@ module lane_array #(
   logic [23:0] gather_real1;
   logic [23:0] gather_imag1;
 
-  // Broadcast bus, one register for each group of eight lanes
+  // Pass the bus from group to group
   always_ff @(posedge clk) begin
     bus_a0[0] <= derotated_a0;
     bus_b0[0] <= derotated_b0;
@@ -86,7 +86,8 @@ module lane_array #(
     logic       active;
     logic       last;
 
-    // Reference chain, with one more register at each group boundary to match the bus
+    // Chain the reference through the lanes
+    // Each group boundary has one more register, to match the bus.
     if (k == 0) begin : gen_head
       assign feed_same = reference_sign_i == reference_sign_q;
       assign feed_sign_i = reference_sign_i;
@@ -125,7 +126,9 @@ module lane_array #(
       assign feed_last = chain_last[k - 1];
     end
 
-    // One copy of each lane control for each antenna, to halve their loads
+    // Copy the controls per antenna
+    // Each antenna gets its own copy of the lane controls, which halves their loads in front of
+    // the accumulator adders.
     always_ff @(posedge clk) begin
       same <= {2{feed_same}};
       sign_i <= {2{feed_sign_i}};
@@ -146,7 +149,7 @@ module lane_array #(
       end
     end
 
-    // The first copy also feeds the next lane
+    // Feed the next lane from the first copy
     if (k < LANES - 1) begin : gen_tail
       assign chain_same[k] = same[0];
       assign chain_sign_i[k] = sign_i[0];
@@ -180,7 +183,7 @@ module lane_array #(
     );
   end
 
-  // Drain, first stage: the finished lane of each group
+  // Gather the finished lane of each group
   for (genvar group = 0; group < GROUPS; group++) begin : gen_group
     logic [7:0]  done;
     logic        group_clk;
@@ -236,7 +239,7 @@ module lane_array #(
     assign group_imag1[group] = held_imag1;
   end
 
-  // Drain, second stage: the finished group
+  // Gather the finished group
   always_comb begin
     gather_real0 = 24'd0;
     gather_imag0 = 24'd0;
@@ -264,6 +267,9 @@ module lane_array #(
     .test_enable (scan_en),
     .gated_clk   (drain_clk)
   );
+
+  // Check that no two lanes finish together
+  assert property (@(posedge clk) disable iff (rst) $onehot0(lane_done));
 
   always_ff @(posedge drain_clk) begin
     drain_real0 <= gather_real0;

@@ -36,6 +36,7 @@ module map_update (
   logic        word_end;
   logic        word_clk;
   logic        word_cell;
+  logic        word_fresh;
   logic [3:0]  word_hyp;
   logic [4:0]  word_index;
   logic        buffer_clk;
@@ -67,12 +68,14 @@ module map_update (
   logic [4:0]  offer_word;
   logic [1:0]  offer_bin;
 
-  // Leak toward the new power, never above 65,535 by construction
+  // Leak toward the new power
+  // The sum cannot pass 65,535, so it needs no saturation.
   function automatic logic [15:0] leak(input logic [15:0] old, input logic [11:0] power);
     leak = old - {4'd0, old[15:4]} + {4'd0, power};
   endfunction
 
-  // Four powers of a word drain in four consecutive cycles
+  // Mark the first and last bins
+  // The four powers of a word always drain in consecutive cycles.
   assign word_start = power_valid & (power_offset[1:0] == 2'd0);
   assign word_end = power_valid & (power_offset[1:0] == 2'd3);
 
@@ -85,6 +88,7 @@ module map_update (
 
   always_ff @(posedge word_clk) begin
     word_cell <= power_cell;
+    word_fresh <= snap_fresh[power_cell];
     word_hyp <= power_hyp;
     word_index <= power_offset[6:2];
   end
@@ -100,14 +104,15 @@ module map_update (
     buffer <= {power_value[15:4], buffer[35:12]};
   end
 
-  // New word from the old one read three cycles before
-  assign old_word = snap_fresh[word_cell] ? 64'd0 : bank_data[word_index[4:3]];
+  // Leak the old word
+  assign old_word = word_fresh ? 64'd0 : bank_data[word_index[4:3]];
   assign new_word = {leak(old_word[63:48], power_value[15:4]),
                      leak(old_word[47:32], buffer[35:24]),
                      leak(old_word[31:16], buffer[23:12]),
                      leak(old_word[15:0], buffer[11:0])};
 
-  // Register port first, then the dump, both only outside updates and the clear
+  // Arbitrate port and dump reads
+  // The register port wins over the dump, and neither is served during an update or the clear.
   assign port_serve = map_port_req & !map_busy & !(|port_stage);
   assign dump_grant = dump_req & !map_busy & !port_serve;
 
@@ -137,7 +142,7 @@ module map_update (
   assign dump_valid = dump_stage[2];
   assign dump_data = bank_data[dump_bank[2]];
 
-  // Bank access
+  // Issue one bank access
   always_ff @(posedge clk) begin
     if (rst) begin
       access_enable <= 4'd0;
@@ -188,7 +193,8 @@ module map_update (
     access_address <= next_address;
   end
 
-  // Write word, shifted out to the candidates after the write
+  // Hold the write word
+  // After the write it shifts the new bins out to the candidates.
   clock_gate u_write_gate (
     .clk         (clk),
     .enable      (word_end | clear_valid | offer_valid | rst),
@@ -214,7 +220,7 @@ module map_update (
     end
   end
 
-  // Map banks, each read registered beside its bank
+  // Register each read beside its bank
   sram_256x64 u_bank0 (
     .clk        (clk),
     .enable     (access_enable[0]),
@@ -269,7 +275,7 @@ module map_update (
     assign bank_data[bank] = read_word;
   end
 
-  // Offer the four new bins, one a cycle
+  // Offer the new bins one a cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       offer_pending <= 4'd0;
@@ -299,5 +305,11 @@ module map_update (
   assign offer_valid = offer_pending[0];
   assign offer_offset = {offer_word, offer_bin};
   assign offer_value = write_word[15:0];
+
+  // Check the word timing that the four-cycle turnover rests on
+  assert property (@(posedge clk) disable iff (rst)
+    power_valid && (power_offset[1:0] != 2'd0) |-> $past(power_valid));
+  assert property (@(posedge clk) disable iff (rst)
+    power_valid |-> !(port_serve || dump_grant || clear_valid));
 
 endmodule

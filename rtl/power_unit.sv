@@ -54,7 +54,7 @@ module power_unit (
   assign component[2] = drain_real1;
   assign component[3] = drain_imag1;
 
-  // Valid pipeline
+  // Track the valid stages
   always_ff @(posedge clk) begin
     if (rst) begin
       part_valid <= 1'b0;
@@ -69,7 +69,8 @@ module power_unit (
     end
   end
 
-  // Products of the signed top byte and the unsigned middle and bottom bytes
+  // Multiply the bytes of each component
+  // The top byte is signed, and the middle and bottom bytes are unsigned.
   clock_gate u_part_gate (
     .clk         (clk),
     .enable      (drain_valid | rst),
@@ -96,7 +97,8 @@ module power_unit (
     end
   end
 
-  // Squares, taken modulo 2^44 since |x| <= 896 * 4096 keeps them below it
+  // Assemble the squares
+  // They are taken modulo 2^44, which loses nothing because |x| <= 896 x 4096.
   clock_gate u_square_gate (
     .clk         (clk),
     .enable      (part_valid | rst),
@@ -113,7 +115,7 @@ module power_unit (
     end
   end
 
-  // Sum of four squares
+  // Sum the four squares
   clock_gate u_total_gate (
     .clk         (clk),
     .enable      (square_valid | rst),
@@ -139,7 +141,8 @@ module power_unit (
     power_value <= (|shifted[45:16]) ? 16'hFFFF : shifted[15:0];
   end
 
-  // Bins drain in map order, from the first cell that runs (the cell of the first step)
+  // Count bins in map order
+  // The bins drain in map order, from the cell of the first step on.
   always_ff @(posedge clk) begin
     if (rst) begin
       bin <= 12'd0;
@@ -154,7 +157,7 @@ module power_unit (
   assign power_hyp = bin[10:7];
   assign power_offset = bin[6:0];
 
-  // Strongest power of the serving cell, ties keep the first
+  // Keep the strongest serving power
   assign stronger = power_valid & (power_cell == snap_serving) & (power_value > best_power);
 
   clock_gate u_best_gate (

@@ -70,7 +70,7 @@ module ref_feed (
   logic [31:0]      pass_word;
   logic [1:0]       signs;
 
-  // Align with the replayed samples
+  // Delay the steps to meet the samples
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_valid <= 2'd0;
@@ -113,7 +113,7 @@ module ref_feed (
     end
   end
 
-  // Span and gap limits
+  // Derive span and gap limits
   always_ff @(posedge clk) begin
     last_position <= snap_span - 10'd1;
     gap_end <= {1'b0, snap_gap_start} + {1'b0, snap_gap_length};
@@ -123,7 +123,8 @@ module ref_feed (
   assign in_gap = (position >= snap_gap_start) & ({1'b0, position} < gap_end);
   assign word_read = count_valid & in_span & (slot == 4'd0);
 
-  // Position flags, delayed to meet the word read
+  // Flag each position
+  // The flags wait three cycles for the word read.
   always_ff @(posedge clk) begin
     if (rst) begin
       flag_active <= '0;
@@ -143,7 +144,7 @@ module ref_feed (
     flag_slot <= {flag_slot[FLAG_STAGES-2:0], slot};
   end
 
-  // Serve the register port only between updates
+  // Serve the port between updates
   assign port_serve = ref_port_req & !ref_busy & !(|port_stage);
 
   always_ff @(posedge clk) begin
@@ -163,7 +164,7 @@ module ref_feed (
   assign ref_port_done = port_stage[2];
   assign ref_port_read_data = bank_data[port_cell];
 
-  // Bank access, a word of the pass or a port access
+  // Read a word or serve the port
   always_ff @(posedge clk) begin
     if (rst) begin
       access_enable <= 2'd0;
@@ -210,7 +211,7 @@ module ref_feed (
     end
   end
 
-  // Reference banks, each read registered beside its bank
+  // Register each read beside its bank
   sram_64x28 u_bank0 (
     .clk        (clk),
     .enable     (access_enable[0]),
@@ -247,7 +248,7 @@ module ref_feed (
     assign bank_data[bank] = read_word;
   end
 
-  // Unpack the slot of each position
+  // Unpack the position's signs
   assign pass_word = {4'd0, bank_data[flag_cell[FLAG_STAGES-1]]};
   assign signs = pass_word[2 * flag_slot[FLAG_STAGES-1] +: 2];
 

@@ -107,10 +107,10 @@ module sequencer #(
   logic        finish;
   logic [1:0]  fresh;
 
-  // Accept a window start only when idle
+  // Accept a window start when idle
   assign accept = (state == IDLE) & cfg_enable & stream_valid & stream_start;
 
-  // Snapshot
+  // Take the snapshot
   always_comb begin
     if (cfg_span < 10'd8) begin
       span_limited = 10'd8;
@@ -170,12 +170,12 @@ module sequencer #(
     end
   end
 
-  // Last step of a pass, settled long before the first pass
+  // Derive the last step of a pass
   always_ff @(posedge clk) begin
     pass_last <= snap_span + PASS_TAIL;
   end
 
-  // Capture samples 0 to L + 126
+  // Count captured samples
   assign capture_write = accept | ((state == CAPTURE) & stream_valid);
   assign capture_index = accept ? 10'd0 : capture_count;
   assign capture_end = (state == CAPTURE) & stream_valid & (capture_count == capture_last);
@@ -190,7 +190,7 @@ module sequencer #(
     end
   end
 
-  // Pass order: cell, then hypothesis, then base offset
+  // Step through cell, hypothesis and base
   assign pass_end = step_index == pass_last;
   assign next_cell = !step_cell & !snap_skip[1];
   assign last_pass = (step_base == LAST_BASE) & (step_hyp == 4'd15) & !next_cell;
@@ -240,7 +240,8 @@ module sequencer #(
 
   assign step_base_zero = step_base == 7'd0;
 
-  // Start of the update and of each cell's passes, where a skipped cell's list is emptied too
+  // Mark the update and cell starts
+  // A skipped cell's list is emptied at the start of the update.
   always_ff @(posedge clk) begin
     if (rst) begin
       update_start <= 1'b0;
@@ -253,11 +254,11 @@ module sequencer #(
     end
   end
 
-  // Last candidate offer of the update
+  // Spot the last candidate offer
   assign last_offer = offer_valid & (offer_offset == 7'd127) & (offer_hyp == 4'd15) & (offer_cell | snap_skip[1]);
   assign finish = (state == DRAIN) & (last_offer | (snap_skip == 2'b11));
 
-  // State
+  // Advance the state
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= CLEAR;
@@ -306,7 +307,7 @@ module sequencer #(
   assign ref_busy = (state == CAPTURE) | (state == PASSES) | (state == DRAIN);
   assign map_busy = (state == CLEAR) | (state == PASSES) | (state == DRAIN);
 
-  // Update hand-over and counters
+  // Pulse update_done and count
   always_ff @(posedge clk) begin
     if (rst) begin
       update_done <= 1'b0;
@@ -323,7 +324,7 @@ module sequencer #(
     end
   end
 
-  // Fresh flags follow the load bits until an update runs the cell
+  // Follow the load bits
   always_ff @(posedge clk) begin
     if (rst) begin
       fresh <= 2'd0;
