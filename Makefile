@@ -88,7 +88,7 @@ check-floorplan-fails: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 
 # Constraints and taps of the placed design
 early: $(BUILD)/5_scan_stitch.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $<
 
 # Outline from the synthesis, derived once the lane count is chosen and then committed
 outline: $(BUILD)/1_synth.v

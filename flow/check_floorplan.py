@@ -358,7 +358,8 @@ def main():
            + ("; ".join(bad_ranges + high_pins + missing) or "as planned"))
 
     failed = RESULTS.count(False)
-    print(f"{len(RESULTS) - failed} passed, {failed} failed")
+    print(f"check_floorplan: {failed} of {len(RESULTS)} checks failed" if failed else
+          f"check_floorplan: all {len(RESULTS)} checks passed")
     sys.exit(1 if failed else 0)
 
 
