@@ -91,4 +91,6 @@ No clock tree, routing, hold repair or parasitic extraction was run, so the slac
 skew and no extracted wire. The sign-off crossings check, tried by hand on this layout, failed on the
 resets in mode ``func``: synthesis builds the reset synchronizer's test bypass as a consensus
 multiplexer (``OA222``) whose redundant term keeps a structural path from ``rst_n`` to the clock gate
-enables even with ``test_mode`` held at 0. That needs a change in ``reset_sync`` and was not made here.
+enables even with ``test_mode`` held at 0. The same multiplexer written as AND and OR gates came out
+as the same cell, because synthesis keeps a glitch-free shape behind an asynchronous input. The bypass
+therefore needs kit cells placed in ``reset_sync``, or another structure, and no change was made here.
