@@ -108,7 +108,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# Core grid: rails, sparse M5 and M6 straps, M8 and M9 mesh
+# Core grid
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -122,7 +122,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# SRAM grids: the M5 straps cross each macro's M4 supply pins
+# SRAM grids, where the M5 straps cross each macro's M4 supply pins
 lassign $macro_halo halo_x halo_y
 define_pdn_grid -name sram -macro -default -halo [list $halo_x $halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -15,7 +15,7 @@ VT_LIST ?= LVT RVT SLVT
 SS_LIBS := $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt),SS)) $(MACRO_LIBS)
 FF_LIBS := $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt),FF)) $(MACRO_LIBS)
 
-# LEF: technology first, then the cells of each threshold and the macros
+# LEF, technology first, then the cells of each threshold and the macros
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef

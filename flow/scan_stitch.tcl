@@ -29,7 +29,7 @@ foreach inst [concat $flops(clk) $flops(cfg_clk)] {
 }
 puts "Flip-flop pairs kept together: [dict size $leader]"
 
-# Order a group of flip-flops as a loop from the south edge: up the west half, down the east half
+# Order a group of flip-flops as a loop from the south edge, up its west half and down its east half
 proc location {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -60,7 +60,7 @@ proc with_leaders {order} {
     return $chain
 }
 
-# Chains 0 to 14: clk flip-flops in strips from west to east; chain 15: the cfg_clk ones
+# Split the clk flip-flops into 15 strips from west to east for chains 0 to 14, and give chain 15 the cfg_clk ones
 set heads {}
 foreach inst $flops(clk) {
     if {![dict exists $first_stages [$inst getName]]} { lappend heads [concat [location $inst] [list $inst]] }
@@ -77,7 +77,7 @@ for {set chain 0} {$chain < $strips} {incr chain} {
 set cfg_heads [lmap inst $flops(cfg_clk) { if {[dict exists $first_stages [$inst getName]]} continue; set inst }]
 set order(15) [with_leaders [loop_order $cfg_heads]]
 
-# Stitch: scan_in -> SI ... QN -> SI ... QN -> scan_out
+# Stitch each chain from scan_in through SI and QN to scan_out
 set stale {}
 set stitched 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

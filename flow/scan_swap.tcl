@@ -3,8 +3,8 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/netlist.tcl
 
-# Reset synchronizers stay plain: the flip-flops that a reset port reaches through buffers and inverters
-# alone, and the stage behind each
+# Keep the reset synchronizers plain. Their first stages are the flip-flops that a reset port reaches
+# through buffers and inverters alone.
 set synchronizer {}
 foreach port $reset_ports {
     foreach load [plain_loads [[$block findBTerm $port] getNet]] {

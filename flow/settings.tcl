@@ -7,19 +7,19 @@ set site_width 0.054
 # The die edge is 2.16 um outside the core, room for the pins and their first vias.
 set core_margin 2.16
 
-# Macros: halo kept free of rows around every SRAM, in um, x then y.
-# The x halo is the pin channel on the SRAMs' west or east face.
+# Halo kept free of rows around every SRAM, in um, x then y. The x halo is the pin channel on the
+# SRAMs' west or east face, with room for their hold buffers just beyond it.
 set macro_halo {2.7 1.35}
-# Capture pair: distance of its west column from the core's west edge, room for the input registers
+# Distance of the capture pair from the core's west edge, room for the input registers
 set capture_west 16.2
 # Both pairs stand this far above the core's south edge, clear of the scan and clock pins
 set pair_south 16.2
 # Gap between the backs of a pair, and between two banks of one column
 set pair_gap 1.08
 set bank_gap 2.7
-# Map pair: distance of its east column from the core's east edge, room for the power unit and update logic
+# Distance of the map pair from the core's east edge, room for the power unit and update logic
 set map_east 21.6
-# Reference banks: west of the lane array, this far east of the capture pair and below the north edge
+# Reference banks at the head of the lane array, this far east of the capture pair and below the north edge
 set ref_east_of_capture 27.0
 set ref_below_north 21.6
 set ref_gap 2.7
@@ -38,7 +38,7 @@ set south_pins {clk rst_n scan_en test_mode}
 # Scan pins stand in pairs along the south edge, chain 15 (cfg_clk) at the west end, then chains 0 to 14.
 set scan_pin_order {15 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 
-# Power grid: rails on M1 and M2, sparse straps on M5 and M6, mesh on M8 and M9
+# Power grid, rails on M1 and M2, sparse straps on M5 and M6, mesh on M8 and M9
 set rail_width 0.018
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7}
