@@ -61,7 +61,7 @@ module capture (
   end
 
   // Issue a write or a replay read
-  assert property (@(posedge clk) disable iff (rst) !(capture_write && step_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(capture_write && step_valid));
 
   assign access_bank = capture_write ? capture_index[9:8] : replay_index[9:8];
 

@@ -269,7 +269,7 @@ module lane_array #(
   );
 
   // Check that no two lanes finish together
-  assert property (@(posedge clk) disable iff (rst) $onehot0(lane_done));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(lane_done));
 
   always_ff @(posedge drain_clk) begin
     drain_real0 <= gather_real0;

@@ -307,9 +307,9 @@ module map_update (
   assign offer_value = write_word[15:0];
 
   // Check the word timing that the four-cycle turnover rests on
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     power_valid && (power_offset[1:0] != 2'd0) |-> $past(power_valid));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     power_valid |-> !(port_serve || dump_grant || clear_valid));
 
 endmodule
