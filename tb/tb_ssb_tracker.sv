@@ -818,6 +818,7 @@ module tb_ssb_tracker;
     int          tries;
     bit          matched;
     longint      aim_edge;
+    longint      aim_delta;
 
     forever begin
       got = $fscanf(case_file, "%s", op);
@@ -999,12 +1000,12 @@ module tb_ssb_tracker;
         while (!measure_armed) begin
           @(posedge clk);
         end
-        aim_edge = measure_edge + update_last + longint'(value[0]) - 64'h1000;
+        aim_delta = longint'(value[0]) - longint'(4096);
+        aim_edge = measure_edge + update_last + aim_delta;
         while (cycle < aim_edge - 1) begin
           @(posedge clk);
         end
-        $display("[%0d] core reset aimed %0d cycles from the expected first report beat", cycle,
-                 longint'(value[0]) - 64'h1000);
+        $display("[%0d] core reset aimed %0d cycles from the expected first report beat", cycle, aim_delta);
         pulse_resets(1, 8, 0, period_ns - 0.1, 0.0, 1'b0);
 
       end else if (op == "wdfe") begin
