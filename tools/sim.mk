@@ -1,0 +1,41 @@
+# Testbench runs in Verilator and Poppy
+
+BENCH_BUILD ?= build/bench
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(BENCH_RTL) $(wildcard tb/models/*.sv) tb/tb_ssb_tracker.sv
+BENCH_TESTS ?= $(basename $(notdir $(wildcard tests/cases/*.case)))
+BENCH_SEED ?= 1
+
+.PHONY: cases bench bench-poppy
+
+cases:
+	python3 tests/cases/gen_cases.py
+
+$(BENCH_BUILD)/verilator/tb: $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 --top tb_ssb_tracker -Itb \
+		$(BENCH_FILES) --Mdir $(BENCH_BUILD)/verilator -o tb > $(BENCH_BUILD)/verilator/build.log
+
+# Run every case and stop at the first that does not end in BENCH PASS
+bench: $(BENCH_BUILD)/verilator/tb
+	@for test in $(BENCH_TESTS); do \
+		$(BENCH_BUILD)/verilator/tb +test=$$test +period_ns=1 > $(BENCH_BUILD)/$$test.log 2>&1; \
+		result=$$(tail -n 20 $(BENCH_BUILD)/$$test.log | grep BENCH); \
+		echo "bench: $$test $$result"; \
+		[ "$$result" = "BENCH PASS" ] || exit 1; \
+	done
+
+$(BENCH_BUILD)/poppy/files.f: $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)/poppy
+	printf '%s\n' $(BENCH_FILES) > $@
+
+# Poppy runs four-state and exits 1 on a failed assertion
+bench-poppy: $(BENCH_BUILD)/poppy/files.f
+	@for test in $(BENCH_TESTS); do \
+		poppy sim -f $(BENCH_BUILD)/poppy/files.f --top tb_ssb_tracker --timescale 1ns/1ps \
+			--seed $(BENCH_SEED) --threads 1 +test=$$test +period_ns=1 > $(BENCH_BUILD)/poppy/$$test.log 2>&1; \
+		status=$$?; \
+		result=$$(tail -n 20 $(BENCH_BUILD)/poppy/$$test.log | grep BENCH); \
+		echo "bench-poppy: $$test $$result, exit $$status"; \
+		[ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || exit 1; \
+	done
