@@ -928,6 +928,11 @@ module tb_ssb_tracker;
           @(posedge clk);
         end
 
+      end else if (op == "inreport") begin
+        if (beat_queue.size() == 0) begin
+          fail("the report ended before the operations meant to fall inside it");
+        end
+
       end else if (op == "inwindow") begin
         if (stream_queue.size() == 0) begin
           fail("the capture ended before the operations meant to fall inside it");

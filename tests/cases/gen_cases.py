@@ -566,6 +566,13 @@ def case_requests():
     case.status()
     case.check_results()
 
+    case.note("serving cell skipped: the loops stay")
+    case.write(sm.CTRL, ENABLE | TRACK | REPORT | LOAD0)
+    case.window(samples(26, 64))
+    case.check_results()
+    case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+    case.status()
+
     case.note("window starts during the loop update and while the report is unsent")
     window = case.open_window(samples(27, 63), period=1)
     case.ready(1)
@@ -718,6 +725,19 @@ def case_backpressure():
     case.note("next report carries the missed count")
     case.window(samples(12))
     case.check_results()
+
+    case.note("dump without a report, with map reads while it runs at full rate")
+    case.write(sm.CTRL, ENABLE | TRACK | DUMP)
+    case.open_window(samples(50), period=1)
+    case.emit("wvalid")
+    for cell, hyp, offset in ((0, 2, 50), (1, 9, 77), (0, 15, 3), (1, 4, 127), (0, 8, 96), (1, 1, 32)):
+        address = sm.MAP + (cell << 11) + (hyp << 7) + offset
+        case.read_queued(address, mask=0xFFFF,
+                         later=lambda cell=cell, hyp=hyp, offset=offset: case.model.map_bin(cell, hyp, offset))
+    case.join()
+    case.emit("inreport")
+    case.close_window()
+    case.check_results()
     return case
 
 
@@ -845,7 +865,15 @@ def case_extremes():
         case.write(sm.REF + sm.REF_WORDS + word, ones[word])
     case.configure(span=1023, pshift=0, thresh=1, freq=[0, 0x7FFF0000, 0x80000000, 0x40000000],
                    rate=[0, 0, 0x00004000, 0xFFFFC000], ctrl=ENABLE | TRACK | REPORT | DUMP)
-    case.window(constant_samples(896 + OFFSETS - 1, -2048, -2048, -2048, -2048))
+    case.note("window starts on every cycle of the update saturate MISSED")
+    case.open_window(constant_samples(896 + OFFSETS - 1, -2048, -2048, -2048, -2048))
+    case.close_window(wait=False)
+    case.emit("sjoin")
+    case.flood_counted_by_bench(2, 0)
+    case.emit("wbeats", 0)
+    case.emit("wdfe", 0)
+    case.wait_idle()
+    case.read(sm.MISSED)
     case.check_results()
     case.read(sm.MAP + 5)
 
@@ -858,6 +886,13 @@ def case_extremes():
     case.window(corner_samples(rng, count))
     case.check_results()
     case.configure(gap=gap_word(1023, 1023), pshift=63)
+    case.window(corner_samples(rng, count))
+    case.check_results()
+    case.note("threshold at its largest, met by a saturated power and missed by a small one")
+    case.configure(gap=0, pshift=0, thresh=0xFFFF)
+    case.window(corner_samples(rng, count))
+    case.check_results()
+    case.configure(pshift=40)
     case.window(corner_samples(rng, count))
     case.check_results()
 
@@ -1212,8 +1247,8 @@ def case_reset_port():
         return mix(count, cell_signal(references[0], length, count, offset, 900, hyp_step(freq[1])),
                    noise(rng, count, 30))
 
-    # The held access may count as issued, so the next access may wait for the end of the update.
-    # The report is held back to keep STATUS at loops or report in that case.
+    # A held access has not been issued to its SRAM, so the reset drops it and the next access
+    # runs at once. The report is held back so that a late access would read loops or report.
     case.note("configuration reset while a reference write is held by an update")
     old_word = case.model.reference[0][0]
     case.ready(1)
@@ -1223,13 +1258,14 @@ def case_reset_port():
     case.emit("sjoin")
     case.emit("wait", 1500)
     case.reset(2, cfg_ps=4100)
-    case.read(sm.STATUS, UPDATE, 0x1F, 0x08)
-    case.read(sm.REF, old_word, FULL, 0x5A5A5A5)
+    case.read(sm.STATUS, UPDATE, 0x1F)
+    case.read(sm.REF, old_word)
     case.ready(0)
     case.emit("wbeats", 0)
     case.emit("wdfe", 0)
     case.wait_idle()
-    case.read(sm.REF, old_word, FULL, 0x5A5A5A5)
+    case.read(sm.REF, old_word)
+    case.note("restore the reference word, so that a kept write does not spread to later windows")
     case.write(sm.REF, old_word)
     case.check_results()
 
@@ -1242,7 +1278,7 @@ def case_reset_port():
     case.emit("wait", 1500)
     case.reset(2, cfg_ps=2700)
     case.read(sm.ID)
-    case.read(sm.STATUS, UPDATE, 0x1F, 0x08)
+    case.read(sm.STATUS, UPDATE, 0x1F)
     case.ready(0)
     case.emit("wbeats", 0)
     case.emit("wdfe", 0)
