@@ -3,8 +3,8 @@ include = "signoff/ssb_tracker.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/ssb_tracker.v"
-def = "build/flow/place/ssb_tracker.def"
+synth = "build/flow/1_synth.v"
+def = "build/flow/7_detail_place.def"
 
 # Modes
 [[mode]]
