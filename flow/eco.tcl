@@ -1,0 +1,82 @@
+# Timing repair on the routed design
+
+source $::env(FLOW_DIR)/open_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS)
+
+# Read sign-off's parasitics for each corner where given, else extract the routed wires afresh
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
+    }
+} else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(STAGE_OUT).spef
+    read_spef $::env(STAGE_OUT).spef
+}
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "Before the repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Pass a design that meets both on unchanged. The hold margin is smaller than before routing, because the
+# wires are now extracted.
+set hold_margin 2
+if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+    puts "Nothing to repair"
+    write_db $::env(STAGE_OUT).odb
+    write_def $::env(STAGE_OUT).def
+    write_verilog $::env(STAGE_OUT).v
+    exit
+}
+
+# Note each cell's master and place, to find the nets that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair setup, then hold
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Take the wires off every net whose pins were added, resized or moved, and route those nets again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "Nets routed again: [dict size $touched]"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "Antenna violations: $antennas"
+
+# Save before any extraction
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v
