@@ -5,6 +5,7 @@ module reg_file #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   port_reset,
   input  logic                   scan_en,
 
   input  logic                   access_start,
@@ -88,6 +89,7 @@ module reg_file #(
   logic        held_write;
   logic [11:0] held_address;
   logic [31:0] held_data;
+  logic [2:0]  drop_count;
   logic [5:0]  index;
   logic        register_write;
   logic        held_clk;
@@ -103,10 +105,24 @@ module reg_file #(
       access_busy <= 1'b1;
     end else if (register_pending || ref_port_done || map_port_done) begin
       access_busy <= 1'b0;
+    end else if (drop_count == 3'd1) begin
+      access_busy <= 1'b0;
     end
   end
 
-  // Keep an own copy of the access, so one already issued survives a reset of the port
+  // Drop a held SRAM access at a reset of the port. One that its unit took
+  // in the same cycle still completes within three cycles, so stay busy for five.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_count <= 3'd0;
+    end else if (port_reset && (ref_port_req || map_port_req)) begin
+      drop_count <= 3'd5;
+    end else if (drop_count != 3'd0) begin
+      drop_count <= drop_count - 3'd1;
+    end
+  end
+
+  // Keep an own copy of the access, so one already issued to its SRAM survives a reset of the port
   clock_gate u_held_gate (
     .clk         (clk),
     .enable      (access_start || rst),
@@ -140,6 +156,8 @@ module reg_file #(
   always_ff @(posedge clk) begin
     if (rst) begin
       ref_port_req <= 1'b0;
+    end else if (port_reset) begin
+      ref_port_req <= 1'b0;
     end else if (access_start && is_reference) begin
       ref_port_req <= 1'b1;
     end else if (ref_port_done) begin
@@ -149,6 +167,8 @@ module reg_file #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      map_port_req <= 1'b0;
+    end else if (port_reset) begin
       map_port_req <= 1'b0;
     end else if (access_start && is_map && !access_write) begin
       map_port_req <= 1'b1;

@@ -142,6 +142,7 @@ module ssb_tracker #(
   ) u_regs (
     .clk                 (clk),
     .rst                 (rst),
+    .port_reset          (port_reset),
     .scan_en             (scan_en),
     .access_start        (access_start),
     .access_write        (access_write),
