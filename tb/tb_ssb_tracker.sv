@@ -156,8 +156,6 @@ module tb_ssb_tracker;
     core_free <= core_sync[0] ? 0 : core_free + 1;
     if (core_sync[0]) begin
       core_held <= core_sync[1] ? core_held + 1 : 1;
-    end
-    if (core_sync[0]) begin
       core_seen <= 1'b1;
     end
   end
@@ -167,8 +165,6 @@ module tb_ssb_tracker;
     cfg_free <= cfg_sync[0] ? 0 : cfg_free + 1;
     if (cfg_sync[0]) begin
       cfg_held <= cfg_sync[1] ? cfg_held + 1 : 1;
-    end
-    if (cfg_sync[0]) begin
       cfg_seen <= 1'b1;
     end
   end
@@ -437,7 +433,7 @@ module tb_ssb_tracker;
       if (flood_on) begin
         case (flood_mode)
           0: flood_on = longint'(flood_sent) < flood_limit;
-          2: flood_on = !report_seen;
+          1: flood_on = !report_seen;
           default: flood_on = cycle < release_cycle + flood_limit;
         endcase
         if (!flood_on) begin
@@ -783,11 +779,6 @@ module tb_ssb_tracker;
       end
     end
   end
-
-  task automatic read_caps();
-    queue_access(1'b0, 16'h0001, '0, '0, '0, '0, 0, 0, 0);
-    wait_accesses();
-  endtask
 
   int          case_file;
   logic [127:0] op;

@@ -308,6 +308,7 @@ class Case:
                     self.model.miss()
 
     def flood_counted_by_bench(self, mode, limit):
+        # Mode 1 runs until a report beat is valid, mode 2 until limit cycles after the last core reset
         self.emit("flood", mode, limit, 1)
         self.emit("fjoin")
 
@@ -578,7 +579,7 @@ def case_requests():
     case.ready(1)
     case.close_window(wait=False)
     case.emit("sjoin")
-    case.flood_counted_by_bench(2, 0)
+    case.flood_counted_by_bench(1, 0)
     case.flood(100)
     case.pending(7)
     case.ready(2, 100)
@@ -869,7 +870,7 @@ def case_extremes():
     case.open_window(constant_samples(896 + OFFSETS - 1, -2048, -2048, -2048, -2048))
     case.close_window(wait=False)
     case.emit("sjoin")
-    case.flood_counted_by_bench(2, 0)
+    case.flood_counted_by_bench(1, 0)
     case.emit("wbeats", 0)
     case.emit("wdfe", 0)
     case.wait_idle()
@@ -1046,7 +1047,7 @@ def case_resets():
     case.emit("wack")
     case.model.core_reset()
     case.model.write(sm.CTRL, ENABLE | TRACK | REPORT)
-    case.flood_counted_by_bench(3, 200)
+    case.flood_counted_by_bench(2, 200)
     case.join()
     case.read(sm.MISSED)
     case.wait_idle()
