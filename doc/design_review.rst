@@ -1,0 +1,170 @@
+SSB sync tracker design review
+==============================
+
+The architecture plan was reviewed before design work by working concrete
+cases through it, and again later by a second reading of the plan against the
+requirements. Each finding below was shown with a failing case, fixed in the
+plan or the specification, and given a test or run. No requirement was eased.
+Bench runs are named by their ``+test=`` plusarg (see the testbench's
+README), and model tests by their file and function.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A reference write is held by an update, ``cfg_rst_n`` pulses and the
+       host reads a status register at once; the old write then completes the
+       read. Or a core reset clears the read data between the core's
+       acknowledge and its capture, or a slow request repeats the access.
+     - high
+     - The core latches the access when it accepts it. The core-side half of
+       the port is reset only by the configuration reset, synchronized into
+       ``clk``. A configuration reset drops an accepted access that is not yet
+       issued, and after any reset the configuration side waits for the
+       core's acknowledge to be low.
+     - bench runs ``resets``, ``reset_lengths`` and ``reset_port``: each
+       reset alone in mid-traffic and at its minimum length, in every cycle of
+       a transfer, including a held access and every point of the
+       acknowledge's crossing, each followed by an access in the first cycle
+       after the reset
+   * - R2
+     - Sample (2,047, 2,047) at 45 degrees gives I = 2,894, which wraps in 12
+       bits and flips the sign of ``A`` in every lane.
+     - medium
+     - 13-bit derotated I and Q, 14-bit ``A`` and ``B``, table amplitude
+       2,047.
+     - bench run ``extremes`` (full scale at every phase octant, I = Q =
+       -2,048 at ``L`` = 896); model tests of the derotation and accumulator
+       widths
+   * - R3
+     - At 48 lanes a pass replays past the captured samples; at 64 lanes a
+       gap of two cycles a pass misses the cycle bound.
+     - medium
+     - ``LANES`` is 16, 32 or 64, passes run back to back, and fill and drain
+       take at most 64 cycles an update.
+     - bench run ``workload`` at ``L`` = 896, which asserts the bound and
+       prints ``FIGURE update_cycles``
+   * - R4
+     - ``L`` changes from 804 to 896 during a capture, so 92 offsets
+       correlate against samples that were never written.
+     - medium
+     - The snapshot is taken when a window start is accepted and holds
+       through its capture and update.
+     - bench run ``snapshot``: every configuration register written during a
+       capture and during an update
+   * - R5
+     - The host holds ``m_axis_tready`` low through a dump while a window is
+       accepted, so the dump mixes two updates.
+     - medium
+     - A window start is ignored and counted while a report or dump is
+       unsent.
+     - bench run ``backpressure``: dump checked against the model, missed
+       windows counted
+   * - R6
+     - ``rst_n`` falls just before an edge while ``s_axis_tvalid`` is high and
+       ``s_axis_tready`` is still high; gated registers miss the synchronous
+       reset.
+     - medium
+     - Handshake outputs are gated by the registered reset, and every clock
+       gate's enable includes the reset.
+     - bench runs ``reset_edges`` (each reset asserted just before an edge
+       with a transfer offered on every port) and ``reset_lengths``; the
+       four-state simulation of the netlist
+   * - R7
+     - With ``scan_en`` held at 1 in the flow, no edge passes the clock gates,
+       so shift-mode hold goes unrepaired.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free; only
+       the sign-off modes hold them.
+     - the constraints and the flow; shift-mode hold at FF in the full
+       sign-off run
+   * - R8
+     - An outline derived at 32 lanes gives 68% starting utilization at 64
+       lanes, or 51% at 16.
+     - low
+     - The lane count is chosen at the first synthesis, and the outline is
+       derived from it.
+     - the floorplan check in CI, which measures starting utilization
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - After a handover the loops steer on the leaky map, where the new
+       serving cell's old bin still wins, so each update shifts the DFE again
+       and the peak leaves the 128-offset window.
+     - high
+     - The loops steer on the serving cell's strongest power of the current
+       update. The map and lists serve detection and reports.
+     - model tests ``test_loops.py::test_handover_keeps_new_cell_in_window``
+       (closed loop) and ``test_handover_on_the_map_would_lose_the_cell``
+       (the rejected rule fails); bench run ``handover``
+   * - S2
+     - ``cfg_rst_n`` falls 20 ps before an edge while an access is issued.
+       The address register sees the reset and the issue strobe does not, so
+       zero is written to address 0. ``rst_n`` likewise cuts
+       ``s_axis_tready`` in mid-cycle.
+     - high
+     - Each reset is synchronized for assertion as well as release by two
+       flip-flops of the receiving clock. Resets, gate enables and port
+       gating come only from that registered output, and the minimum reset
+       lengths count the extra cycles.
+     - sign-off crossings check (the raw reset reaches only synchronizer
+       chains), which failed until the test bypass was built from kit cells;
+       bench runs ``reset_edges`` (glitches that no edge samples) and
+       ``reset_lengths``
+   * - S3
+     - A new target's reference is loaded while a window's capture ends
+       half-way through, so a pass correlates half old and half new words,
+       and the old target's map peak then stands for the new target.
+     - high
+     - Reference accesses are held from window acceptance to update end. A
+       load bit per cell skips the cell, and its fresh flag makes the next
+       update start its map from zero.
+     - bench runs ``handover`` (reference reloaded under a load bit) and
+       ``requests`` (held reference accesses); model test
+       ``test_skip_fresh_and_snapshot``
+   * - S4
+     - A cell 20 dB below full scale gives a summed power of 4.7e10, which
+       truncates to ``p`` = 10, so its map bin stays zero.
+     - medium
+     - A right shift of the summed power (``PSHIFT``) is taken in the
+       snapshot, followed by saturation to 16 bits.
+     - bench runs ``handover`` (weak cell found with a suitable shift) and
+       ``extremes`` (shifts 0 and 63); model test of the weak-cell figure
+   * - S5
+     - One rate step of the 32-bit frequency is 13.7 kHz/s, five times the
+       steepest real Doppler rate, so the rate fed forward is arbitrary.
+     - medium
+     - The NCO frequency has 16 fraction bits below the phase, so one rate
+       step is 53.6 Hz/s. The rate fed forward is integrated from the
+       frequency error across windows.
+     - model tests ``test_rate_step_resolves_real_doppler_rate`` and
+       ``test_frequency_loop_learns_the_rate``; bench run ``workload``
+       (bit-exact loop values)
+   * - S6
+     - A register-port map read during a dump either collides with the dump's
+       read of the same bank or waits for the dump, which can hang the port
+       while ``m_axis_tready`` is low.
+     - medium
+     - A register-port map read takes the bank for one cycle between dump
+       reads and never waits for ``m_axis_tready``.
+     - bench run ``backpressure`` (map reads during a held dump)
