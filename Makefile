@@ -19,12 +19,14 @@ STAMP := python3 flow/stamp.py
 
 include flow/platform.mk
 include tools/tools.mk
+include tools/sim.mk
+include tools/checks.mk
 
 export TOP THREADS OUTLINE SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS DONT_USE
 export FLOW_DIR := flow
 export REPORTS := $(BUILD)/reports
 
-.PHONY: all synth floorplan place detail report picture equivalence check-floorplan check-floorplan-fails early outline ci FORCE
+.PHONY: all synth floorplan place detail report picture equivalence check-floorplan check-floorplan-fails early outline model-test function placed-checks ci FORCE
 all: report picture
 
 $(BUILD)/logs $(BUILD)/reports:
@@ -95,7 +97,19 @@ outline: $(BUILD)/1_synth.v
 	python3 flow/derive_outline.py --cells $(BUILD)/1_synth/cells.rpt --lanes $(LANES) --unscanned 6 --output $(OUTLINE) \
 		--lef $(CELL_LEFS) $(MACRO_LEFS)
 
+# Model self-tests
+model-test:
+	python3 -m pytest -q model
+
+# Design description, testbench and mutants, judged by the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_function --only lock,design,bench,mutants
+
+# Scan shift and four-state reset run on the stitched netlist
+placed-checks: $(BUILD)/5_scan_stitch.v
+	$(MAKE) check-scan check-reset CHECK_NETLIST=$(BUILD)/5_scan_stitch.v
+
 # What CI runs on every landing
-ci: place equivalence check-floorplan check-floorplan-fails early
+ci: model-test function place equivalence check-floorplan check-floorplan-fails placed-checks early
 
 FORCE:
