@@ -6,7 +6,7 @@ BENCH_FILES := $(BENCH_RTL) $(wildcard tb/models/*.sv) tb/tb_ssb_tracker.sv
 BENCH_TESTS ?= $(basename $(notdir $(wildcard tests/cases/*.case)))
 BENCH_SEED ?= 1
 
-.PHONY: cases bench bench-poppy
+.PHONY: cases bench bench-poppy bench-random
 
 cases:
 	python3 tests/cases/gen_cases.py
@@ -37,5 +37,18 @@ bench-poppy: $(BENCH_BUILD)/poppy/files.f
 		status=$$?; \
 		result=$$(tail -n 20 $(BENCH_BUILD)/poppy/$$test.log | grep BENCH); \
 		echo "bench-poppy: $$test $$result, exit $$status"; \
+		[ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Every case in Poppy from a random start state of the design, whose assertions are dropped because
+# a random state may hold the synchronized reset low before the pin has been sampled
+bench-random: $(BENCH_BUILD)/poppy/files.f
+	@for test in $(BENCH_TESTS); do \
+		poppy sim -f $(BENCH_BUILD)/poppy/files.f --top tb_ssb_tracker --timescale 1ns/1ps \
+			--seed $(BENCH_SEED) --threads 1 --two-state=random:$(BENCH_SEED) --two-state-module ssb_tracker \
+			--two-state-no-assert +test=$$test +period_ns=1 > $(BENCH_BUILD)/poppy/$$test.random.log 2>&1; \
+		status=$$?; \
+		result=$$(tail -n 20 $(BENCH_BUILD)/poppy/$$test.random.log | grep BENCH); \
+		echo "bench-random: $$test $$result, exit $$status"; \
 		[ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || exit 1; \
 	done
