@@ -110,6 +110,6 @@ placed-checks: $(BUILD)/5_scan_stitch.v
 	$(MAKE) check-scan check-reset CHECK_NETLIST=$(BUILD)/5_scan_stitch.v
 
 # What CI runs on every landing
-ci: model-test function place equivalence check-floorplan check-floorplan-fails placed-checks early
+ci: model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early
 
 FORCE:
