@@ -6,10 +6,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS)
 
-# Read sign-off's parasitics for each corner where given, else extract the routed wires afresh
+# Read sign-off's parasitics for each corner where given, else extract the routed wires afresh. Given files
+# must come from this same routed layout.
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
+    foreach {corner name} {slow SS fast FF} {
+        read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $name.spef]
     }
 } else {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -37,7 +38,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup, then hold
+# Repair setup, then hold, with any fillers taken out to make room
+remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
