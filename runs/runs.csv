@@ -1,2 +1,7 @@
 run,record,stage,lanes,cells,wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_um2,design_area_um2,utilization_pct,slvt_pct
 placement-trial,runs/placement-trial.rst,detailed placement,32,45190,0.0112,0,-0.0105,0.0985,not routed,22671.8,12953,57,9.2
+backend-first-pass,runs/backend-first-pass.rst,global route on the committed floorplan,32,51102,0.0123,0,0.0054,0,not routed,22671.8,13490,60,7.4
+backend-first-pass,runs/backend-first-pass.rst,clock tree,32,48718,0.0234,0,0.0060,,not routed,22671.8,13350,59,7.1
+backend-first-pass,runs/backend-first-pass.rst,global route,32,49715,0.0163,0,0.0060,0,not routed,22671.8,13432,59,6.9
+backend-first-pass,runs/backend-first-pass.rst,routed ECO and fill,32,49914,0.0262,0,0.0056,0,0,22671.8,13448,59,6.9
+backend-first-pass,runs/backend-first-pass.rst,sign-off,32,49914,0.0320,0,0.0057,0,46,22671.8,13448,59.3,6.9
