@@ -830,6 +830,21 @@ def case_handover():
     case.write(sm.PSHIFT, found)
     case.window(weak)
     case.check_results()
+
+    # Only the rate-free hypothesis of the highest frequency fits the cell, so its bin is the last one run
+    case.note("strongest power in the last bin of the serving cell's last pass")
+    last_freq = [0xC0000000, 0x00000000, 0x80000000, 0x40000000]
+    last_rate = [0x00800000, 0x01000000, 0xFF000000, 0x00000000]
+    case.configure(pshift=24, freq=last_freq, rate=last_rate)
+    for serving, words, ctrl in ((1, references[1], ENABLE | TRACK | REPORT | SERVING),
+                                 (0, references[2], ENABLE | TRACK | REPORT | LOAD1)):
+        case.write(sm.CTRL, ctrl)
+        last = mix(count, cell_signal(words, length, count, OFFSETS - 1, 900, hyp_step(last_freq[3])),
+                   noise(rng, count, 20))
+        case.window(last)
+        if case.model.best()[1:] != (OFFSETS - 1, sm.HYPOTHESES - 1):
+            raise ValueError(f"strongest power of cell {serving} not in the last bin: {case.model.best()}")
+        case.check_results()
     return case
 
 
