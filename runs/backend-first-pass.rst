@@ -76,17 +76,18 @@ Sign-off
 --------
 
 The whole run ended ``SIGNOFF FAIL`` with 24 checks passed. Slack passed in both modes at all three
-corners:
+corners, and the total negative slack is zero everywhere:
 
-=====  =====  =============  ============
-Mode   Corner Setup WNS      Hold WNS
-=====  =====  =============  ============
-func   SS     +32.0 ps       +23.3 ps
-func   TT     +171.6 ps      +14.5 ps
-func   FF     +243.4 ps      +5.7 ps
-shift  SS     +7,532.0 ps    +23.3 ps
-shift  FF     +7,727.7 ps    +5.7 ps
-=====  =====  =============  ============
+=====  ======  ===========  ========
+Mode   Corner  Setup WNS    Hold WNS
+=====  ======  ===========  ========
+func   SS      +32.0 ps     +23.3 ps
+func   TT      +171.6 ps    +14.5 ps
+func   FF      +243.4 ps    +5.7 ps
+shift  SS      +7,532.0 ps  +23.3 ps
+shift  TT      +7,658.2 ps  +14.5 ps
+shift  FF      +7,727.7 ps  +5.7 ps
+=====  ======  ===========  ========
 
 The worst setup path runs from ``m_axis_tready`` to ``u_report.fifo_count[2]``, and the worst hold
 path from ``cfg_addr[12]`` to its request register at FF. Routing, LVS, clocks, grid, crossings,
@@ -104,6 +105,31 @@ sparse M5 straps, but the standard cells also reach 19 mV, so the grid is short 
 markers sit where M6 straps join the M9 mesh: the via array from M6 leaves a landing 1.39 um wide on
 M7, where the deck allows 0.64 um. The ports listed lack a buffer because no stage inserts one. None of
 the three is in the back-end stages, and each needs a change in the floorplan or repair scripts.
+
+Grid and port buffers
+---------------------
+
+Two more copies tried the changes that these failures ask for, in the floorplan and repair scripts,
+and were judged with ``--only``. The first added M7 straps of 0.544 um at a pitch of 10.8 um, joined
+M6 to M7 (cut pitch 0.34 by 0.08 um), M7 to M8 and M8 to M9 in place of the stack from M6 to M9,
+halved the pitch of the M5 and M6 straps to 5.4 um, and put a buffer on every port before repair.
+The second also gave each SRAM its own M5 straps at 2.16 um, joined to M6.
+
+======================  ==========  ===============  ===============
+Figure                  First pass  Straps, buffers  SRAM straps too
+======================  ==========  ===============  ===============
+Drop, worst (VDD)       7.9%        3.6%             4.5%
+Drop at standard cells  19.1 mV     9.4 mV           (not taken)
+M7.W.2 markers          46          0                0
+Ports without a buffer  54          0                (not taken)
+Setup WNS, final stage  +26.2 ps    +16.4 ps         +21.5 ps
+Hold WNS, final stage   +5.6 ps     +5.1 ps          +5.2 ps
+======================  ==========  ===============  ===============
+
+With the denser straps only the two reference banks stay over 2.5% (22.6 and 20.9 mV). Each draws
+3.8 mW in the drop analysis, the 1 mW estimate and 2.8 mW from its Liberty view, through M4 supply
+pins that span 14.6 um. Straps of their own over all SRAMs made the drop worse, so the reference banks
+need another way up from M4.
 
 Not checked
 -----------

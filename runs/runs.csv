@@ -5,3 +5,4 @@ backend-first-pass,runs/backend-first-pass.rst,clock tree,32,48718,0.0234,0,0.00
 backend-first-pass,runs/backend-first-pass.rst,global route,32,49715,0.0163,0,0.0060,0,not routed,22671.8,13432,59,6.9
 backend-first-pass,runs/backend-first-pass.rst,routed ECO and fill,32,49914,0.0262,0,0.0056,0,0,22671.8,13448,59,6.9
 backend-first-pass,runs/backend-first-pass.rst,sign-off,32,49914,0.0320,0,0.0057,0,46,22671.8,13448,59.3,6.9
+backend-first-pass,runs/backend-first-pass.rst,routed ECO and fill with denser straps and port buffers,32,49927,0.0164,0,0.0051,0,0,22671.8,13441,59,7.3
