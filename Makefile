@@ -21,6 +21,7 @@ include flow/platform.mk
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
+include flow/backend.mk
 
 export TOP THREADS OUTLINE SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS DONT_USE
 export FLOW_DIR := flow
@@ -103,7 +104,7 @@ model-test:
 
 # Design description, testbench and mutants, judged by the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_function --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_function --only lock,design,bench,coverage,mutants
 
 # Scan shift and four-state reset run on the stitched netlist
 placed-checks: $(BUILD)/5_scan_stitch.v

@@ -49,15 +49,7 @@ $(BUILD)/routed.png: $(BUILD)/14_final.odb flow/picture.tcl
 		flow/picture.tcl 2>&1 | tee $(BUILD)/logs/routed_picture.log
 routed-picture: $(BUILD)/routed.png
 
-# Sign-off configuration with the files of this build in its [files] table
-SIGNOFF_BUILD_CONFIG := $(BUILD)/signoff_config/ssb_tracker.toml
-$(SIGNOFF_BUILD_CONFIG): $(SIGNOFF_CONFIG) flow/backend.mk
-	mkdir -p $(@D)
-	sed '/^\[files\]/,/^$$/d' $(SIGNOFF_CONFIG) > $@
-	printf '\n[files]\nsynth = "%s"\ndef = "%s"\ngds = "%s"\n' $(BUILD)/1_synth.v $(BUILD)/14_final.def \
-		$(BUILD)/14_final.gds >> $@
-	signoff validate $@
-
-# Whole sign-off: both modes, slow and fast corners, extracted parasitics
-signoff: $(BUILD)/1_synth.v $(BUILD)/14_final.odb $(BUILD)/14_final.gds $(SIGNOFF_BUILD_CONFIG)
-	signoff run $(SIGNOFF_BUILD_CONFIG) -j $(BACKEND_THREADS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/logs/signoff.log
+# Whole sign-off, both modes, slow and fast corners with extracted parasitics, then the project's own checks
+signoff: $(BUILD)/1_synth.v $(BUILD)/14_final.odb $(BUILD)/14_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/logs/signoff.log; \
+		status=$$?; $(MAKE) -k checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]

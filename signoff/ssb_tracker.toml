@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/7_detail_place.def"
+def = "build/flow/14_final.def"
+gds = "build/flow/14_final.gds"
 
 # Modes
 [[mode]]
