@@ -138,7 +138,7 @@ demonstrations take 76 s.
 Not checked
 -----------
 
-Neither the specification nor the plan gives a limit for clock skew, insertion delay or final
+The specification gives no limit for clock skew, insertion delay or final
 utilization, so those figures are reported without a verdict until one is set
 (``CLOCK_SKEW_MAX``, ``CLOCK_INSERTION_MAX``). The constraints set no clock-path slew limit, so the
 tree slew is reported the same way. The clock check has run on the routed trial only, not yet on a
