@@ -520,8 +520,30 @@ Floorplan
 ---------
 
 The outline is derived from the first synthesis at the chosen lane count, and
-is fixed at RTL freeze. The derivation and the figures are recorded in the run
-records; this section gives the arrangement.
+is fixed at RTL freeze. Synthesis gave 31,104 cells at 16 lanes, 43,400 at 32
+and 65,934 at 64, so 32 lanes come nearest the planned 50,000. At 32 lanes the
+standard cells take 6,313.8 um2, the scan swap adds 589.3 um2 and the ten SRAMs
+take 5,793.5 um2. At 56% starting utilization (standard cells of the
+scan-inserted netlist and SRAMs over the core) and 1.2:1 this gives 22,672 um2,
+which the placement grid rounds to 3,055 sites by 509 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 164.970 um
+     - 137.430 um
+     - 22,671.8 um2
+   * - Die
+     - 169.290 um
+     - 141.750 um
+     - 23,996.9 um2
+
+The same core would start at 72% with 64 lanes and at 48% with 16.
 
 Data flows from west to east. The capture banks stand as a back-to-back pair of
 columns near the west edge, the western column in R0 with its pins facing the
