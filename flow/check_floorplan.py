@@ -51,6 +51,30 @@ def read_lef(paths):
     return cells
 
 
+def macro_pin_rows(paths, layer):
+    rows = {}
+    for path in paths:
+        cell = pin = current = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                cell = words[1]
+            elif words[0] == "PIN" and cell:
+                pin = words[1]
+            elif words[0] == "USE" and pin:
+                if words[1] in ("POWER", "GROUND"):
+                    pin = None
+            elif words[0] == "LAYER" and pin:
+                current = words[1]
+            elif words[0] == "RECT" and pin and current == layer:
+                rows.setdefault(cell, set()).add((float(words[2]) + float(words[4])) / 2)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = current = None
+    return rows
+
+
 def section(text, name):
     found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
     if not found:
@@ -62,6 +86,8 @@ def read_def(path, placed):
     text = open(path).read()
     design = {"path": path}
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["tracks"] = {layer: (int(start), int(step)) for start, step, layer in
+                        re.findall(r"^TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M)}
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
     design["rows"] = [(int(x), int(y), int(count), int(step))
@@ -177,6 +203,21 @@ def main():
              and (component["x"] - core[0]) % site_width == 0 and (component["y"] - core[1]) % row_height == 0]
     report("macro placement", len(macros) == 10 and len(legal) == 10,
            f"{len(legal)} of {len(macros)} SRAMs fixed, R0 or MY, inside the core and on the grid")
+
+    # SRAM signal pins on M4 tracks, since the router reaches no pin between them
+    pin_rows = macro_pin_rows(args.lef, "M4")
+    start, step = placed["tracks"].get("M4", (None, None))
+    off_track = []
+    pin_count = 0
+    for name, component in macros.items():
+        for row in pin_rows.get(component["master"], ()):
+            pin_count += 1
+            if step is None or (component["y"] + round(row * units) - start) % step:
+                off_track.append(name)
+                break
+    report("macro tracks", step is not None and pin_count > 0 and not off_track,
+           f"{len(macros) - len(off_track)} of {len(macros)} SRAMs with every M4 pin row on a track"
+           + (f", off: {', '.join(sorted(off_track)[:4])}" if off_track else ""))
 
     groups = {}
     for name in macros:

@@ -45,6 +45,12 @@ puts "Found [array size sram] SRAMs"
 proc on_sites {offset} { expr {round($offset / $::site_width) * $::site_width} }
 proc on_rows {offset} { expr {round($offset / $::row_height) * $::row_height} }
 
+# Snap an SRAM's core-relative row offset to the rows where its M4 pins lie on tracks
+proc on_macro_rows {offset} {
+    set step [expr {$::row_height * $::macro_row_step}]
+    expr {round($offset / $step) * $step}
+}
+
 # Sizes of the two macro kinds
 set big [[$block findInst $sram(u_capture,0)] getMaster]
 set big_width [expr {[$big getWidth] / 1000.0}]
@@ -53,8 +59,8 @@ set small [[$block findInst $sram(u_ref,0)] getMaster]
 set small_height [expr {[$small getHeight] / 1000.0}]
 
 # Capture pair near the west edge, its west column (R0) facing the input registers, its east one (MY) the derotator
-set lower_y [expr {$core_y0 + [on_rows $pair_south]}]
-set upper_y [expr {$core_y0 + [on_rows [expr {$pair_south + $big_height + $bank_gap}]]}]
+set lower_y [expr {$core_y0 + [on_macro_rows $pair_south]}]
+set upper_y [expr {$core_y0 + [on_macro_rows [expr {$pair_south + $big_height + $bank_gap}]]}]
 set west_x [expr {$core_x0 + [on_sites $capture_west]}]
 set east_x [expr {$core_x0 + [on_sites [expr {$capture_west + $big_width + $pair_gap}]]}]
 place_macro -macro_name $sram(u_capture,0) -location [list $west_x $lower_y] -orientation R0 -exact
@@ -73,8 +79,8 @@ place_macro -macro_name $sram(u_map,3) -location [list $map_east_x $upper_y] -or
 
 # Reference banks at the head of the lane array, pins facing east
 set ref_x [expr {$core_x0 + [on_sites [expr {$capture_east_edge - $core_x0 + $ref_east_of_capture}]]}]
-set ref_top [expr {$core_y0 + [on_rows [expr {$core_height - $ref_below_north - $small_height}]]}]
-set ref_bottom [expr {$core_y0 + [on_rows [expr {$core_height - $ref_below_north - 2 * $small_height - $ref_gap}]]}]
+set ref_top [expr {$core_y0 + [on_macro_rows [expr {$core_height - $ref_below_north - $small_height}]]}]
+set ref_bottom [expr {$core_y0 + [on_macro_rows [expr {$core_height - $ref_below_north - 2 * $small_height - $ref_gap}]]}]
 place_macro -macro_name $sram(u_ref,0) -location [list $ref_x $ref_top] -orientation MY -exact
 place_macro -macro_name $sram(u_ref,1) -location [list $ref_x $ref_bottom] -orientation MY -exact
 
@@ -114,15 +120,29 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$m5_straps
 add_pdn_stripe -grid core -layer M6 {*}$m6_straps
+add_pdn_stripe -grid core -layer M7 {*}$m7_straps
 add_pdn_stripe -grid core -layer M8 {*}$m8_mesh
 add_pdn_stripe -grid core -layer M9 {*}$m9_mesh
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# SRAM grids, where the M5 straps cross each macro's M4 supply pins
+# Reference bank grid, dense straps from their M4 pins up to the M9 pair above them
+define_pdn_grid -name reference -macro -instances [list $sram(u_ref,0) $sram(u_ref,1)] -halo $ref_halo
+add_pdn_stripe -grid reference -layer M5 {*}$ref_m5_straps
+add_pdn_stripe -grid reference -layer M6 {*}$ref_m6_straps
+add_pdn_stripe -grid reference -layer M7 {*}$ref_m7_straps
+add_pdn_stripe -grid reference -layer M8 {*}$ref_m8_straps
+add_pdn_connect -grid reference -layers {M4 M5}
+add_pdn_connect -grid reference -layers {M5 M6}
+add_pdn_connect -grid reference -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid reference -layers {M7 M8}
+add_pdn_connect -grid reference -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# Other SRAM grids, where the M5 straps cross each macro's M4 supply pins
 lassign $macro_halo halo_x halo_y
 define_pdn_grid -name sram -macro -default -halo [list $halo_x $halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -10,6 +10,9 @@ set core_margin 2.16
 # Halo kept free of rows around every SRAM, in um, x then y. The x halo is the pin channel on the
 # SRAMs' west or east face, with room for their hold buffers just beyond it.
 set macro_halo {2.7 1.35}
+# SRAM rows snap to multiples of 8 rows (2.16 um) from the core edge, where the 270 nm rows meet the
+# 48 nm pitch of M4. Only there do the SRAMs' M4 pins lie on tracks that the router can reach.
+set macro_row_step 8
 # Distance of the capture pair from the core's west edge, room for the input registers
 set capture_west 16.2
 # Both pairs stand this far above the core's south edge, clear of the scan and clock pins
@@ -38,16 +41,26 @@ set south_pins {clk rst_n scan_en test_mode}
 # Scan pins stand in pairs along the south edge, chain 15 (cfg_clk) at the west end, then chains 0 to 14.
 set scan_pin_order {15 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 
-# Power grid, rails on M1 and M2, sparse straps on M5 and M6, mesh on M8 and M9
+# Power grid, rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
 set rail_width 0.018
-set m5_straps {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
-set m6_straps {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7}
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7}
+set m7_straps {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4}
 set m8_mesh {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4}
-set m9_mesh {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4}
-# M6 and M8 run alike, so the M6 straps join the M9 mesh through stacked vias. Their cut pitches
-# keep the deck's spacing on V6 to V8.
-set cut_pitch_m6_m9 {0.34 0.1}
+# The M9 mesh is offset half a pitch so that one VDD and VSS pair crosses the reference banks.
+set m9_mesh {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 16.2}
+# Cut pitches that keep the deck's spacing on V6 and V8
+set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
+
+# Reference banks have their own straps from M5 to M8, joined to the M9 pair above them. Each draws 3.8 mW
+# on 14.6 by 6 um, eight times the density of a capture bank, and the core straps alone left it 22 mV down.
+# M5 stays under the deck's 0.48 um width, and M8 straps keep the 1 um spacing of wide M8.
+set ref_halo {0.5 0.5}
+set ref_m5_straps {-width 0.408 -spacing 0.12 -pitch 2.16 -offset 0.3}
+set ref_m6_straps {-width 0.288 -spacing 0.096 -pitch 1.5 -offset 0.2}
+set ref_m7_straps {-width 0.544 -spacing 0.128 -pitch 2.16 -offset 0.3}
+set ref_m8_straps {-width 1.0 -spacing 1.0 -pitch 4.0 -offset 0.5}
 
 # Routing layers
 set signal_layers M2-M7
