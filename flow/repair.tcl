@@ -3,6 +3,10 @@
 source $::env(FLOW_DIR)/open.tcl
 estimate_parasitics -placement
 
+# Buffer every port, so that no port meets logic directly. The flow leaves the test pins free of case
+# analysis, so the command reaches them too.
+buffer_ports
+
 # Slew, load and fanout, which also builds the scan enable's buffer tree
 repair_design
 
