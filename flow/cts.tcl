@@ -92,10 +92,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup, then hold at both corners with a margin for extraction
-set hold_margin 5
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize the tree, the SRAM clock buffers and the repairs
 detailed_placement

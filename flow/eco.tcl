@@ -21,9 +21,7 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "Before the repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# Pass a design that meets both on unchanged. The hold margin is smaller than before routing, because the
-# wires are now extracted.
-set hold_margin 2
+# Pass a design that meets both on unchanged
 if {$setup_before >= 0 && $hold_before >= $hold_margin} {
     puts "Nothing to repair"
     write_db $::env(STAGE_OUT).odb
@@ -43,7 +41,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize the new and resized cells alone
 set locked {}

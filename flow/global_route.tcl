@@ -14,11 +14,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the routed wires, then legalize and update the routes
-set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

@@ -31,3 +31,11 @@ proc report_slvt_share {block} {
     }
     puts [format "Standard cells %d, SLVT %d (%.1f%%)" $total $slvt [expr {100.0 * $slvt / $total}]]
 }
+
+# Repair hold with the delay cells freed for this step alone
+proc repair_hold {margin} {
+    set cells [get_lib_cells [lmap pattern $::hold_cells { string cat */ $pattern }]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}

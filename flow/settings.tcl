@@ -79,3 +79,9 @@ set place_density 0.68
 
 # Repair
 set setup_margin 0
+# Hold repair may use the kit's delay cells, which the platform bars from synthesis and setup repair,
+# because they give more delay per cell than buffers.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold margin before extraction. The routed ECO times extracted wires with its own margin, and measured
+# within 0.5 ps of the global route's estimate, so a larger margin here only adds buffers.
+set hold_margin 2
