@@ -6,3 +6,7 @@ backend-first-pass,runs/backend-first-pass.rst,global route,32,49715,0.0163,0,0.
 backend-first-pass,runs/backend-first-pass.rst,routed ECO and fill,32,49914,0.0262,0,0.0056,0,0,22671.8,13448,59,6.9
 backend-first-pass,runs/backend-first-pass.rst,sign-off,32,49914,0.0320,0,0.0057,0,46,22671.8,13448,59.3,6.9
 backend-first-pass,runs/backend-first-pass.rst,routed ECO and fill with denser straps and port buffers,32,49927,0.0164,0,0.0051,0,0,22671.8,13441,59,7.3
+backend-second-pass,runs/backend-second-pass.rst,clock tree,32,49017,0.0174,0,0.0020,,not routed,22671.8,13283,59,8.3
+backend-second-pass,runs/backend-second-pass.rst,global route,32,50458,0.0159,0,0.0076,0,not routed,22671.8,13368,59,8.1
+backend-second-pass,runs/backend-second-pass.rst,routed ECO and fill,32,50458,0.0178,0,0.0071,0,0,22671.8,13368,59,8.1
+backend-second-pass,runs/backend-second-pass.rst,sign-off,32,50458,0.0197,0,0.0066,0,0,22671.8,13368,59,8.1
