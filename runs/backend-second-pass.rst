@@ -136,13 +136,17 @@ new buffer, as in the first pass's trial with port buffers (+16.4 ps at the fina
 Placement, grid, macros, routing, LVS, DRC, power, static drop, slack, clocks, electrical, parasitics,
 corners, constraints, exceptions, the equivalence and RTL match, structure, crossings, size, and the
 design, bench and coverage checks all passed on this layout. The first whole run was stopped once DRC
-had passed, and the whole sign-off was run again with ``--record`` to write the first row of the
-sign-off record.
+had passed, and the whole sign-off was run again with ``--record``, which wrote the first row of the
+sign-off record and ended::
+
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS ssb_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Not checked
 -----------
 
-The deck ran on 51 of the 255 DRC windows. The gate-level bench and the mutants had not finished in the
-first whole run, and their verdict comes from the run with ``--record``. The grid variants were
+The deck ran on 51 of the 255 DRC windows. The project's own checks (``make checks``) were not run on this
+layout. The grid variants were
 compared by a static analysis of the first pass's layout with that run's powers, not by sign-off.
 Reordering the scan chains by clock arrival after the tree was not tried.
