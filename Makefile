@@ -82,12 +82,18 @@ FLOORPLAN_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl -
 check-floorplan: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 	$(FLOORPLAN_CHECK) --placed $(BUILD)/5_scan_stitch.def
 
-# The same check must reject a copy of the placed DEF with one capture bank flipped from R0 (N) to MX (FS)
+# The same check must reject a copy of the placed DEF with one capture bank flipped from R0 (N) to MX (FS),
+# and one with a reference bank moved up one row, off its M4 tracks
 check-floorplan-fails: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 	sed -E '/^ *- u_capture\.u_bank0\S* fakeram/ s/\) N ;$$/) FS ;/' $(BUILD)/5_scan_stitch.def > $(BUILD)/flipped.def
 	! cmp -s $(BUILD)/5_scan_stitch.def $(BUILD)/flipped.def
 	! $(FLOORPLAN_CHECK) --placed $(BUILD)/flipped.def
 	@echo "The floorplan check rejects the flipped bank, as it must"
+	awk '/^ *- u_ref\.u_bank0\.u_sram fakeram/ { $$8 = $$8 + 270 } { print }' $(BUILD)/5_scan_stitch.def \
+		> $(BUILD)/shifted.def
+	! cmp -s $(BUILD)/5_scan_stitch.def $(BUILD)/shifted.def
+	! $(FLOORPLAN_CHECK) --placed $(BUILD)/shifted.def
+	@echo "The floorplan check rejects the reference bank moved off its M4 tracks, as it must"
 
 # Constraints and taps of the placed design
 early: $(BUILD)/5_scan_stitch.def
