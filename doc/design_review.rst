@@ -78,15 +78,17 @@ First review
        gate's enable includes the reset.
      - bench runs ``reset_edges`` (each reset asserted just before an edge
        with a transfer offered on every port) and ``reset_lengths``; the
-       four-state simulation of the netlist
+       four-state reset check on the final netlist of the second back-end
+       pass (no handshake output high in reset, no control output unknown
+       after it)
    * - R7
      - With ``scan_en`` held at 1 in the flow, no edge passes the clock gates,
        so shift-mode hold goes unrepaired.
      - medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free; only
        the sign-off modes hold them.
-     - the constraints and the flow; shift-mode hold at FF in the full
-       sign-off run
+     - the constraints and the flow; the whole sign-off of the second
+       back-end pass, with shift-mode hold at FF of +6.6 ps
    * - R8
      - An outline derived at 32 lanes gives 68% starting utilization at 64
        lanes, or 51% at 16.
@@ -94,6 +96,7 @@ First review
      - The lane count is chosen at the first synthesis, and the outline is
        derived from it.
      - the floorplan check in CI, which measures starting utilization
+       (55.67% on the frozen outline)
 
 Second review
 -------------
