@@ -63,3 +63,18 @@ own window for port registers, which passed, so these figures are reported
 without a verdict. The constraints set no clock-path slew limit, so the tree
 slew is reported the same way. Sign-off's clocks check held the clock pins to
 its own slew limit and passed.
+
+Clean rebuild
+-------------
+
+``make signoff`` ran once more in a fresh clone at commit 7fe441b, with an
+empty build folder, in 27 minutes 37 seconds. It rebuilt every result from
+synthesis to GDS, ran the whole sign-off and then the project's own checks,
+and exited 0::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ssb_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check found every main figure within 2% of ``runs/signoff.csv``,
+so the layout rebuilds from committed files. The project's checks gave the
+same figures as above.

@@ -10,3 +10,4 @@ backend-second-pass,runs/backend-second-pass.rst,clock tree,32,49017,0.0174,0,0.
 backend-second-pass,runs/backend-second-pass.rst,global route,32,50458,0.0159,0,0.0076,0,not routed,22671.8,13368,59,8.1
 backend-second-pass,runs/backend-second-pass.rst,routed ECO and fill,32,50458,0.0178,0,0.0071,0,0,22671.8,13368,59,8.1
 backend-second-pass,runs/backend-second-pass.rst,sign-off,32,50458,0.0197,0,0.0066,0,0,22671.8,13368,59,8.1
+rtl-freeze,runs/rtl-freeze.rst,sign-off from a clean clone,32,50458,0.0197,0,0.0066,0,0,22671.8,13368,59,8.1
