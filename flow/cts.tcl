@@ -29,9 +29,21 @@ set clock_root BUFx16f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -apply_ndr none {*}$::env(CTS_ARGS)
 report_cts
 
-# Hang each SRAM on the register tree, beside the leaf of the nearest flip-flop that shared its clock. The SRAM
-# gets a copy of that leaf's buffer on the same parent net, because its 25 fF clock pin on the leaf net itself
-# would slow the leaf's edge and delay its flip-flops.
+# Stitch the scan chains again along the built trees
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
+# Time the built trees with the constraints read again, so that port budgets follow their mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang each SRAM on the register tree through a buffer of its own beside its clock pin. An SRAM holds its
+# inputs 50 ps after its clock, so it is clocked that much ahead of the flip-flop nearest to it that shared
+# its clock: the buffer moves up the branch of that flip-flop, staying below any clock gate, until the
+# SRAM's early arrival at FF is ahead by the advance. Setup into the SRAM has several hundred ps to spare.
+set sram_advance 50
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_index 0
 foreach entry $srams {
     lassign $entry inst flops
@@ -46,23 +58,48 @@ foreach entry $srams {
             set best_far $far
         }
     }
-    set leaf [[$best findITerm CLK] getNet]
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$sram_index"]
+    set target [expr {[get_property [get_pins [$best getName]/CLK] arrival_min_rise] - $sram_advance}]
+
+    # Collect the branch above the flip-flop's leaf, up to the first net not driven by a buffer
+    set branch {}
+    set net [[$best findITerm CLK] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend branch $net
+    }
+    if {![llength $branch]} { error "cts: the clock of [$inst getName] has no tree above [$best getName]" }
+
+    # Place the SRAM's buffer beside its clock pin, and climb until the SRAM is early enough
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$sram_index"]
     set net [odb::dbNet_create $block "sram_clock_$sram_index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    lassign [$leaf_buffer getLocation] x y
-    $buffer setLocation $x $y
+    set macro [$inst getBBox]
+    if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+        $buffer setLocation [expr {[$macro xMin] - 2160}] [$box yMin]
+    } else {
+        $buffer setLocation [expr {[$macro xMax] + 1080}] [$box yMin]
+    }
     $buffer setPlacementStatus PLACED
-    puts [format "SRAM %s beside %s, %.1f um from %s" [$inst getName] [$leaf getName] [expr {$best_far / 1000.0}] \
-        [$best getName]]
+    set level 0
+    foreach parent $branch {
+        [$buffer findITerm A] connect $parent
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+        incr level
+        if {$arrival <= $target} break
+        [$buffer findITerm A] disconnect
+    }
+    if {[[$buffer findITerm A] getNet] eq "NULL"} { [$buffer findITerm A] connect [lindex $branch end] }
+    puts [format "SRAM %s clocked %d levels above the leaf of %s: %.1f ps, %.1f ps ahead of it at FF" \
+        [$inst getName] $level [$best getName] $arrival [expr {$target + $sram_advance - $arrival}]]
     incr sram_index
 }
 global_connect
+estimate_parasitics -placement
 
 # Give the trunk nets, those that drive only tree buffers, the double-spaced rule
 set trunks 0
@@ -81,10 +118,7 @@ foreach net [$block getNets] {
 }
 puts "Trunk nets with the double-spaced rule: $trunks"
 
-# Read the constraints again, so that port budgets follow the mean arrival of the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# Report the trees before repair
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
