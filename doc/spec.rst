@@ -490,6 +490,76 @@ Minimum reset lengths
 Both clocks must run during a reset. The resets may overlap in any way, and
 either may end first.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock is carried from its port by a buffered tree, through the clock
+gates, to the clock pins of the flip-flops and SRAMs. You measure the tree on
+the final layout with extracted parasitics and propagated clocks, at the rising
+edge, without the constraints' on-chip-variation derates, which timing applies
+to each path on top of the tree's own delays. The insertion delay is the latest
+arrival at a flip-flop or SRAM clock pin, counted from the clock port. The skew
+is the latest minus the earliest arrival over the flip-flops of one clock. The
+clock gates and the SRAMs are clocked ahead of their registers on purpose, so
+their pins are left out of the skew, and their timing is covered by the gating,
+setup and hold checks. The slew is the worst rising or falling transition at
+any pin of the tree, from the port to the sinks. The tree and its loads are the
+same in both modes, so every limit below holds in ``func`` and in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock
+     - SS
+     - FF
+     - Derivation
+   * - Insertion delay
+     - ``clk``, ``cfg_clk``
+     - 300 ps
+     - 180 ps
+     - Past the clock pin the block's tree is shared with nothing at the top
+       level, so the 5% early and late derates cost 10% of the insertion delay
+       on every path between the top and the block. Holding that cost to the
+       30 ps of the setup uncertainty gives 300 ps at SS, and the kit's ratio
+       of fast to slow delay for a loaded clock buffer (BUFx6f at 11.5 fF:
+       16.5 ps against 28.7 ps, about 0.6) gives 180 ps at FF.
+   * - Skew
+     - ``clk``
+     - 50 ps
+     - 30 ps
+     - At SS, 5% of the 1.0 ns period is given to skew beside the 30 ps setup
+       uncertainty. At FF, two flip-flops with no logic between them, as on a
+       scan chain, absorb the SDFHx1's clock-to-Q (29 ps, derated) less its
+       hold time (5 ps) and the 10 ps hold uncertainty, which is 14 ps, and
+       one hold cell (HB1xp67, 15 ps) absorbs the rest of 30 ps.
+   * - Skew
+     - ``cfg_clk``
+     - 70 ps
+     - 30 ps
+     - The 10 ns period leaves 500 ps for setup, so hold binds. At FF it is
+       the same as for ``clk``. At SS the clock-to-Q of 59 ps less 15 ps of
+       hold time and uncertainty, and one hold cell of 28 ps, give 72 ps.
+   * - Slew
+     - ``clk``, ``cfg_clk``
+     - 60 ps
+     - 40 ps
+     - Sign-off allows 60 ps at the registers at the typical corner, and
+       holding every pin of the tree to it at SS keeps the typical corner well
+       inside. At FF the flip-flop's hold time stays near 5 ps up to 40 ps of
+       clock slew and nearly doubles by 80 ps, which the FF skew assumes.
+
+No minimum insertion delay is set. The block's timing views carry the insertion
+delay measured at each corner, and the top level balances its own tree to that
+figure.
+
+The tree builder balances the flip-flop tree alone, with the SRAM pins taken
+off, on its placement estimate, and its skew bound of 30 ps covers only that.
+After routing, the flip-flop skew is below that bound at both corners, and the
+SRAM pins, which the flow hangs on the tree afterwards, set the insertion
+delay. The 20 ps between the builder's bound and the SS skew limit is kept for
+what routing and the later repairs add to the flip-flop tree.
+
 Modes
 -----
 
