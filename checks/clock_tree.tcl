@@ -3,6 +3,17 @@
 source [file join [file dirname [info script]] open_layout.tcl]
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
+source $::env(CHECK_CLOCK_LIMITS)
+
+# Find the limit of a figure, first matching row first
+proc limit_of {clock figure} {
+    foreach {name kind corner mode value} $::clock_limits {
+        if {$name eq $clock && $kind eq $figure && [string match $corner $::corner] && [string match $mode $::mode]} {
+            return $value
+        }
+    }
+    error "no $figure limit for $clock at $::corner in $::mode in $::env(CHECK_CLOCK_LIMITS)"
+}
 
 # Keep every clock-path slew limit that the constraints set
 set clock_path_limits {}
@@ -22,6 +33,14 @@ proc set_max_transition {args} {
 }
 foreach sdc $::env(CHECK_SDC) { read_sdc $sdc }
 
+# Lift the case analysis of the test pins. The timer passes no clock edge through a clock gate whose enable is
+# held, and shift mode holds every test enable at 1. The tree and its loads are the same in both modes.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Build the timing graph first. Parasitics estimated before it exists are dropped without a warning.
+set_propagated_clock [all_clocks]
+sta::find_timing
+
 # Parasitics: given, extracted from the routing, or estimated from the placement
 set routed 0
 foreach net [$block getNets] {
@@ -34,15 +53,22 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     puts "Parasitics from $::env(CHECK_SPEF)"
 } elseif {$routed} {
+    # Extraction alone annotates nothing that the timer reads, so the check writes the SPEF and reads it back.
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
+    set spef [file join $::env(CHECK_WORK) ${corner}_${mode}.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     puts "Parasitics extracted from the routing"
 } else {
     source $::env(CHECK_WIRE_RC)
     estimate_parasitics -placement
     puts "Parasitics estimated from the placement, as the layout has no routing"
 }
-set_propagated_clock [all_clocks]
+
+# Measure the tree without the constraints' derates, which timing adds to each path on top of the tree's own delays
+unset_timing_derate
 # Update timing before any property is read. After extraction the graph is not built yet, and an arrival query then crashes.
 sta::find_timing
 
@@ -50,6 +76,7 @@ sta::find_timing
 proc walk {port} {
     set tree_pins {}
     set sinks {}
+    set srams {}
     set repeaters 0
     set gates 0
     set others {}
@@ -59,7 +86,7 @@ proc walk {port} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
-        dict set visited [$net getName] 1
+        dict set visited [$net getName] $net
         foreach iterm [$net getITerms] {
             lappend tree_pins $iterm
             if {[$iterm getIoType] ne "INPUT"} continue
@@ -77,7 +104,9 @@ proc walk {port} {
                 lappend pending [$gate_output getNet]
             } else {
                 set pin [get_pins -quiet [$inst getName]/$pin_name]
-                if {$pin ne "" && [get_property $pin is_register_clock]} {
+                if {$pin ne "" && [get_property $pin is_register_clock] && [[$inst getMaster] isBlock]} {
+                    lappend srams $pin
+                } elseif {$pin ne "" && [get_property $pin is_register_clock]} {
                     lappend sinks $pin
                 } else {
                     lappend others [$inst getName]/$pin_name
@@ -85,7 +114,7 @@ proc walk {port} {
             }
         }
     }
-    list $tree_pins $sinks $repeaters $gates $others
+    list $tree_pins $sinks $srams $repeaters $gates $others [dict values $visited]
 }
 
 # Measure each clock
@@ -94,13 +123,13 @@ foreach clock [get_clocks *] {
     set sources [get_property $clock sources]
     if {[llength $sources] != 1} { error "clock $name has [llength $sources] sources" }
     set port [get_full_name [lindex $sources 0]]
-    lassign [walk $port] tree_pins sinks repeaters gates others
-    puts "Clock $name at $corner in $mode: [llength $sinks] register and macro clock pins,\
+    lassign [walk $port] tree_pins sinks srams repeaters gates others nets
+    puts "Clock $name at $corner in $mode: [llength $sinks] flip-flop and [llength $srams] SRAM clock pins,\
         $repeaters buffers and inverters, $gates clock gates, [llength $tree_pins] tree pins"
     if {[llength $others]} {
         puts "Clock $name also reaches [llength $others] other pins, such as [lindex $others 0]"
     }
-    if {[llength $sinks] == 0} { error "clock $name reaches no register" }
+    if {[llength $sinks] == 0} { error "clock $name reaches no flip-flop" }
     if {$repeaters == 0} {
         puts "FIGURE ${name}_tree_${mode}_${corner} none FAIL"
         puts "Clock $name has no tree: its port drives the clock gates and registers directly"
@@ -108,32 +137,47 @@ foreach clock [get_clocks *] {
         continue
     }
 
-    # Insertion delay and skew over the registers and macros, late arrivals alike
-    if {$mode eq $::env(CHECK_SKEW_MODE)} {
-        set earliest ""
-        set latest ""
-        set missing 0
-        foreach pin $sinks {
-            set arrival [get_property $pin arrival_max_rise]
-            if {$arrival eq "" || abs($arrival) > 1e20} {
-                incr missing
-                continue
-            }
-            if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
-            if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+    # Check that every net of the tree carries wire parasitics
+    set bare {}
+    foreach net $nets {
+        set timer_net [get_nets -quiet [$net getName]]
+        if {$timer_net eq ""} { error "the timer has no net [$net getName]" }
+        if {[$timer_net wire_capacitance [sta::cmd_scene] max] <= 0} { lappend bare [$net getName] }
+    }
+    if {[llength $bare]} {
+        puts "FIGURE ${name}_parasitics_${mode}_${corner} missing FAIL"
+        puts "[llength $bare] of [llength $nets] nets of $name have no wire parasitics, such as [lindex $bare 0]"
+        incr ::faults
+        continue
+    }
+
+    # Insertion delay over the flip-flops and SRAMs, skew over the flip-flops alone
+    set arrivals {}
+    set missing 0
+    foreach pin [concat $sinks $srams] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e20} {
+            incr missing
+            continue
         }
-        if {$missing} {
-            puts "FIGURE ${name}_insertion_${corner}_ps unknown FAIL"
-            puts "$missing clock pins of $name have no arrival"
-            incr ::faults
-        } else {
-            puts "Earliest $name pin [lindex $earliest 1] at [format %.1f [lindex $earliest 0]] ps,\
-                latest [lindex $latest 1] at [format %.1f [lindex $latest 0]] ps"
-            set limit [expr {[info exists ::env(CHECK_INSERTION_MAX)] ? $::env(CHECK_INSERTION_MAX) : ""}]
-            figure ${name}_insertion_${corner}_ps [lindex $latest 0] %.1f "" $limit
-            set limit [expr {[info exists ::env(CHECK_SKEW_MAX)] ? $::env(CHECK_SKEW_MAX) : ""}]
-            figure ${name}_skew_${corner}_ps [expr {[lindex $latest 0] - [lindex $earliest 0]}] %.1f "" $limit
+        lappend arrivals [list $arrival [get_full_name $pin] [expr {$pin in $srams}]]
+    }
+    if {$missing} {
+        puts "FIGURE ${name}_insertion_${mode}_${corner}_ps unknown FAIL"
+        puts "$missing clock pins of $name have no arrival"
+        incr ::faults
+    } else {
+        set arrivals [lsort -real -index 0 $arrivals]
+        set flops [lsearch -all -inline -index 2 $arrivals 0]
+        set latest [lindex $arrivals end]
+        puts "Earliest $name flip-flop [lindex $flops 0 1] at [format %.1f [lindex $flops 0 0]] ps,\
+            latest [lindex $flops end 1] at [format %.1f [lindex $flops end 0]] ps"
+        foreach sram [lsearch -all -inline -index 2 $arrivals 1] {
+            puts "SRAM [lindex $sram 1] at [format %.1f [lindex $sram 0]] ps"
         }
+        figure ${name}_insertion_${mode}_${corner}_ps [lindex $latest 0] %.1f "" [limit_of $name insertion]
+        figure ${name}_skew_${mode}_${corner}_ps [expr {[lindex $flops end 0] - [lindex $flops 0 0]}] %.1f "" \
+            [limit_of $name skew]
     }
 
     # Slew at every pin of the tree
@@ -145,7 +189,8 @@ foreach clock [get_clocks *] {
         if {$worst eq "" || $slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin]] }
     }
     puts "Worst $name tree slew at [lindex $worst 1]"
-    set limit [expr {[dict exists $clock_path_limits $name] ? [dict get $clock_path_limits $name] : ""}]
+    set limit [limit_of $name slew]
+    if {[dict exists $clock_path_limits $name]} { set limit [expr {min($limit, [dict get $clock_path_limits $name])}] }
     figure ${name}_tree_slew_${mode}_${corner}_ps [lindex $worst 0] %.1f "" $limit
 }
 
