@@ -652,3 +652,140 @@ Memories
 The SRAM views are typical-only (clock to output 218 ps, setup 50 ps), so
 timing figures that rest on them are estimates. Every SRAM read is registered
 next to its bank before it is used.
+
+Clock gating and memory enables
+-------------------------------
+
+Every register group that loads only now and then is clocked through its own
+clock gate, a kit cell ``ICGx1_ASAP7_75t_R`` named ``u_cell`` inside each
+``clock_gate``, and every SRAM is enabled only in the cycles in which it is
+read or written. A gate or chip enable that is active with nothing to load
+changes no output and only wastes power, so the rules in this section are the
+only place where such a fault shows. The gates and SRAMs keep the instance
+names below in every netlist, with ``.u_cell`` or ``.u_sram`` added.
+
+Each gate's enable includes the reset of its clock domain, so every gate is
+open in every cycle of that reset. Its test enable is ``scan_en``, which is 0
+in ``func`` mode. Out of reset a gate opens, and a chip enable is high, only in
+a cycle that does what the table gives. ``b`` is a bank, ``k`` a lane, ``g`` a
+group of eight lanes, ``c`` a cell and ``s`` a slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate or SRAM
+     - Clock
+     - Active in a cycle that
+   * - ``u_capture.u_stream_gate``
+     - ``clk``
+     - sees ``s_axis_tvalid`` high
+   * - ``u_capture.u_access_gate``
+     - ``clk``
+     - writes a sample of the capture or replays one for a pass
+   * - ``u_capture.u_data_gate``
+     - ``clk``
+     - writes a sample of the capture
+   * - ``u_capture.u_bank0`` to ``u_bank3``
+     - ``clk``
+     - writes a sample to bank ``b`` or replays one from it, one bank at a time
+   * - ``u_capture.gen_read[b].u_read_gate``, ``u_capture.u_sample_gate``
+     - ``clk``
+     - registers a replayed sample beside its bank, and then after the bank
+       select
+   * - ``u_derot.u_nco_gate``, ``u_address_gate``, ``u_table.u_gate``,
+       ``u_product_gate``, ``u_iq_gate``, ``u_output_gate``
+     - ``clk``
+     - carries a replayed sample through that stage of the derotation
+   * - ``u_derot.u_rate_gate``
+     - ``clk``
+     - starts a pass
+   * - ``u_derot.u_shadow_gate``
+     - ``clk``
+     - reaches position ``LANES`` of a pass
+   * - ``u_ref.u_count_gate``
+     - ``clk``
+     - steps the reference position during a pass
+   * - ``u_ref.u_bank0``, ``u_bank1``, ``u_ref.u_access_gate``
+     - ``clk``
+     - reads a word of cell ``c``'s reference for a pass (one word every 14
+       positions), or serves a ``REF`` access to it
+   * - ``u_ref.u_data_gate``
+     - ``clk``
+     - serves a ``REF`` write
+   * - ``u_ref.gen_read[b].u_read_gate``
+     - ``clk``
+     - registers a read of reference bank ``b``
+   * - ``u_lanes.gen_lane[k].u_lane.u_gate``
+     - ``clk``
+     - adds a term in lane ``k``
+   * - ``u_lanes.gen_group[g].u_gate``, ``u_lanes.u_drain_gate``
+     - ``clk``
+     - takes a finished lane sum of group ``g``, and drains a group's sums to
+       the power unit
+   * - ``u_power.u_part_gate``, ``u_square_gate``, ``u_total_gate``,
+       ``u_power_gate``
+     - ``clk``
+     - carries a drained sum through that stage of the power
+   * - ``u_power.u_best_gate``
+     - ``clk``
+     - starts an update, or finds a serving power above the strongest so far
+   * - ``u_map.u_bank0`` to ``u_bank3``, ``u_map.u_access_gate``
+     - ``clk``
+     - reads or writes a map word for the update, clears a word after a core
+       reset (all four banks at once), serves a ``MAP`` access or reads a word
+       for the dump, one bank at a time otherwise
+   * - ``u_map.u_word_gate``, ``u_buffer_gate``, ``u_write_gate``,
+       ``u_offer_gate``, ``u_map.gen_read[b].u_read_gate``
+     - ``clk``
+     - takes part in one of those map accesses
+   * - ``u_cand.gen_list[c].u_gate``
+     - ``clk``
+     - offers a candidate of cell ``c``, or empties its list at an update start
+   * - ``u_seq.u_snap_gate``
+     - ``clk``
+     - accepts a window start
+   * - ``u_loops.u_step_gate``
+     - ``clk``
+     - ends an update
+   * - ``u_loops.u_loop_gate``
+     - ``clk``
+     - updates the loops, the cycle before ``dfe_valid``
+   * - ``u_report.g_fifo[s].u_word_gate``
+     - ``clk``
+     - takes a dump word into slot ``s``
+   * - ``u_report.u_out_gate``
+     - ``clk``
+     - loads a report or dump beat onto ``m_axis_*``
+   * - ``u_regs.u_held_gate``
+     - ``clk``
+     - issues a register port access to the core
+   * - ``u_regs.u_control_gate``, ``u_span_gate``, ``u_gap_gate``,
+       ``u_pshift_gate``, ``u_loop_gate``, ``u_thresh_gate``,
+       ``u_regs.g_hypothesis[s].u_freq_gate``, ``u_rate_gate``
+     - ``clk``
+     - writes that register
+   * - ``u_port.u_request_gate``
+     - ``cfg_clk``
+     - forwards a host request
+   * - ``u_port.u_response_gate``
+     - ``cfg_clk``
+     - completes a read
+   * - ``u_port.u_access_gate``
+     - ``clk``
+     - takes a forwarded request into the core side
+   * - ``u_port.u_read_gate``
+     - ``clk``
+     - finishes a read in the core
+
+Two rules follow that you can check from the ports. The first covers an idle
+tracker, which must load nothing. The tracker is idle
+when ``STATUS`` reads idle (bits 4 to 0 read ``10000``), ``s_axis_tvalid`` is
+low, no register access is in progress and eight ``clk`` cycles have passed
+since the last one completed. Every clock gate is then closed and every chip
+enable is low, in both clock domains.
+
+The second covers an access that must wait. The core side takes a forwarded
+request once, so ``u_port.u_access_gate`` opens once for each access, and
+once more after each core reset that cuts an issued access short. While an
+accepted access waits for a core reset to end, or for an access dropped by a
+configuration reset to finish in the core, the gate stays closed.
