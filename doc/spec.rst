@@ -555,10 +555,9 @@ figure.
 
 The tree builder balances the flip-flop tree alone, with the SRAM pins taken
 off, on its placement estimate, and its skew bound of 30 ps covers only that.
-After routing, the flip-flop skew is below that bound at both corners, and the
-SRAM pins, which the flow hangs on the tree afterwards, set the insertion
-delay. The 20 ps between the builder's bound and the SS skew limit is kept for
-what routing and the later repairs add to the flip-flop tree.
+The 20 ps between that bound and the SS skew limit is kept for what routing
+and the later repairs add to the flip-flop tree. The SRAM pins are hung on the
+tree afterwards and count in the insertion delay alone.
 
 Modes
 -----
