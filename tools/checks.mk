@@ -13,9 +13,7 @@ CHECK_SIM_THREADS ?= 2
 STARTING_UTILIZATION_MIN := 54
 STARTING_UTILIZATION_MAX := 58
 SLVT_SHARE_MAX := 35
-# Neither skew nor insertion delay has a limit in the specification yet, so both are only reported until one is set.
-CLOCK_SKEW_MAX ?=
-CLOCK_INSERTION_MAX ?=
+CLOCK_LIMITS ?= checks/clock_limits.tcl
 
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)
 CELL_LIBS := $(filter-out $(MACRO_LIBS),$(SS_LIBS))
@@ -56,12 +54,12 @@ define cell_mix
 $(LAYOUT_ENV) CHECK_DEF=$(1) CHECK_STAGE=$(2) $(3) $(OPENROAD) checks/cell_mix.tcl 2>&1 | tee $(4)
 endef
 
-# Clock trees of layout $(1) at corner $(2) in mode $(3), with SDC $(4), logged to $(5)
+# Clock trees of layout $(1) at corner $(2) in mode $(3), with SDC $(4) and limits $(6), logged to $(5)
 define clock_tree
-$(LAYOUT_ENV) CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SKEW_MODE=func \
+$(LAYOUT_ENV) CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_CLOCK_LIMITS=$(or $(6),$(CLOCK_LIMITS)) \
 	CHECK_LIBS="$($(2)_LIBS)" CHECK_SPEF="$(SPEF_$(2))" CHECK_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
-	CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
-	CHECK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) $(OPENROAD) checks/clock_tree.tcl 2>&1 | grep -v STA-1212 | tee $(5)
+	CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_WORK=$(dir $(5)) \
+	$(OPENROAD) checks/clock_tree.tcl 2>&1 | grep -v STA-1212 | tee $(5)
 endef
 
 check-scan: $(CHECK_MODELS)
@@ -119,6 +117,10 @@ check-cells-fails:
 	@echo "check-cells rejects a core a fifth smaller and a layout with every RVT cell made SLVT, as it must"
 
 # The second case needs a layout with a clock tree, in which it sets a clock-path slew limit of 1 ps.
+# The third plants 150 ps on the second-level buffer that drives a quarter of the clk tree, and raises the clk
+# insertion and skew limits to 350 and 100 ps, which the tree as built meets, so that only the planted delay fails them.
+# A weaker cell swapped into the layout would leave its routed pins off the new pin shapes and break the extraction.
+CLOCK_SLOW_BUFFER := clkbuf_2_0__f_clk
 check-clocks-fails:
 	mkdir -p $(BAD)
 	! ( $(call clock_tree,$(FLOORPLAN_DEF),SS,func,constraints/func.sdc,$(BAD)/no_tree.log) )
@@ -126,6 +128,14 @@ check-clocks-fails:
 	printf 'source constraints/func.sdc\nset_max_transition -clock_path 1 [all_clocks]\n' > $(BAD)/tight_slew.sdc
 	! ( $(call clock_tree,$(CLOCK_DEF),SS,func,$(BAD)/tight_slew.sdc,$(BAD)/tight_slew.log) )
 	grep -q 'clk_tree_slew_func_SS_ps .* max 1 FAIL' $(BAD)/tight_slew.log
-	@echo "check-clocks rejects a layout without a clock tree and a tree over a clock-path slew limit, as it must"
+	printf 'source constraints/func.sdc\nset_assigned_delay -cell -from $(CLOCK_SLOW_BUFFER)/A -to $(CLOCK_SLOW_BUFFER)/Y 150\n' \
+		> $(BAD)/slow_branch.sdc
+	printf 'source $(CLOCK_LIMITS)\nset clock_limits [linsert $$clock_limits 0 clk insertion * * 350 clk skew * * 100]\n' \
+		> $(BAD)/loose_limits.tcl
+	! ( $(call clock_tree,$(CLOCK_DEF),SS,func,$(BAD)/slow_branch.sdc,$(BAD)/slow_branch.log,$(BAD)/loose_limits.tcl) )
+	grep -q 'clk_insertion_func_SS_ps .* max 350 FAIL' $(BAD)/slow_branch.log
+	grep -q 'clk_skew_func_SS_ps .* max 100 FAIL' $(BAD)/slow_branch.log
+	@echo "check-clocks rejects a layout without a clock tree, a tree over a clock-path slew limit, and a tree with" \
+		"150 ps planted in one branch over its insertion and skew limits, as it must"
 
 checks-fail: check-scan-fails check-reset-fails check-cells-fails check-clocks-fails
