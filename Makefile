@@ -22,6 +22,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 export TOP THREADS OUTLINE SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS DONT_USE
 export FLOW_DIR := flow

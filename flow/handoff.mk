@@ -1,0 +1,115 @@
+# Hand-off views for the top level
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+# A finished layout made elsewhere, such as a copied pass, is read from its own folder and never remade
+HANDOFF_LAYOUT ?= $(BUILD)
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+# Largest difference allowed between an arc of a view and the flat block's own timing, in ps. Derating the
+# views' output delays at the top, as the timer does, leaves up to about 1 ps.
+HANDOFF_TOLERANCE ?= 2
+
+TT_LIBS := $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt),TT)) $(MACRO_LIBS)
+HANDOFF_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_layout.tcl flow/handoff_sdc.tcl
+OPENROAD_RUN := openroad -no_init -no_splash -exit
+
+L := $(HANDOFF_LAYOUT)
+H := $(HANDOFF_DIR)/$(TOP)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)_$(mode)_$(corner).lib))
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(H)_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(H)_$(mode).sdc)
+HANDOFF_FILES := $(H).gds $(H).odb $(H).def $(H).lef $(H).v $(H)_physical.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+
+.PHONY: handoff handoff-views handoff-check handoff-check-fails
+
+handoff: handoff-views handoff-check
+handoff-views: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR) $(HANDOFF_CHECK_DIR):
+	mkdir -p $@
+
+# Copy the layout as it stands
+$(H).gds: $(L)/14_final.gds | $(HANDOFF_DIR)
+	cp $< $@
+$(H).odb: $(L)/14_final.odb | $(HANDOFF_DIR)
+	cp $< $@
+$(H).def: $(L)/14_final.def | $(HANDOFF_DIR)
+	cp $< $@
+
+# The kit has one set of extraction rules, so every corner has the same parasitics
+$(H)_SS.spef: $(L)/14_final.spef | $(HANDOFF_DIR)
+	cp $< $@
+$(H)_TT.spef $(H)_FF.spef: $(H)_SS.spef
+	ln -f $< $@
+
+# Write the abstract and both netlists
+$(H).lef $(H).v $(H)_physical.v &: $(L)/14_final.odb flow/handoff_layout.tcl | $(HANDOFF_DIR)
+	VIEW_DB=$< VIEW_OUT=$(H) $(PNR) flow/handoff_layout.tcl 2>&1 | tee $(HANDOFF_DIR)/layout.log
+
+# Write each mode's timing view one corner a session
+define handoff_view
+$(H)_$(1)_$(2).lib: $(L)/14_final.odb $(H)_$(2).spef flow/handoff_views.tcl $(SDC_FILES) | $(HANDOFF_DIR)
+	THREADS=$(HANDOFF_THREADS) VIEW_DB=$(L)/14_final.odb VIEW_SPEF=$(H)_$(2).spef VIEW_LIBS="$($(2)_LIBS)" \
+		VIEW_SDC=constraints/$(1).sdc VIEW_NAME=$(TOP)_$(1)_$(2) VIEW_OUT=$$@ \
+		$(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+# Write each mode's constraints with the tree built, at all three corners
+$(H)_%.sdc: constraints/%.sdc $(L)/14_final.odb $(H)_SS.spef flow/handoff_sdc.tcl $(SDC_FILES) | $(HANDOFF_DIR)
+	THREADS=$(HANDOFF_THREADS) VIEW_DB=$(L)/14_final.odb VIEW_SPEF=$(H)_SS.spef VIEW_SDC=$< \
+		SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" VIEW_OUT=$@ \
+		$(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/$*_sdc.log
+
+# Port timing of the flat block, from the netlist, its parasitics and the committed constraints. The router's
+# timer reads it, because OpenROAD passes no edge through a clock gate whose test enable is held, and so
+# leaves most registers untimed in shift mode.
+define handoff_flat
+$(HANDOFF_CHECK_DIR)/flat_$(1)_$(2).tsv: $(H).v $(H)_$(2).spef constraints/$(1).sdc flow/handoff_flat.tcl \
+		flow/handoff_arcs.tcl $(SDC_FILES) | $(HANDOFF_CHECK_DIR)
+	VIEW_LEFS="$(HANDOFF_LEFS)" VIEW_LIBS="$($(2)_LIBS)" VIEW_NETLIST=$(H).v VIEW_SPEF=$(H)_$(2).spef \
+		VIEW_SDC=constraints/$(1).sdc VIEW_ARCS=$$@ THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_flat.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/flat_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_flat,$(mode),$(corner)))))
+
+# Port timing of each view, read by a top level that holds the block alone
+$(HANDOFF_CHECK_DIR)/top.v: $(H).v flow/check_handoff.py | $(HANDOFF_CHECK_DIR)
+	python3 flow/check_handoff.py wrapper --netlist $< --top $(TOP)_top --output $@
+# Read view $(1) with abstract $(2) and mode constraints $(3), into table $(4)
+define read_view
+VIEW_LEF=$(2) VIEW_LIB=$(1) VIEW_SDC=$(3) VIEW_WRAPPER=$(HANDOFF_CHECK_DIR)/top.v VIEW_TOP=$(TOP)_top VIEW_ARCS=$(4) \
+	$(OPENROAD_RUN) -threads 1 flow/handoff_top.tcl 2>&1 | tee $(basename $(4)).log
+endef
+define handoff_top
+$(HANDOFF_CHECK_DIR)/view_$(1)_$(2).tsv: $(H)_$(1)_$(2).lib $(H).lef $(H)_$(1).sdc $(HANDOFF_CHECK_DIR)/top.v \
+		flow/handoff_top.tcl flow/handoff_arcs.tcl
+	$$(call read_view,$(H)_$(1)_$(2).lib,$(H).lef,$(H)_$(1).sdc,$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top,$(mode),$(corner)))))
+
+HANDOFF_TABLES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_CHECK_DIR)/flat_$(mode)_$(corner).tsv $(HANDOFF_CHECK_DIR)/view_$(mode)_$(corner).tsv))
+handoff_compare = python3 flow/check_handoff.py compare --folder $(1) --modes $(HANDOFF_MODES) \
+	--corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE) --report $(1)/arcs.txt --table $(1)/arcs.tsv
+HANDOFF_LEF_CHECK = python3 flow/check_handoff.py lef --def $(H).def --supply-layer M9 --routed-layers M1 M2 M3 M4 M5 M6 M7 M8 M9
+
+# Compare the abstract with the final DEF, and every view with the flat block
+handoff-check: $(HANDOFF_FILES) $(HANDOFF_TABLES)
+	$(HANDOFF_LEF_CHECK) --lef $(H).lef 2>&1 | tee $(HANDOFF_CHECK_DIR)/lef.txt
+	$(call handoff_compare,$(HANDOFF_CHECK_DIR))
+
+# The check must reject the fast view read as the slow one, and an abstract without the port cfg_ack
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+handoff-check-fails: $(HANDOFF_FILES) $(HANDOFF_TABLES)
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp $(HANDOFF_CHECK_DIR)/*.tsv $(HANDOFF_BAD)/
+	$(call read_view,$(H)_func_FF.lib,$(H).lef,$(H)_func.sdc,$(HANDOFF_BAD)/view_func_SS.tsv)
+	! $(call handoff_compare,$(HANDOFF_BAD))
+	@echo "The view check rejects the fast view read as the slow one, as it must"
+	awk '/^  PIN cfg_ack$$/ { skip = 1 } !skip { print } /^  END cfg_ack$$/ { skip = 0 }' $(H).lef > $(HANDOFF_BAD)/$(TOP).lef
+	! cmp -s $(H).lef $(HANDOFF_BAD)/$(TOP).lef
+	! $(HANDOFF_LEF_CHECK) --lef $(HANDOFF_BAD)/$(TOP).lef
+	@echo "The abstract check rejects the abstract without cfg_ack, as it must"
