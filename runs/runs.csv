@@ -12,3 +12,4 @@ backend-second-pass,runs/backend-second-pass.rst,routed ECO and fill,32,50458,0.
 backend-second-pass,runs/backend-second-pass.rst,sign-off,32,50458,0.0197,0,0.0066,0,0,22671.8,13368,59,8.1
 rtl-freeze,runs/rtl-freeze.rst,sign-off from a clean clone,32,50458,0.0197,0,0.0066,0,0,22671.8,13368,59,8.1
 clock-budgets,runs/clock-budgets.rst,clock-tree check on the second pass final layout,32,50458,0.0197,0,0.0066,0,0,22671.8,13368,59,8.1
+handoff-views,runs/handoff-views.rst,hand-off views of the second back-end pass,32,,,,,,,,,,
