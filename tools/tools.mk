@@ -34,3 +34,21 @@ define run_equivalence
 		--clocks clk cfg_clk --remove-port scan_out --threads $(THREADS) --folder $(EQUIV_DIR)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
 endef
+
+# Equivalence of a hand-made mutant with the RTL, on the unit of sequencer, loops and report, both designs
+# after a reset. The checker proves the reset value of the snapshot's DUMP unseen; the second target shows it
+# finding a mutant that does change an output.
+MUTANT_UNIT := rtl/clock_gate.sv rtl/sequencer.sv rtl/track_loops.sv rtl/report.sv tb/units/snapshot_unit.sv
+define prove_mutant
+	python3 tools/prove_mutant.py --top snapshot_unit --files $(MUTANT_UNIT) --mutate rtl/sequencer.sv --reset rst \
+		--clock clk --libs $(SS_LIBS) --dont-use "$(DONT_USE)" --sdc $(SDC) --threads 4 $(1)
+endef
+
+.PHONY: mutant-proofs mutant-proofs-fails
+mutant-proofs:
+	$(call prove_mutant,--name sequencer-snap-dump-reset --folder build/mut_proof/snap_dump_reset \
+		--old "snap_dump <= 1'b0;" --new "snap_dump <= 1'b1;" --expect equivalent)
+
+mutant-proofs-fails:
+	$(call prove_mutant,--name sequencer-update-count-step --folder build/mut_proof/update_count_step \
+		--old "update_count <= update_count + 16'd1;" --new "update_count <= update_count + 16'd2;" --expect different)
