@@ -4,6 +4,110 @@
 // Delays come from the period plusarg, so none is known at compile time
 /* verilator lint_off ZERODLY */
 
+// Clock gate and SRAM activity
+// The monitors are bound to the cell and macro models by module name, so they stand in the RTL and in a
+// netlist alike: the instances keep their names there, but the RTL's own signals are gone.
+package activity;
+
+  int    gates = 0;
+  int    memories = 0;
+  int    port_gates = 0;
+  int    faults = 0;
+  bit    quiet = 1'b0;
+  bit    port_counting = 1'b0;
+  int    port_openings = 0;
+  string port_last = "";
+
+  function automatic string instance_name(input string path);
+    string name;
+    int    start;
+    name = "";
+    foreach (path[index]) begin
+      if (path[index] != "\\" && path[index] != " ") begin
+        name = {name, path[index]};
+      end
+    end
+    start = 0;
+    for (int index = 0; index + 4 <= name.len(); index++) begin
+      if (name.substr(index, index + 3) == "dut.") begin
+        start = index + 4;
+        break;
+      end
+    end
+    return name.substr(start, name.len() - 12);
+  endfunction
+
+  function automatic void fault(input string text);
+    faults++;
+    if (faults <= 12) begin
+      $display("ERROR at %0.1f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void gate_opened(input string name, input bit port_access);
+    if (quiet) begin
+      fault($sformatf("clock gate %s opened while the tracker is idle", name));
+    end
+    if (port_access && port_counting) begin
+      port_openings++;
+      port_last = name;
+    end
+  endfunction
+
+  function automatic void memory_enabled(input string name);
+    if (quiet) begin
+      fault($sformatf("chip enable of %s high while the tracker is idle", name));
+    end
+  endfunction
+
+endpackage
+
+module gate_activity (
+  input logic GCLK
+);
+
+  string name;
+  bit    port_access;
+
+  initial begin
+    name = activity::instance_name($sformatf("%m"));
+    port_access = name == "u_port.u_access_gate.u_cell";
+    activity::gates++;
+    if (port_access) begin
+      activity::port_gates++;
+    end
+  end
+
+  always @(posedge GCLK) begin
+    activity::gate_opened(name, port_access);
+  end
+
+endmodule
+
+module memory_activity (
+  input logic clk,
+  input logic ce_in
+);
+
+  string name;
+
+  initial begin
+    name = activity::instance_name($sformatf("%m"));
+    activity::memories++;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      activity::memory_enabled(name);
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R gate_activity u_activity (.GCLK(GCLK));
+bind fakeram_256x64 memory_activity u_activity (.clk(clk), .ce_in(ce_in));
+bind fakeram7_64x28 memory_activity u_activity (.clk(clk), .ce_in(ce_in));
+
 module tb_ssb_tracker;
 
   // Clocks and reset pins
@@ -80,6 +184,7 @@ module tb_ssb_tracker;
   task automatic finish_run();
     if (!finished) begin
       finished = 1'b1;
+      errors += activity::faults;
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -158,6 +263,26 @@ module tb_ssb_tracker;
       core_held <= core_sync[1] ? core_held + 1 : 1;
       core_seen <= 1'b1;
     end
+  end
+
+  // Count register port access gate openings outside a reset of the port
+  logic [1:0] port_sync = 2'b00;
+  bit         port_seen = 1'b0;
+  int         core_resets = 0;
+
+  always @(posedge clk) begin
+    port_sync <= {port_sync[0], !cfg_rst_n};
+    if (port_sync[0]) begin
+      port_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    activity::port_counting = port_seen && port_sync == 2'b00;
+  end
+
+  always @(negedge rst_n) begin
+    core_resets++;
   end
 
   always @(posedge cfg_clk) begin
@@ -538,6 +663,16 @@ module tb_ssb_tracker;
     return value;
   endfunction
 
+  // An access opens the core-side access gate once, and once more after each core reset that cuts it short
+  task automatic check_port_openings();
+    if (activity::port_openings > 1 + core_resets) begin
+      fail($sformatf("%0s opened %0d times for one access, with %0d core resets", activity::port_last,
+                     activity::port_openings, core_resets));
+    end
+    activity::port_openings = 0;
+    core_resets = 0;
+  endtask
+
   task automatic check_access();
     logic [31:0] expected;
     logic [31:0] other;
@@ -634,6 +769,7 @@ module tb_ssb_tracker;
           if (raise_wait > 0) begin
             raise_wait--;
           end else if (access_queue.size() > 0) begin
+            check_port_openings();
             access_now = access_queue.pop_front();
             cfg_we = access_now.write;
             cfg_addr = access_now.address;
@@ -688,6 +824,42 @@ module tb_ssb_tracker;
       finish_run();
     end
   end
+
+  // Read STATUS until idle, then hold every port still and expect every clock gate closed and every chip
+  // enable low. The clk cycles of the last access are let pass first.
+  task automatic check_idle();
+    int tries;
+    // Expect every gate and SRAM to carry its monitor. A gate-level run that writes the kit cells out as
+    // logic has no gate instance to bind to, so there only the chip enables are checked.
+    if (activity::memories != 10 || !(activity::gates == 102 && activity::port_gates == 1 ||
+                                      activity::gates == 0 && activity::port_gates == 0)) begin
+      fail($sformatf("activity monitors on %0d clock gates, %0d SRAMs and %0d port access gates, expected 102, 10 and 1",
+                     activity::gates, activity::memories, activity::port_gates));
+    end
+    if (activity::gates == 0) begin
+      $display("[%0d] no clock gate instances in this build, so only the SRAM chip enables are checked", cycle);
+    end
+    filler_period = 0;
+    tries = 0;
+    do begin
+      queue_access(1'b0, 16'h0003, '0, '0, '0, '0, 0, 0, 0);
+      wait_accesses();
+      tries++;
+    end while ((cfg_rdata & 32'h1f) != 32'h10 && tries < 100);
+    if ((cfg_rdata & 32'h1f) != 32'h10) begin
+      fail($sformatf("STATUS still %h at the end of the case", cfg_rdata));
+    end
+    while (s_axis_tvalid) begin
+      @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+    check_port_openings();
+    @(negedge clk);
+    activity::quiet = 1'b1;
+    repeat (64) @(negedge clk);
+    activity::quiet = 1'b0;
+    $display("[%0d] 64 idle cycles checked for open clock gates and high chip enables", cycle);
+  endtask
 
   // Case operations
 
@@ -1065,6 +1237,7 @@ module tb_ssb_tracker;
         if (correction_queue.size() > 0) begin
           fail($sformatf("%0d expected dfe_valid pulses never arrived", correction_queue.size()));
         end
+        check_idle();
         $display("[%0d] %0d report beats, %0d cut by resets, %0d dfe_valid pulses, %0d accesses, %0d dropped",
                  cycle, beats_received, beats_cut, corrections_received, accesses_issued, accesses_dropped);
         finish_run();

@@ -410,7 +410,7 @@ def standard_hypotheses():
 # Runs
 
 def case_workload():
-    case = Case("workload", 1, 2_500_000)
+    case = Case("workload", 1, 650_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references)
@@ -435,7 +435,7 @@ def case_workload():
 
 
 def case_requests():
-    case = Case("requests", 2, 1_500_000)
+    case = Case("requests", 2, 130_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     case.read(sm.ID)
@@ -615,7 +615,7 @@ def snapshot_values(rng, variant):
 
 
 def case_snapshot():
-    case = Case("snapshot", 3, 1_500_000)
+    case = Case("snapshot", 3, 80_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 6)
@@ -675,7 +675,7 @@ def case_snapshot():
 
 
 def case_backpressure():
-    case = Case("backpressure", 4, 1_500_000)
+    case = Case("backpressure", 4, 100_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 2)
@@ -761,7 +761,7 @@ def choose_pshift(case, samples, cell):
 
 
 def case_handover():
-    case = Case("handover", 5, 2_000_000)
+    case = Case("handover", 5, 180_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng), random_reference(rng)]
     setup(case, references[:2], 5)
@@ -849,7 +849,7 @@ def case_handover():
 
 
 def case_extremes():
-    case = Case("extremes", 6, 3_000_000)
+    case = Case("extremes", 6, 850_000)
     rng = case.rng
     zeros = [0] * sm.REF_WORDS
     ones = [0x0FFFFFFF] * sm.REF_WORDS
@@ -960,7 +960,7 @@ def case_extremes():
 
 
 def case_resets():
-    case = Case("resets", 7, 2_000_000)
+    case = Case("resets", 7, 170_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 3)
@@ -1140,7 +1140,7 @@ def random_config(rng, lengths):
 
 
 def case_reset_lengths():
-    case = Case("reset_lengths", 8, 2_500_000)
+    case = Case("reset_lengths", 8, 210_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 3)
@@ -1199,7 +1199,7 @@ def case_reset_lengths():
 
 
 def case_reset_port():
-    case = Case("reset_port", 9, 3_000_000)
+    case = Case("reset_port", 9, 210_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 3)
@@ -1332,7 +1332,7 @@ def case_reset_port():
 
 
 def case_reset_edges():
-    case = Case("reset_edges", 10, 2_000_000)
+    case = Case("reset_edges", 10, 220_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 2)
