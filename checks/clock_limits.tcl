@@ -7,12 +7,16 @@ set clock_limits {
     clk      insertion  FF  *  180
     clk      skew       SS  *   50
     clk      skew       FF  *   30
-    clk      slew       SS  *   60
-    clk      slew       FF  *   40
+    clk      tree_slew  SS  *   60
+    clk      tree_slew  FF  *   60
+    clk      sink_slew  SS  *   60
+    clk      sink_slew  FF  *   40
     cfg_clk  insertion  SS  *  300
     cfg_clk  insertion  FF  *  180
     cfg_clk  skew       SS  *   70
     cfg_clk  skew       FF  *   30
-    cfg_clk  slew       SS  *   60
-    cfg_clk  slew       FF  *   40
+    cfg_clk  tree_slew  SS  *   60
+    cfg_clk  tree_slew  FF  *   60
+    cfg_clk  sink_slew  SS  *   60
+    cfg_clk  sink_slew  FF  *   40
 }

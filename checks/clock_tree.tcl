@@ -79,6 +79,7 @@ proc walk {port} {
     set srams {}
     set repeaters 0
     set gates 0
+    set gate_pins {}
     set others {}
     set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
     set visited {}
@@ -101,6 +102,7 @@ proc walk {port} {
                 }
             } elseif {$gate_output ne "NULL" && $pin_name eq "CLK"} {
                 incr gates
+                lappend gate_pins [get_pins [$inst getName]/$pin_name]
                 lappend pending [$gate_output getNet]
             } else {
                 set pin [get_pins -quiet [$inst getName]/$pin_name]
@@ -114,7 +116,7 @@ proc walk {port} {
             }
         }
     }
-    list $tree_pins $sinks $srams $repeaters $gates $others [dict values $visited]
+    list $tree_pins $sinks $srams $repeaters $gates $others [dict values $visited] $gate_pins
 }
 
 # Measure each clock
@@ -123,7 +125,7 @@ foreach clock [get_clocks *] {
     set sources [get_property $clock sources]
     if {[llength $sources] != 1} { error "clock $name has [llength $sources] sources" }
     set port [get_full_name [lindex $sources 0]]
-    lassign [walk $port] tree_pins sinks srams repeaters gates others nets
+    lassign [walk $port] tree_pins sinks srams repeaters gates others nets gate_pins
     puts "Clock $name at $corner in $mode: [llength $sinks] flip-flop and [llength $srams] SRAM clock pins,\
         $repeaters buffers and inverters, $gates clock gates, [llength $tree_pins] tree pins"
     if {[llength $others]} {
@@ -180,7 +182,7 @@ foreach clock [get_clocks *] {
             [limit_of $name skew]
     }
 
-    # Slew at every pin of the tree
+    # Slew at every pin of the tree, and at the clock pins of its flip-flops, SRAMs and clock gates
     set worst ""
     foreach iterm $tree_pins {
         set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -188,10 +190,19 @@ foreach clock [get_clocks *] {
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$worst eq "" || $slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin]] }
     }
-    puts "Worst $name tree slew at [lindex $worst 1]"
-    set limit [limit_of $name slew]
-    if {[dict exists $clock_path_limits $name]} { set limit [expr {min($limit, [dict get $clock_path_limits $name])}] }
-    figure ${name}_tree_slew_${mode}_${corner}_ps [lindex $worst 0] %.1f "" $limit
+    set worst_sink ""
+    foreach pin [concat $sinks $srams $gate_pins] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$worst_sink eq "" || $slew > [lindex $worst_sink 0]} { set worst_sink [list $slew [get_full_name $pin]] }
+    }
+    puts "Worst $name tree slew at [lindex $worst 1], at a clock pin [lindex $worst_sink 1]"
+    foreach figure_name {tree_slew sink_slew} worst_pin [list $worst $worst_sink] {
+        set limit [limit_of $name [lindex [split $figure_name _] 0]_slew]
+        if {[dict exists $clock_path_limits $name]} {
+            set limit [expr {min($limit, [dict get $clock_path_limits $name])}]
+        }
+        figure ${name}_${figure_name}_${mode}_${corner}_ps [lindex $worst_pin 0] %.1f "" $limit
+    }
 }
 
 if {$::faults} { error "$::faults clock figures over their limits or not measured" }

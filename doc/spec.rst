@@ -503,7 +503,8 @@ is the latest minus the earliest arrival over the flip-flops of one clock. The
 clock gates and the SRAMs are clocked ahead of their registers on purpose, so
 their pins are left out of the skew, and their timing is covered by the gating,
 setup and hold checks. The slew is the worst rising or falling transition at
-any pin of the tree, from the port to the sinks. The tree and its loads are the
+a pin of the tree, from the port to the sinks, and is limited separately at
+the sinks' clock pins. The tree and its loads are the
 same in both modes, so every limit below holds in ``func`` and in ``shift``.
 
 .. list-table::
@@ -540,14 +541,21 @@ same in both modes, so every limit below holds in ``func`` and in ``shift``.
      - The 10 ns period leaves 500 ps for setup, so hold binds. At FF it is
        the same as for ``clk``. At SS the clock-to-Q of 59 ps less 15 ps of
        hold time and uncertainty, and one hold cell of 28 ps, give 72 ps.
-   * - Slew
+   * - Slew at the clock pins of flip-flops, SRAMs and clock gates
      - ``clk``, ``cfg_clk``
      - 60 ps
      - 40 ps
      - Sign-off allows 60 ps at the registers at the typical corner, and
-       holding every pin of the tree to it at SS keeps the typical corner well
+       holding the clock pins to it at SS keeps the typical corner well
        inside. At FF the flip-flop's hold time stays near 5 ps up to 40 ps of
        clock slew and nearly doubles by 80 ps, which the FF skew assumes.
+   * - Slew at every other pin of the tree
+     - ``clk``, ``cfg_clk``
+     - 60 ps
+     - 60 ps
+     - A buffer's input slew changes only its own delay, which the insertion
+       and skew limits already bound, so the 60 ps of sign-off is kept at
+       every corner to keep the edges of the trunk sharp.
 
 No minimum insertion delay is set. The block's timing views carry the insertion
 delay measured at each corner, and the top level balances its own tree to that
@@ -557,7 +565,9 @@ The tree builder balances the flip-flop tree alone, with the SRAM pins taken
 off, on its placement estimate, and its skew bound of 30 ps covers only that.
 The 20 ps between that bound and the SS skew limit is kept for what routing
 and the later repairs add to the flip-flop tree. The SRAM pins are hung on the
-tree afterwards and count in the insertion delay alone.
+tree afterwards, each through its own buffer from the branch that clocks it
+50 ps ahead of its nearest flip-flops at FF, because an SRAM holds its inputs
+50 ps after its clock. They count in the insertion delay alone.
 
 Modes
 -----

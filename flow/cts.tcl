@@ -45,6 +45,7 @@ estimate_parasitics -placement
 set sram_advance 50
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_index 0
+set sram_taps {}
 foreach entry $srams {
     lassign $entry inst flops
     set pin [$inst findITerm clk]
@@ -96,7 +97,17 @@ foreach entry $srams {
     if {[[$buffer findITerm A] getNet] eq "NULL"} { [$buffer findITerm A] connect [lindex $branch end] }
     puts [format "SRAM %s clocked %d levels above the leaf of %s: %.1f ps, %.1f ps ahead of it at FF" \
         [$inst getName] $level [$best getName] $arrival [expr {$target + $sram_advance - $arrival}]]
+    dict set sram_taps [[$buffer findITerm A] getNet] 1
     incr sram_index
+}
+
+# Give each tree buffer that now drives an SRAM's way too the strongest size, to keep the edges below it sharp
+foreach tap [dict keys $sram_taps] {
+    set driver [[$tap getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne $clock_root} {
+        $driver swapMaster [[ord::get_db] findMaster $clock_root]
+        puts "Tree buffer [$driver getName] now $clock_root for its SRAM load"
+    }
 }
 global_connect
 estimate_parasitics -placement
