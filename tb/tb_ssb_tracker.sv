@@ -4,110 +4,6 @@
 // Delays come from the period plusarg, so none is known at compile time
 /* verilator lint_off ZERODLY */
 
-// Clock gate and SRAM activity
-// The monitors are bound to the cell and macro models by module name, so they stand in the RTL and in a
-// netlist alike: the instances keep their names there, but the RTL's own signals are gone.
-package activity;
-
-  int    gates = 0;
-  int    memories = 0;
-  int    port_gates = 0;
-  int    faults = 0;
-  bit    quiet = 1'b0;
-  bit    port_counting = 1'b0;
-  int    port_openings = 0;
-  string port_last = "";
-
-  function automatic string instance_name(input string path);
-    string name;
-    int    start;
-    name = "";
-    foreach (path[index]) begin
-      if (path[index] != "\\" && path[index] != " ") begin
-        name = {name, path[index]};
-      end
-    end
-    start = 0;
-    for (int index = 0; index + 4 <= name.len(); index++) begin
-      if (name.substr(index, index + 3) == "dut.") begin
-        start = index + 4;
-        break;
-      end
-    end
-    return name.substr(start, name.len() - 12);
-  endfunction
-
-  function automatic void fault(input string text);
-    faults++;
-    if (faults <= 12) begin
-      $display("ERROR at %0.1f ns: %s", $realtime, text);
-    end
-  endfunction
-
-  function automatic void gate_opened(input string name, input bit port_access);
-    if (quiet) begin
-      fault($sformatf("clock gate %s opened while the tracker is idle", name));
-    end
-    if (port_access && port_counting) begin
-      port_openings++;
-      port_last = name;
-    end
-  endfunction
-
-  function automatic void memory_enabled(input string name);
-    if (quiet) begin
-      fault($sformatf("chip enable of %s high while the tracker is idle", name));
-    end
-  endfunction
-
-endpackage
-
-module gate_activity (
-  input logic GCLK
-);
-
-  string name;
-  bit    port_access;
-
-  initial begin
-    name = activity::instance_name($sformatf("%m"));
-    port_access = name == "u_port.u_access_gate.u_cell";
-    activity::gates++;
-    if (port_access) begin
-      activity::port_gates++;
-    end
-  end
-
-  always @(posedge GCLK) begin
-    activity::gate_opened(name, port_access);
-  end
-
-endmodule
-
-module memory_activity (
-  input logic clk,
-  input logic ce_in
-);
-
-  string name;
-
-  initial begin
-    name = activity::instance_name($sformatf("%m"));
-    activity::memories++;
-  end
-
-  always @(posedge clk) begin
-    if (ce_in !== 1'b0) begin
-      activity::memory_enabled(name);
-    end
-  end
-
-endmodule
-
-bind ICGx1_ASAP7_75t_R gate_activity u_activity (.GCLK(GCLK));
-bind fakeram_256x64 memory_activity u_activity (.clk(clk), .ce_in(ce_in));
-bind fakeram7_64x28 memory_activity u_activity (.clk(clk), .ce_in(ce_in));
-
 module tb_ssb_tracker;
 
   // Clocks and reset pins
@@ -829,8 +725,8 @@ module tb_ssb_tracker;
   // enable low. The clk cycles of the last access are let pass first.
   task automatic check_idle();
     int tries;
-    // Expect every gate and SRAM to carry its monitor. A gate-level run that writes the kit cells out as
-    // logic has no gate instance to bind to, so there only the chip enables are checked.
+    // Expect every gate and SRAM model to report. A build with another model of the clock gate cell, or
+    // with the cells written out as logic, has no gate that reports, so there only the chip enables count.
     if (activity::memories != 10 || !(activity::gates == 102 && activity::port_gates == 1 ||
                                       activity::gates == 0 && activity::port_gates == 0)) begin
       fail($sformatf("activity monitors on %0d clock gates, %0d SRAMs and %0d port access gates, expected 102, 10 and 1",

@@ -1,4 +1,5 @@
 // Integrated clock gate model
+`include "tb/models/activity.svh"
 
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
@@ -16,5 +17,22 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latch;
+
+  // Report each opening to the activity checks
+  string name;
+  bit    port_access;
+
+  initial begin
+    name = activity::instance_name($sformatf("%m"));
+    port_access = name == "u_port.u_access_gate.u_cell";
+    activity::gates++;
+    if (port_access) begin
+      activity::port_gates++;
+    end
+  end
+
+  always @(posedge GCLK) begin
+    activity::gate_opened(name, port_access);
+  end
 
 endmodule

@@ -1,4 +1,5 @@
 // 64x28 SRAM model
+`include "tb/models/activity.svh"
 
 module fakeram7_64x28 (
   output logic [27:0] rd_out,
@@ -20,6 +21,20 @@ module fakeram7_64x28 (
       rd_out <= memory[addr_in];
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // Report each enabled cycle to the activity checks
+  string name;
+
+  initial begin
+    name = activity::instance_name($sformatf("%m"));
+    activity::memories++;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      activity::memory_enabled(name);
     end
   end
 
