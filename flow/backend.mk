@@ -49,7 +49,9 @@ $(BUILD)/routed.png: $(BUILD)/14_final.odb flow/picture.tcl
 		flow/picture.tcl 2>&1 | tee $(BUILD)/logs/routed_picture.log
 routed-picture: $(BUILD)/routed.png
 
-# Whole sign-off, both modes, slow and fast corners with extracted parasitics, then the project's own checks
+# Whole sign-off, both modes, slow and fast corners with extracted parasitics, then the project's own checks on
+# the sign-off's own parasitics
 signoff: $(BUILD)/1_synth.v $(BUILD)/14_final.odb $(BUILD)/14_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/logs/signoff.log; \
-		status=$$?; $(MAKE) -k checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+		status=$$?; $(MAKE) -k checks SPEF_SS=$(BUILD)/signoff/parasitics/SS.spef \
+		SPEF_FF=$(BUILD)/signoff/parasitics/FF.spef; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]

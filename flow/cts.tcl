@@ -23,9 +23,9 @@ puts "SRAM clock pins taken off: [llength $srams]"
 # Define the trunk rule, double spacing
 create_ndr -name clock_trunk -spacing *2
 
-# Build both trees from LVT buffers
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root BUFx16f_ASAP7_75t_L
+# Build both trees from SLVT buffers
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -apply_ndr none {*}$::env(CTS_ARGS)
 report_cts
 
@@ -40,9 +40,13 @@ estimate_parasitics -placement
 
 # Hang each SRAM on the register tree through a buffer of its own beside its clock pin. An SRAM holds its
 # inputs 50 ps after its clock, so it is clocked that much ahead of the flip-flop nearest to it that shared
-# its clock: the buffer moves up the branch of that flip-flop, staying below any clock gate, until the
-# SRAM's early arrival at FF is ahead by the advance. Setup into the SRAM has several hundred ps to spare.
+# its clock: the buffer moves up the branch of that flip-flop, staying below any clock gate and the root's
+# own net, until the SRAM's early arrival at FF is ahead by the advance, or until the next net up has no
+# load within the stub length of the buffer, since a long stub slows the edge of every branch below that
+# net. Hold repair covers what an SRAM then lacks. Setup into the SRAM has several hundred ps to spare.
 set sram_advance 50
+# Longest stub that an SRAM's buffer may add to a net of the tree, in um
+set sram_stub 30
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_index 0
 set sram_taps {}
@@ -61,13 +65,17 @@ foreach entry $srams {
     }
     set target [expr {[get_property [get_pins [$best getName]/CLK] arrival_min_rise] - $sram_advance}]
 
-    # Collect the branch above the flip-flop's leaf, up to the first net not driven by a buffer
+    # Collect the nets above the flip-flop's leaf that a tree buffer drives, below the root's own net, whose
+    # loads span the die
     set branch {}
     set net [[$best findITerm CLK] getNet]
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
         set net [[[$driver getInst] findITerm A] getNet]
+        set parent_driver [$net getFirstOutput]
+        if {$parent_driver eq "NULL" || ![regexp {^BUF} [[[$parent_driver getInst] getMaster] getName]]} break
+        if {[[[[$parent_driver getInst] findITerm A] getNet] getFirstOutput] eq "NULL"} break
         lappend branch $net
     }
     if {![llength $branch]} { error "cts: the clock of [$inst getName] has no tree above [$best getName]" }
@@ -85,16 +93,31 @@ foreach entry $srams {
         $buffer setLocation [expr {[$macro xMax] + 1080}] [$box yMin]
     }
     $buffer setPlacementStatus PLACED
+    lassign [$buffer getLocation] buffer_x buffer_y
     set level 0
+    set chosen ""
     foreach parent $branch {
+        set stub ""
+        foreach iterm [$parent getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set far [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$stub eq "" || $far < $stub} { set stub $far }
+        }
+        if {$chosen ne "" && $stub > $sram_stub * 1000} break
         [$buffer findITerm A] connect $parent
         estimate_parasitics -placement
         set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+        set chosen $parent
         incr level
         if {$arrival <= $target} break
         [$buffer findITerm A] disconnect
     }
-    if {[[$buffer findITerm A] getNet] eq "NULL"} { [$buffer findITerm A] connect [lindex $branch end] }
+    if {[[$buffer findITerm A] getNet] eq "NULL"} {
+        [$buffer findITerm A] connect $chosen
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+    }
     puts [format "SRAM %s clocked %d levels above the leaf of %s: %.1f ps, %.1f ps ahead of it at FF" \
         [$inst getName] $level [$best getName] $arrival [expr {$target + $sram_advance - $arrival}]]
     dict set sram_taps [[$buffer findITerm A] getNet] 1
