@@ -565,9 +565,12 @@ The tree builder balances the flip-flop tree alone, with the SRAM pins taken
 off, on its placement estimate, and its skew bound of 30 ps covers only that.
 The 20 ps between that bound and the SS skew limit is kept for what routing
 and the later repairs add to the flip-flop tree. The SRAM pins are hung on the
-tree afterwards, each through its own buffer from the branch that clocks it
-50 ps ahead of its nearest flip-flops at FF, because an SRAM holds its inputs
-50 ps after its clock. They count in the insertion delay alone.
+tree afterwards, each through its own buffer, because an SRAM holds its inputs
+50 ps after its clock. The buffer is taken from the branch of the SRAM's
+nearest flip-flop that clocks the SRAM 50 ps ahead of that flip-flop at FF, or
+from the highest net below the root's own that has a load within 30 um of the
+buffer, so that no SRAM adds a long stub to a trunk. Hold repair covers what
+an SRAM then lacks. The SRAM pins count in the insertion delay alone.
 
 Modes
 -----
