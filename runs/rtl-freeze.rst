@@ -62,7 +62,7 @@ The specification sets no limit for skew or insertion delay beyond sign-off's
 own window for port registers, which passed, so these figures are reported
 without a verdict. The clock figures in this table are wrong: the check then
 timed the trees without wire parasitics, because its extraction annotated
-nothing that the timer read. The run record *Clock budgets* gives the figures
+nothing that the timer read. The run record *Clock tree budgets* gives the figures
 of the same layout with its wires (17.3 ps of flip-flop skew at SS). The constraints set no clock-path slew limit, so the tree
 slew is reported the same way. Sign-off's clocks check held the clock pins to
 its own slew limit and passed.
