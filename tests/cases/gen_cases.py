@@ -27,6 +27,7 @@ IDLE_MASK = 0x1F
 MAP_CLEAR = 0x01
 CAPTURE = 0x02
 UPDATE = 0x04
+POST = 0x08
 
 # Register-port bounds in cfg_clk cycles
 HELD_FREE_LATENCY = 40
@@ -731,6 +732,7 @@ def case_backpressure():
     case.write(sm.CTRL, ENABLE | TRACK | DUMP)
     case.open_window(samples(50), period=1)
     case.emit("wvalid")
+    case.status(POST)
     for cell, hyp, offset in ((0, 2, 50), (1, 9, 77), (0, 15, 3), (1, 4, 127), (0, 8, 96), (1, 1, 32)):
         address = sm.MAP + (cell << 11) + (hyp << 7) + offset
         case.read_queued(address, mask=0xFFFF,
