@@ -13,3 +13,7 @@ backend-second-pass,runs/backend-second-pass.rst,sign-off,32,50458,0.0197,0,0.00
 rtl-freeze,runs/rtl-freeze.rst,sign-off from a clean clone,32,50458,0.0197,0,0.0066,0,0,22671.8,13368,59,8.1
 clock-budgets,runs/clock-budgets.rst,clock-tree check on the second pass final layout,32,50458,0.0197,0,0.0066,0,0,22671.8,13368,59,8.1
 handoff-views,runs/handoff-views.rst,hand-off views of the second back-end pass,32,,,,,,,,,,
+mutants,runs/mutants.rst,"mutants, default draw, build/mut_function: 29 of 30 all, 17 of 20 control",32,,,,,,,,,,
+mutants,runs/mutants.rst,"mutants, --seed 1, build/mut_seed1: 26 of 30 all, 18 of 20 control",32,,,,,,,,,,
+mutants,runs/mutants.rst,"mutants, --seed 2, build/mut_seed2: 28 of 30 all, 19 of 20 control",32,,,,,,,,,,
+mutants,runs/mutants.rst,"mutants, default draw under load, build/mut_after_new: 29 of 30 all, 17 of 20 control",32,,,,,,,,,,
