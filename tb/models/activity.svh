@@ -22,7 +22,7 @@ package activity;
     name = "";
     foreach (path[index]) begin
       if (path[index] != "\\" && path[index] != " ") begin
-        name = {name, path[index]};
+        name = {name, path.substr(index, index)};
       end
     end
     start = 0;
