@@ -17,3 +17,8 @@ mutants,runs/mutants.rst,"mutants, default draw, build/mut_function: 29 of 30 al
 mutants,runs/mutants.rst,"mutants, --seed 1, build/mut_seed1: 26 of 30 all, 18 of 20 control",32,,,,,,,,,,
 mutants,runs/mutants.rst,"mutants, --seed 2, build/mut_seed2: 28 of 30 all, 19 of 20 control",32,,,,,,,,,,
 mutants,runs/mutants.rst,"mutants, default draw under load, build/mut_after_new: 29 of 30 all, 17 of 20 control",32,,,,,,,,,,
+hold-closure-1,runs/hold-closure.rst,"global route, chains along the tree",32,46907,0.0111,0,0.0063,0,not routed,22671.8,,,
+hold-closure-2,runs/hold-closure.rst,"global route, chains along the tree, SRAMs 50 ps ahead",32,46428,0.0107,0,0.0063,0,not routed,22671.8,,,
+hold-closure-4,runs/hold-closure.rst,"global route, attempt 2 with the strongest buffer on each SRAM's trunk",32,46517,0.0102,0,0.0063,0,not routed,22671.8,,,
+hold-closure-7,runs/hold-closure.rst,"global route, attempt 4 with the 30 um stub limit, LVT tree",32,46730,0.0138,0,0.0063,0,not routed,22671.8,,,
+hold-closure-8,runs/hold-closure.rst,"global route, attempt 7 with an SLVT tree",32,46184,0.0140,0,0.0049,0,not routed,22671.8,,,
