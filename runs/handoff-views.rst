@@ -6,7 +6,8 @@ layout of commit 7fe441b), with the views written to a work folder::
 
     make handoff HANDOFF_LAYOUT=build/pass2 HANDOFF_DIR=build/handoff_work/out
 
-The figures below come from that run. The release views will be built again on the final layout.
+The figures below come from that run. The section Release layout at the end gives the same
+check on the views of release 1.0.
 
 What was built
 --------------
@@ -103,3 +104,22 @@ What was not checked
 * The GDS, database, DEF and netlists are copies or direct writes and were not compared again.
   The SPEF of each corner is the flow's own extraction, not the sign-off command's.
 * No top level was placed or routed against the abstract.
+
+Release layout
+--------------
+
+``make handoff`` ran again in a clean checkout of the release commit, on the
+layout that ``make signoff`` had just rebuilt at commit 95fb15b (run record
+*Release 1.0*), and wrote the views to ``build/flow/handoff``. Every view was
+built and the check passed::
+
+    LEF check passed: outline, pins, layers and edges equal the DEF's
+    Largest difference: +0.99 ps at dfe_timing[3] max_out clk fall, func SS (tolerance 2.0 ps, 7572 arcs)
+    Arc check passed: every arc of every view is within the tolerance of the flat block
+
+The abstract has the same 322 pins on the same edges and layers as before
+(north M5 85 and M7 67, south M5 34 and M7 2, west M4 80 and M6 52, VDD and
+VSS on M9). Setup and hold arcs agree within 0.01 ps, and clock-to-output
+arcs within 0.99 ps. ``make handoff-check-fails`` rejected the fast view read
+as the slow one and the abstract without ``cfg_ack`` on the release views too.
+The limits of the first run's section Not checked still apply.

@@ -23,3 +23,4 @@ hold-closure-4,runs/hold-closure.rst,"global route, attempt 2 with the strongest
 hold-closure-7,runs/hold-closure.rst,"global route, attempt 4 with the 30 um stub limit, LVT tree",32,46730,0.0138,0,0.0063,0,not routed,22671.8,,,
 hold-closure-8,runs/hold-closure.rst,"global route, attempt 7 with an SLVT tree",32,46184,0.0140,0,0.0049,0,not routed,22671.8,,,
 signoff-locked-limits,runs/signoff-locked-limits.rst,sign-off from a clean clone at 95fb15b,32,46184,0.0250,0,0.0030,0,0,22671.8,12981.6,57.7,8.95
+handoff-views,runs/handoff-views.rst,"hand-off views of release 1.0, largest arc difference 0.99 ps of 7572",32,,,,,,,,,,
