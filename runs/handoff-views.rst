@@ -122,4 +122,4 @@ The abstract has the same 322 pins on the same edges and layers as before
 VSS on M9). Setup and hold arcs agree within 0.01 ps, and clock-to-output
 arcs within 0.99 ps. ``make handoff-check-fails`` rejected the fast view read
 as the slow one and the abstract without ``cfg_ack`` on the release views too.
-The limits of the first run's section Not checked still apply.
+The limits in the section What was not checked still apply.
