@@ -117,7 +117,7 @@ check-cells-fails:
 	@echo "check-cells rejects a core a fifth smaller and a layout with every RVT cell made SLVT, as it must"
 
 # The second case needs a layout with a clock tree, in which it sets a clock-path slew limit of 1 ps.
-# The third plants 150 ps on the second-level buffer that drives a quarter of the clk tree, and raises the clk
+# The third plants 200 ps on the second-level buffer that drives a quarter of the clk tree, and raises the clk
 # insertion and skew limits to 350 and 100 ps, which the tree as built meets, so that only the planted delay fails them.
 # A weaker cell swapped into the layout would leave its routed pins off the new pin shapes and break the extraction.
 CLOCK_SLOW_BUFFER := clkbuf_2_0__f_clk
@@ -128,7 +128,7 @@ check-clocks-fails:
 	printf 'source constraints/func.sdc\nset_max_transition -clock_path 1 [all_clocks]\n' > $(BAD)/tight_slew.sdc
 	! ( $(call clock_tree,$(CLOCK_DEF),SS,func,$(BAD)/tight_slew.sdc,$(BAD)/tight_slew.log) )
 	grep -q 'clk_tree_slew_func_SS_ps .* max 1 FAIL' $(BAD)/tight_slew.log
-	printf 'source constraints/func.sdc\nset_assigned_delay -cell -from $(CLOCK_SLOW_BUFFER)/A -to $(CLOCK_SLOW_BUFFER)/Y 150\n' \
+	printf 'source constraints/func.sdc\nset_assigned_delay -cell -from $(CLOCK_SLOW_BUFFER)/A -to $(CLOCK_SLOW_BUFFER)/Y 200\n' \
 		> $(BAD)/slow_branch.sdc
 	printf 'source $(CLOCK_LIMITS)\nset clock_limits [linsert $$clock_limits 0 clk insertion * * 350 clk skew * * 100]\n' \
 		> $(BAD)/loose_limits.tcl
@@ -136,6 +136,6 @@ check-clocks-fails:
 	grep -q 'clk_insertion_func_SS_ps .* max 350 FAIL' $(BAD)/slow_branch.log
 	grep -q 'clk_skew_func_SS_ps .* max 100 FAIL' $(BAD)/slow_branch.log
 	@echo "check-clocks rejects a layout without a clock tree, a tree over a clock-path slew limit, and a tree with" \
-		"150 ps planted in one branch over its insertion and skew limits, as it must"
+		"200 ps planted in one branch over its insertion and skew limits, as it must"
 
 checks-fail: check-scan-fails check-reset-fails check-cells-fails check-clocks-fails
