@@ -24,3 +24,5 @@ hold-closure-7,runs/hold-closure.rst,"global route, attempt 4 with the 30 um stu
 hold-closure-8,runs/hold-closure.rst,"global route, attempt 7 with an SLVT tree",32,46184,0.0140,0,0.0049,0,not routed,22671.8,,,
 signoff-locked-limits,runs/signoff-locked-limits.rst,sign-off from a clean clone at 95fb15b,32,46184,0.0250,0,0.0030,0,0,22671.8,12981.6,57.7,8.95
 handoff-views,runs/handoff-views.rst,"hand-off views of release 1.0, largest arc difference 0.99 ps of 7572",32,,,,,,,,,,
+release-1.0,runs/release-1.0.rst,"release sign-off (--release) on the layout of 95fb15b, 29 passed",32,46184,0.0250,0,0.0030,0,0,22671.8,12981.6,57.7,8.95
+drc-draws,runs/release-1.0.rst,"drc, default draw and --seed 1 to 4: 137 of 255 windows, 0 judged markers",32,,,,,,0,,,,
