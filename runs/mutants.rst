@@ -48,7 +48,8 @@ The sign-off command simulates the clock gate cell with its own model, and in
 its gate-level runs writes the cells out as logic, so only the SRAM monitors
 report in its runs. Its mutants check therefore catches capture 16 and still
 counts power_unit 14, track_loops 98 and cfg_port 108 as survivors, which
-only ``make bench`` and ``make bench-poppy`` catch. Sequencer 100 also still
+only ``make bench`` and the simulator's run of the
+same bench (see ``tools/``) catch. Sequencer 100 also still
 counts as a survivor there, because the command's own proof does not finish.
 The equivalence checker proved it on the unit ``tb/units/snapshot_unit.sv``,
 which holds the sequencer, the loops and the report with every other input
