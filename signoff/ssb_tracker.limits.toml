@@ -78,8 +78,19 @@ figure = "update_cycles_over_bound"
 value = "bench_update_cycles * bench_lanes / 3932160"
 max = 1.0
 
-# Outline frozen at RTL freeze: die 169.290 x 141.750 um (core 164.970 x 137.430 um, 1.2:1, 56% starting utilization)
+# Outline frozen at RTL freeze: die 169.290 x 141.750 um (core 164.970 x 137.430 um, 1.2:1, 56% starting utilization),
+# held by its area, width and height
 [[goal]]
 figure = "die_area_um2"
 min = 23990
 max = 24000
+
+[[goal]]
+figure = "die_width_um"
+min = 169.28
+max = 169.30
+
+[[goal]]
+figure = "die_height_um"
+min = 141.74
+max = 141.76
