@@ -9,13 +9,13 @@ TOP := ssb_tracker
 LANES ?= 32
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-BUILD ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OUTLINE ?= flow/outline.tcl
 SDC := constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-SIGNOFF_CONFIG ?= signoff/ssb_tracker.toml
 STAMP := python3 flow/stamp.py
+
+include flow/grade.mk
 
 include flow/platform.mk
 include tools/tools.mk
@@ -36,7 +36,7 @@ $(BUILD)/logs $(BUILD)/reports:
 
 # Synthesis
 $(BUILD)/1_synth.stamp: FORCE | $(BUILD)/logs
-	@$(STAMP) $@ --value "$(TOP) LANES=$(LANES) $(SYNTH_VERSION) $(THREADS)" $(RTL_FILES) $(SYNTH_INPUTS) \
+	@$(STAMP) $@ --value "$(TOP) LANES=$(LANES) CLK_PERIOD=$(CLK_PERIOD) $(SYNTH_VERSION) $(THREADS)" $(RTL_FILES) $(SYNTH_INPUTS) \
 		$(SDC_FILES) flow/platform.mk
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(run_synthesis)
@@ -47,7 +47,7 @@ synth: $(BUILD)/1_synth.v
 STAGE_INPUTS := flow/settings.tcl flow/open.tcl $(OUTLINE) $(SDC_FILES) flow/platform.mk
 define layout_stage
 $(BUILD)/$(1).stamp: $(2) FORCE | $(BUILD)/logs $(BUILD)/reports
-	@$$(STAMP) $$@ --value "$$(PNR_VERSION) $$(THREADS)" flow/$(3).tcl $$(STAGE_INPUTS) $(2)
+	@$$(STAMP) $$@ --value "$$(PNR_VERSION) $$(THREADS) CLK_PERIOD=$$(CLK_PERIOD)" flow/$(3).tcl $$(STAGE_INPUTS) $(2)
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $$(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 	$$(call unmatched_constraints,$(BUILD)/logs/$(1).log)
@@ -97,7 +97,7 @@ check-floorplan-fails: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 	@echo "The floorplan check rejects the reference bank moved off its M4 tracks, as it must"
 
 # Constraints and taps of the placed design
-early: $(BUILD)/5_scan_stitch.def
+early: $(BUILD)/5_scan_stitch.def $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $<
 
 # Outline from the synthesis, derived once the lane count is chosen and then committed
@@ -110,8 +110,8 @@ model-test:
 	python3 -m pytest -q model
 
 # Design description, testbench and mutants, judged by the sign-off command
-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_function --only lock,design,bench,coverage,mutants
+function: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_function$(GRADE_SUFFIX) --only lock,design,bench,coverage,mutants
 
 # Scan shift and four-state reset run on the stitched netlist
 placed-checks: $(BUILD)/5_scan_stitch.v

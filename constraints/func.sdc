@@ -1,6 +1,11 @@
 # SSB tracker, functional mode
 
-set clk_period 1000
+# Core clock period of the speed grade, 1000 ps unless the build or sign-off names another
+if {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 1000
+}
 set west_budget 400
 set report_budget 500
 set cfg_budget 4500

@@ -13,7 +13,7 @@ export FF_LIBS ECO_SPEF_DIR
 BACKEND_INPUTS := flow/open_corners.tcl flow/settings.tcl flow/netlist.tcl flow/scan_restitch.tcl $(SDC_FILES) flow/platform.mk tools/backend.mk
 define backend_stage
 $(BUILD)/$(1).stamp: $(2) FORCE | $(BUILD)/logs $(BUILD)/reports
-	@$$(STAMP) $$@ --value "$$(PNR_VERSION) $$(BACKEND_THREADS) $(4)" flow/$(3).tcl $$(BACKEND_INPUTS) $(2)
+	@$$(STAMP) $$@ --value "$$(PNR_VERSION) $$(BACKEND_THREADS) CLK_PERIOD=$$(CLK_PERIOD) $(4)" flow/$(3).tcl $$(BACKEND_INPUTS) $(2)
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	THREADS=$$(BACKEND_THREADS) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $$(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 	$$(call unmatched_constraints,$(BUILD)/logs/$(1).log)
@@ -53,7 +53,7 @@ routed-picture: $(BUILD)/routed.png
 # the sign-off's own parasitics
 # SIGNOFF_ARGS passes more options, such as --record
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/1_synth.v $(BUILD)/14_final.odb $(BUILD)/14_final.gds
+signoff: $(BUILD)/1_synth.v $(BUILD)/14_final.odb $(BUILD)/14_final.gds $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
 		status=$$?; $(MAKE) -k checks SPEF_SS=$(BUILD)/signoff/parasitics/SS.spef \
 		SPEF_FF=$(BUILD)/signoff/parasitics/FF.spef; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]

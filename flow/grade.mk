@@ -1,0 +1,38 @@
+# Speed grades
+#
+# GRADE is empty for the 1.0 GHz block and 1g25 for the 1.25 GHz grade. The grade chooses the core clock
+# period, the build folders and the sign-off level; RTL, constraints and scripts are the same for both.
+
+GRADE ?=
+
+ifeq ($(GRADE),)
+LEVEL := ssb_tracker
+CLK_PERIOD := 1000
+CLK_PERIOD_NS := 1.0
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1g25)
+LEVEL := ssb_tracker_1g25
+CLK_PERIOD := 800
+CLK_PERIOD_NS := 0.8
+GRADE_SUFFIX := _1g25
+else
+$(error GRADE must be empty or 1g25, not $(GRADE))
+endif
+
+BUILD ?= build/flow$(GRADE_SUFFIX)
+CHECK_DIR ?= build/checks$(GRADE_SUFFIX)
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+
+# The constraints read the core clock period from the environment
+export CLK_PERIOD GRADE
+
+# Design description of the grade: design.json with the core clock period of the grade. Sign-off runs the
+# testbench and the power workload at the period that it names.
+ifeq ($(GRADE),)
+GRADE_DESIGN :=
+else
+GRADE_DESIGN := build/designs/$(LEVEL).json
+$(GRADE_DESIGN): design.json flow/grade_design.py flow/grade.mk
+	mkdir -p $(@D)
+	python3 flow/grade_design.py --design design.json --clock clk --period-ns $(CLK_PERIOD_NS) --output $@
+endif
