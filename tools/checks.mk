@@ -1,6 +1,5 @@
 # Project checks of the netlist and layout
 
-CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(BUILD)/14_final.v
 FLOORPLAN_DEF ?= $(BUILD)/3_scan_swap.def
 FINAL_DEF ?= $(BUILD)/14_final.def
