@@ -108,9 +108,9 @@ What was not checked
 Release layout
 --------------
 
-``make handoff`` ran again in a clean checkout of the release commit, on the
-layout that ``make signoff`` had just rebuilt at commit 95fb15b (run record
-*Release 1.0*), and wrote the views to ``build/flow/handoff``. Every view was
+``make handoff`` ran again in a clean clone, on the layout that
+``make signoff`` had just rebuilt at commit 95fb15b (run record *Release 1.0*,
+run 3), and wrote the views to ``build/flow/handoff``. Every view was
 built and the check passed::
 
     LEF check passed: outline, pins, layers and edges equal the DEF's

@@ -3,9 +3,9 @@ Release 1.0
 
 Release 1.0 is the block as rebuilt from a clean clone at commit 95fb15b. The
 layout of that rebuild is the release layout. The commits after 95fb15b up to
-the release commit change records, documents, the committed sign-off figures
-and the failing case of the clock check, none of which is an input of the
-layout.
+the release commit, b50da2a, change records, documents, the committed sign-off
+figures and the failing case of the clock check, none of which is an input of
+the layout.
 
 .. image:: layout-small.png
    :width: 300
