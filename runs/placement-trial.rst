@@ -39,9 +39,9 @@ starts at 56.03%.
 Results
 -------
 
-=================================  ==============  ===============================
+=================================  ===============  ===============================
 Figure                             After synthesis  After detailed placement
-=================================  ==============  ===============================
+=================================  ===============  ===============================
 Standard cells (taps aside)        43,390           45,190
 Setup WNS at SS                    -84 ps (1)       +11.2 ps
 Setup TNS at SS                    -8.1 ns (1)      0
@@ -49,7 +49,7 @@ Hold WNS, ideal clocks             not timed        -10.5 ps (TNS -0.27 ns)
 Global placement overflow          (none)           0.0985
 Design area with SRAMs and taps    12,799 um2 (2)   12,953 um2, 57%
 SLVT share of the cells            (none)           9.2%
-=================================  ==============  ===============================
+=================================  ===============  ===============================
 
 (1) Synthesis's own report, with wires by fan-out. (2) After the scan swap, at the floorplan.
 
