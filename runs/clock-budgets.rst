@@ -111,11 +111,11 @@ Failing demonstration
 CLOCK_DEF=build/pass2/14_final.def FLOORPLAN_DEF=build/pass2/3_scan_swap.def``
 runs three bad inputs, and the check fails on each as it must. The floorplan
 has no tree. The final layout is read with a clock-path slew limit of 1 ps
-added to the constraints. Last, the final layout is read with 150 ps assigned
-to the second-level buffer ``clkbuf_2_0__f_clk``, which drives a quarter of
-the ``clk`` tree, and with the ``clk`` insertion and skew limits raised to 350
-and 100 ps, which the layout as built meets, so that only the planted delay
-can fail them:
+added to the constraints. Last, the final layout is read with a delay
+assigned to the second-level buffer ``clkbuf_2_0__f_clk``, which drives a
+quarter of the ``clk`` tree, and with the ``clk`` insertion and skew limits
+raised to 350 and 100 ps, which the layout as built meets, so that only the
+planted delay can fail them. This run planted 150 ps:
 
 .. code-block:: text
 
@@ -128,6 +128,21 @@ A copy of the layout with that buffer swapped for the hold buffer HB1xp67 was
 tried first. Its routed wires miss the smaller cell's pins, so the extraction
 wrote a net with no connections, and the timer refused the SPEF. That case
 was dropped for the assigned delay.
+
+The case now plants 200 ps. The release layout's tree is built from SLVT
+buffers, and in ``make checks-fail`` on that layout (run record *Release
+1.0*) 150 ps took the ``clk`` insertion delay only to 343.0 ps, inside the
+raised limit. The check still failed the skew (141.1 ps), but the case, which
+expects both figures to fail, stopped with an error. With 200 ps,
+``make check-clocks-fails`` on the release layout rejected the planted branch
+on both figures:
+
+.. code-block:: text
+
+   FIGURE clk_insertion_func_SS_ps 393.0 max 350 FAIL
+   FIGURE clk_skew_func_SS_ps 191.1 max 100 FAIL
+
+The 200 ps case was not run on the second pass's layout.
 
 Not checked
 -----------
