@@ -17,7 +17,54 @@ Causes
 A script counted the second pass's hold cells by the pin that each chain of
 them ends at:
 
-======================.. list-table::
+=========================================================  =========  ==========  ===========
+End pin                                                    End pins   Hold cells  Delay cells
+=========================================================  =========  ==========  ===========
+Scan input, previous flip-flop on another clock-tree leaf  3,407      3,754       3,748
+Scan input, previous flip-flop on the same leaf            0          0           0
+Scan input, from a ``scan_in`` port                        15         26          25
+SRAM write data (``wd_in``)                                483        476         297
+SRAM address (``addr_in``)                                 73         56          44
+SRAM chip and write enables                                19         19          18
+Flip-flop D, from an input port                            48         91          91
+Flip-flop D, from a flip-flop or logic                     288        293         292
+Both a flip-flop D and a scan input                        24         12          12
+Output port                                                0          0           0
+Inputs of logic gates only                                 0          3           3
+Total                                                      4,335      4,730       4,530
+=========================================================  =========  ==========  ===========
+
+``runs/hold_causes.py`` made the table from the final netlist of the second
+pass, with the pin directions of the kit's LEF, and prints its progress as it
+runs::
+
+    python3 runs/hold_causes.py --netlist build/pass2/14_final.v --expect 4730 \
+        --lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+        /opt/orfs/flow/platforms/asap7/lef/fakeram_256x64.lef \
+        /opt/orfs/flow/platforms/asap7/lef/fakeram7_64x28.lef
+
+The hold cells are the buffers that hold repair names ``hold<n>``, and the
+delay cells are those among them from ``HB1xp67`` to ``HB4xp67``. The script
+follows each hold cell forward through further hold cells, buffers and
+inverters to the pins where its chain ends, and leaves aside a logic gate that
+shares a net with such a pin. A scan hop is on another leaf when the clock pins
+of its two flip-flops are on different nets. The script stops with an error
+where a chain ends at a pin that no row covers, or where the total differs
+from ``--expect``. The netlist of the routed ECO (``12_eco.v``) gives the same
+table.
+
+Four in five hold cells sit on scan hops whose two flip-flops hang on
+different leaves of the tree, and none on a hop within one leaf. The SRAM
+inputs take 551 more, because an SRAM holds its inputs 50 ps after its clock.
+
+Attempts
+--------
+
+Each attempt gives its hold cells after the clock tree stage, after global
+route and at the final stage, the setup and hold WNS of the routed ECO, and the
+clock check's verdict.
+
+.. list-table::
    :header-rows: 1
 
    * - #
