@@ -23,6 +23,7 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
+include doc/docs.mk
 
 export TOP THREADS OUTLINE SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS DONT_USE
 export FLOW_DIR := flow
@@ -118,6 +119,6 @@ placed-checks: $(BUILD)/5_scan_stitch.v
 	$(MAKE) check-scan check-reset CHECK_NETLIST=$(BUILD)/5_scan_stitch.v
 
 # What CI runs on every landing
-ci: model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early
+ci: docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early
 
 FORCE:
