@@ -106,6 +106,20 @@ outline: $(BUILD)/1_synth.v
 	python3 flow/derive_outline.py --cells $(BUILD)/1_synth/cells.rpt --lanes $(LANES) --unscanned 6 --output $(OUTLINE) \
 		--lef $(CELL_LEFS) $(MACRO_LEFS)
 
+# Failing setup endpoints of a layout at the slow corner, sorted by path class. ENDPOINTS_WIRES is placement,
+# global_routing or the sign-off's SPEF of a routed layout; a placed layout is timed with ideal clocks.
+ENDPOINTS_LAYOUT ?= $(BUILD)
+ENDPOINTS_STAGE ?= 14_final
+ENDPOINTS_WIRES ?= placement
+ENDPOINTS_CLOCKS ?= propagated
+ENDPOINTS_OUT ?= $(BUILD)/reports/endpoints_$(ENDPOINTS_STAGE).tsv
+.PHONY: endpoints
+endpoints:
+	mkdir -p $(dir $(ENDPOINTS_OUT))
+	STAGE_IN=$(ENDPOINTS_LAYOUT)/$(ENDPOINTS_STAGE).odb ENDPOINTS_WIRES=$(ENDPOINTS_WIRES) ENDPOINTS_CLOCKS=$(ENDPOINTS_CLOCKS) \
+		ENDPOINTS_OUT=$(ENDPOINTS_OUT) $(PNR) flow/endpoints.tcl 2>&1 | tee $(basename $(ENDPOINTS_OUT)).log
+	python3 runs/path_classes.py $(ENDPOINTS_OUT) | tee $(basename $(ENDPOINTS_OUT)).txt
+
 # Model self-tests
 model-test:
 	python3 -m pytest -q model
