@@ -2,6 +2,7 @@
 """Hand-off view checks."""
 import argparse
 import csv
+import os
 import re
 import sys
 from collections import defaultdict
@@ -174,6 +175,257 @@ def check_lef(args):
     return 0
 
 
+def read_abstract(path):
+    """Return the one macro of a LEF abstract with every coordinate in database units, reading each line."""
+    try:
+        with open(path) as text:
+            lines = text.read().splitlines()
+    except OSError as error:
+        sys.exit(f"check_handoff: {error}")
+    scale = None
+    macro = None
+    pin = None
+    port = False
+    obstruction = False
+    layer = None
+    nesting = []
+
+    def fail(number, reason):
+        sys.exit(f"check_handoff: {path} line {number}: {reason}: {lines[number - 1].strip()[:80]}")
+
+    def to_grid(number, value):
+        if scale is None:
+            fail(number, "coordinate before DATABASE MICRONS")
+        units = float(value) * scale
+        if abs(units - round(units)) > 1e-6:
+            fail(number, f"{value} is off the {1000 / scale:g} nm grid")
+        return round(units)
+
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        keyword = words[0]
+        statement = words[-1] == ";"
+        if statement:
+            words = words[:-1]
+
+        # Header and units
+        if not nesting and keyword in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR") and statement:
+            continue
+        if not nesting and words == ["UNITS"]:
+            nesting.append("UNITS")
+            continue
+        if nesting == ["UNITS"] and keyword == "DATABASE" and len(words) == 3 and words[1] == "MICRONS" and statement:
+            scale = float(words[2])
+            continue
+        if nesting == ["UNITS"] and words == ["END", "UNITS"]:
+            nesting.pop()
+            continue
+
+        # Macro statements
+        if not nesting and keyword == "MACRO" and len(words) == 2:
+            if macro is not None:
+                fail(number, "a second macro")
+            macro = {"name": words[1], "class": None, "size": None, "origin": (0, 0), "foreign": None,
+                     "symmetry": None, "pins": {}, "obstructions": defaultdict(list)}
+            nesting.append("MACRO")
+            continue
+        if nesting == ["MACRO"] and statement and keyword == "CLASS":
+            macro["class"] = " ".join(words[1:])
+            continue
+        if nesting == ["MACRO"] and statement and keyword == "FOREIGN":
+            macro["foreign"] = " ".join(words[1:])
+            continue
+        if nesting == ["MACRO"] and statement and keyword == "SYMMETRY":
+            macro["symmetry"] = " ".join(sorted(words[1:]))
+            continue
+        if nesting == ["MACRO"] and statement and keyword == "ORIGIN" and len(words) == 3:
+            macro["origin"] = (to_grid(number, words[1]), to_grid(number, words[2]))
+            continue
+        if nesting == ["MACRO"] and statement and keyword == "SIZE" and len(words) == 4 and words[2] == "BY":
+            macro["size"] = (to_grid(number, words[1]), to_grid(number, words[3]))
+            continue
+        if nesting == ["MACRO"] and keyword == "PIN" and len(words) == 2:
+            if words[1] in macro["pins"]:
+                fail(number, "pin given twice")
+            pin = {"name": words[1], "direction": None, "use": None, "shape": None, "boxes": []}
+            macro["pins"][words[1]] = pin
+            nesting.append("PIN")
+            continue
+        if nesting == ["MACRO"] and words == ["OBS"]:
+            nesting.append("OBS")
+            layer = None
+            continue
+        if nesting == ["MACRO"] and words == ["END", macro["name"]]:
+            nesting.pop()
+            continue
+
+        # Pin statements
+        if nesting == ["MACRO", "PIN"] and statement and keyword in ("DIRECTION", "USE", "SHAPE") and len(words) == 2:
+            pin[keyword.lower()] = words[1]
+            continue
+        if nesting == ["MACRO", "PIN"] and words == ["PORT"]:
+            nesting.append("PORT")
+            layer = None
+            continue
+        if nesting == ["MACRO", "PIN"] and words == ["END", pin["name"]]:
+            nesting.pop()
+            pin = None
+            continue
+
+        # Shapes of a port or of the obstructions
+        if nesting[-1:] in (["PORT"], ["OBS"]) and statement and keyword == "LAYER" and len(words) == 2:
+            layer = words[1]
+            continue
+        if nesting[-1:] in (["PORT"], ["OBS"]) and statement and keyword == "RECT" and len(words) == 5:
+            if layer is None:
+                fail(number, "RECT before LAYER")
+            x0, y0, x1, y1 = (to_grid(number, value) for value in words[1:])
+            box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+            if nesting[-1] == "PORT":
+                pin["boxes"].append((layer, *box))
+            else:
+                macro["obstructions"][layer].append(box)
+            continue
+        if nesting[-1:] in (["PORT"], ["OBS"]) and words == ["END"]:
+            nesting.pop()
+            continue
+
+        if not nesting and words == ["END", "LIBRARY"]:
+            nesting.append("LIBRARY")
+            continue
+        fail(number, "statement not understood")
+
+    if nesting != ["LIBRARY"]:
+        sys.exit(f"check_handoff: {path} ends before END LIBRARY")
+    if macro is None or macro["size"] is None or macro["class"] is None:
+        sys.exit(f"check_handoff: {path} holds no macro with a CLASS and a SIZE")
+    for value in macro["pins"].values():
+        value["boxes"].sort()
+    for boxes in macro["obstructions"].values():
+        boxes.sort()
+    macro["scale"] = scale
+    return macro
+
+
+def dropin_edge(box, size):
+    """Name the edges of a macro that a pin box touches."""
+    _, x0, y0, x1, y1 = box
+    edges = [name for name, touches in (("west", x0 <= 0), ("east", x1 >= size[0]), ("south", y0 <= 0),
+                                         ("north", y1 >= size[1])) if touches]
+    return "/".join(edges) or "inside"
+
+
+def in_microns(box, scale, size):
+    """Print a pin box in um with the edge that it lies on."""
+    layer, *corners = box
+    edge = dropin_edge(box, size)
+    place = "inside the outline" if edge == "inside" else f"on the {edge} edge"
+    return f"{layer} ({' '.join(f'{value / scale:g}' for value in corners)}) {place}"
+
+
+def check_dropin(args):
+    """Compare an abstract with the reference that it must replace: outline, class, pins, shapes and obstructions."""
+    if not os.path.isfile(args.reference):
+        print(f"FAULT no reference abstract {args.reference}")
+        print("Drop-in check failed: the reference abstract is missing")
+        return 1
+    reference = read_abstract(args.reference)
+    abstract = read_abstract(args.lef)
+    scale = reference["scale"]
+    faults = []
+    print(f"Reference: {args.reference}")
+    print(f"Abstract:  {args.lef}")
+
+    # Compare the macro's own statements
+    if abstract["scale"] != scale:
+        faults.append(f"database units {abstract['scale']:g} per um, reference {scale:g}")
+    for key, label in (("name", "macro"), ("class", "CLASS"), ("foreign", "FOREIGN"), ("symmetry", "SYMMETRY")):
+        if abstract[key] != reference[key]:
+            faults.append(f"{label} {abstract[key]}, reference {reference[key]}")
+    for key, label in (("size", "SIZE"), ("origin", "ORIGIN")):
+        if abstract[key] != reference[key]:
+            faults.append(f"{label} {abstract[key][0] / scale:g} by {abstract[key][1] / scale:g} um, "
+                          f"reference {reference[key][0] / scale:g} by {reference[key][1] / scale:g} um")
+    print(f"Outline: {abstract['size'][0] / scale:g} by {abstract['size'][1] / scale:g} um, "
+          f"reference {reference['size'][0] / scale:g} by {reference['size'][1] / scale:g} um")
+
+    # Compare every pin
+    pins, reference_pins = abstract["pins"], reference["pins"]
+    print(f"Pins: {len(pins)}, reference {len(reference_pins)}")
+    for name in sorted(set(reference_pins) - set(pins)):
+        faults.append(f"pin {name}: missing")
+    for name in sorted(set(pins) - set(reference_pins)):
+        faults.append(f"pin {name}: not in the reference")
+    for name in sorted(set(pins) & set(reference_pins)):
+        pin, wanted = pins[name], reference_pins[name]
+        for key in ("direction", "use", "shape"):
+            if pin[key] != wanted[key]:
+                faults.append(f"pin {name}: {key.upper()} {pin[key]}, reference {wanted[key]}")
+        for box in sorted(set(wanted["boxes"]) - set(pin["boxes"])):
+            faults.append(f"pin {name}: no {in_microns(box, scale, reference['size'])}")
+        for box in sorted(set(pin["boxes"]) - set(wanted["boxes"])):
+            faults.append(f"pin {name}: extra {in_microns(box, scale, abstract['size'])}")
+        if len(pin["boxes"]) != len(wanted["boxes"]) and set(pin["boxes"]) == set(wanted["boxes"]):
+            faults.append(f"pin {name}: {len(pin['boxes'])} rectangles, reference {len(wanted['boxes'])}")
+
+    # Compare the obstructions layer by layer
+    layers, reference_layers = set(abstract["obstructions"]), set(reference["obstructions"])
+    print(f"Obstructed layers: {' '.join(sorted(layers))}")
+    for layer in sorted(reference_layers - layers):
+        faults.append(f"OBS: layer {layer} missing")
+    for layer in sorted(layers - reference_layers):
+        faults.append(f"OBS: layer {layer} not in the reference")
+    for layer in sorted(layers & reference_layers):
+        if abstract["obstructions"][layer] != reference["obstructions"][layer]:
+            faults.append(f"OBS: layer {layer} has {len(abstract['obstructions'][layer])} rectangles that differ "
+                          f"from the reference's {len(reference['obstructions'][layer])}")
+
+    # Count the pins by edge and layer, as the top's floorplan sees them
+    edges = defaultdict(lambda: defaultdict(int))
+    for pin in pins.values():
+        for box in pin["boxes"][:1]:
+            edge = "supply" if pin["use"] in ("POWER", "GROUND") else dropin_edge(box, abstract["size"])
+            edges[edge][box[0]] += 1
+    print("Edge    Pins by layer")
+    for edge, layers_of_edge in sorted(edges.items()):
+        print(f"{edge:7} {' '.join(f'{layer}:{count}' for layer, count in sorted(layers_of_edge.items()))}")
+
+    for fault in faults:
+        print(f"FAULT {fault}")
+    if faults:
+        print(f"Drop-in check failed: {len(faults)} differences from the reference")
+        return 1
+    print(f"Drop-in check passed: outline, class, {len(pins)} pins with their shapes, and obstructions "
+          "equal the reference's")
+    return 0
+
+
+def check_period(args):
+    """Compare a clock's period in a written SDC with the period of the grade."""
+    try:
+        with open(args.sdc) as text:
+            content = text.read()
+    except OSError as error:
+        print(f"FAULT {error}")
+        print("Period check failed: no constraints")
+        return 1
+    periods = re.findall(rf"^create_clock -name {re.escape(args.clock)} -period (\S+) ", content, re.M)
+    if len(periods) != 1:
+        print(f"FAULT {len(periods)} definitions of clock {args.clock} in {args.sdc}, not one")
+        print("Period check failed")
+        return 1
+    period = float(periods[0])
+    print(f"Clock {args.clock} in {args.sdc}: {period:g} ps, grade {args.period:g} ps")
+    if abs(period - args.period) > 1e-3:
+        print(f"FAULT clock {args.clock} has period {period:g} ps, not {args.period:g} ps")
+        print("Period check failed")
+        return 1
+    print("Period check passed")
+    return 0
+
+
 def read_arcs(path):
     """Return {(port, role, clock, edge): ps} from a table of write_port_arcs."""
     try:
@@ -267,12 +519,23 @@ def main():
     compare.add_argument("--tolerance", type=float, required=True)
     compare.add_argument("--report", required=True)
     compare.add_argument("--table", required=True)
+    dropin = commands.add_parser("dropin", help="compare an abstract with the one that it replaces")
+    dropin.add_argument("--lef", required=True)
+    dropin.add_argument("--reference", required=True)
+    period = commands.add_parser("period", help="compare a clock's period in a written SDC with the grade's")
+    period.add_argument("--sdc", required=True)
+    period.add_argument("--clock", required=True)
+    period.add_argument("--period", type=float, required=True)
     args = parser.parse_args()
     if args.command == "wrapper":
         write_wrapper(args.netlist, args.top, args.output)
         return 0
     if args.command == "lef":
         return check_lef(args)
+    if args.command == "dropin":
+        return check_dropin(args)
+    if args.command == "period":
+        return check_period(args)
     return compare_arcs(args)
 
 

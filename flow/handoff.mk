@@ -9,6 +9,8 @@ HANDOFF_MODES := func shift
 # Largest difference allowed between an arc of a view and the flat block's own timing, in ps. Derating the
 # views' output delays at the top, as the timer does, leaves up to about 1 ps.
 HANDOFF_TOLERANCE ?= 2
+# Abstract of the 1.0 GHz block, which the grade's abstract must equal
+HANDOFF_REFERENCE ?= build/flow/handoff/$(TOP).lef
 
 TT_LIBS := $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt),TT)) $(MACRO_LIBS)
 HANDOFF_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -23,13 +25,22 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(H)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(H)_$(mode).sdc)
 HANDOFF_FILES := $(H).gds $(H).odb $(H).def $(H).lef $(H).v $(H)_physical.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fails
+.PHONY: handoff handoff-views handoff-check handoff-check-fails handoff-dropin handoff-dropin-fails
 
+# Compare a grade's abstract with the 1.0 GHz block's once its own check has passed
 handoff: handoff-views handoff-check
+ifneq ($(GRADE),)
+	$(handoff_dropin)
+endif
 handoff-views: $(HANDOFF_FILES)
 
 $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR):
 	mkdir -p $@
+
+# Record the grade's clock period, so that views written for another grade in the same folder are redone
+HANDOFF_GRADE := $(HANDOFF_DIR)/grade.stamp
+$(HANDOFF_GRADE): FORCE | $(HANDOFF_DIR)
+	@$(STAMP) $@ --value "CLK_PERIOD=$(CLK_PERIOD)"
 
 # Copy the layout as it stands
 $(H).gds: $(L)/14_final.gds | $(HANDOFF_DIR)
@@ -51,7 +62,7 @@ $(H).lef $(H).v $(H)_physical.v &: $(L)/14_final.odb flow/handoff_layout.tcl | $
 
 # Write each mode's timing view one corner a session
 define handoff_view
-$(H)_$(1)_$(2).lib: $(L)/14_final.odb $(H)_$(2).spef flow/handoff_views.tcl $(SDC_FILES) | $(HANDOFF_DIR)
+$(H)_$(1)_$(2).lib: $(L)/14_final.odb $(H)_$(2).spef flow/handoff_views.tcl $(SDC_FILES) $(HANDOFF_GRADE) | $(HANDOFF_DIR)
 	THREADS=$(HANDOFF_THREADS) VIEW_DB=$(L)/14_final.odb VIEW_SPEF=$(H)_$(2).spef VIEW_LIBS="$($(2)_LIBS)" \
 		VIEW_SDC=constraints/$(1).sdc VIEW_NAME=$(TOP)_$(1)_$(2) VIEW_OUT=$$@ \
 		$(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)_$(2).log
@@ -59,7 +70,7 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
 
 # Write each mode's constraints with the tree built, at all three corners
-$(H)_%.sdc: constraints/%.sdc $(L)/14_final.odb $(H)_SS.spef flow/handoff_sdc.tcl $(SDC_FILES) | $(HANDOFF_DIR)
+$(H)_%.sdc: constraints/%.sdc $(L)/14_final.odb $(H)_SS.spef flow/handoff_sdc.tcl $(SDC_FILES) $(HANDOFF_GRADE) | $(HANDOFF_DIR)
 	THREADS=$(HANDOFF_THREADS) VIEW_DB=$(L)/14_final.odb VIEW_SPEF=$(H)_SS.spef VIEW_SDC=$< \
 		SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" FF_LIBS="$(FF_LIBS)" VIEW_OUT=$@ \
 		$(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/$*_sdc.log
@@ -69,7 +80,7 @@ $(H)_%.sdc: constraints/%.sdc $(L)/14_final.odb $(H)_SS.spef flow/handoff_sdc.tc
 # leaves most registers untimed in shift mode.
 define handoff_flat
 $(HANDOFF_CHECK_DIR)/flat_$(1)_$(2).tsv: $(H).v $(H)_$(2).spef constraints/$(1).sdc flow/handoff_flat.tcl \
-		flow/handoff_arcs.tcl $(SDC_FILES) | $(HANDOFF_CHECK_DIR)
+		flow/handoff_arcs.tcl $(SDC_FILES) $(HANDOFF_GRADE) | $(HANDOFF_CHECK_DIR)
 	VIEW_LEFS="$(HANDOFF_LEFS)" VIEW_LIBS="$($(2)_LIBS)" VIEW_NETLIST=$(H).v VIEW_SPEF=$(H)_$(2).spef \
 		VIEW_SDC=constraints/$(1).sdc VIEW_ARCS=$$@ THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_flat.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/flat_$(1)_$(2).log
 endef
@@ -95,10 +106,13 @@ HANDOFF_TABLES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 handoff_compare = python3 flow/check_handoff.py compare --folder $(1) --modes $(HANDOFF_MODES) \
 	--corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE) --report $(1)/arcs.txt --table $(1)/arcs.tsv
 HANDOFF_LEF_CHECK = python3 flow/check_handoff.py lef --def $(H).def --supply-layer M9 --routed-layers M1 M2 M3 M4 M5 M6 M7 M8 M9
+# The timer writes times in the libraries' unit, which is ps in this kit
+HANDOFF_PERIOD_CHECK = python3 flow/check_handoff.py period --clock clk --period $(CLK_PERIOD)
 
-# Compare the abstract with the final DEF, and every view with the flat block
+# Compare the abstract with the final DEF, the core clock with the grade's, and every view with the flat block
 handoff-check: $(HANDOFF_FILES) $(HANDOFF_TABLES)
 	$(HANDOFF_LEF_CHECK) --lef $(H).lef 2>&1 | tee $(HANDOFF_CHECK_DIR)/lef.txt
+	$(HANDOFF_PERIOD_CHECK) --sdc $(H)_func.sdc 2>&1 | tee $(HANDOFF_CHECK_DIR)/period.txt
 	$(call handoff_compare,$(HANDOFF_CHECK_DIR))
 
 # The check must reject the fast view read as the slow one, and an abstract without the port cfg_ack
@@ -113,3 +127,28 @@ handoff-check-fails: $(HANDOFF_FILES) $(HANDOFF_TABLES)
 	! cmp -s $(H).lef $(HANDOFF_BAD)/$(TOP).lef
 	! $(HANDOFF_LEF_CHECK) --lef $(HANDOFF_BAD)/$(TOP).lef
 	@echo "The abstract check rejects the abstract without cfg_ack, as it must"
+	awk '/^create_clock -name clk / { $$5 = sprintf("%.6f", $$5 * 1.25) } { print }' $(H)_func.sdc > $(HANDOFF_BAD)/$(TOP)_func.sdc
+	! cmp -s $(H)_func.sdc $(HANDOFF_BAD)/$(TOP)_func.sdc
+	! $(HANDOFF_PERIOD_CHECK) --sdc $(HANDOFF_BAD)/$(TOP)_func.sdc
+	@echo "The period check rejects the constraints with clk 25% slow, as it must"
+
+# Compare the abstract with the reference in outline, pins, edges, layers and shapes. A missing reference fails.
+HANDOFF_DROPIN = python3 flow/check_handoff.py dropin
+define handoff_dropin
+$(HANDOFF_DROPIN) --lef $(H).lef --reference $(HANDOFF_REFERENCE) 2>&1 | tee $(HANDOFF_CHECK_DIR)/dropin.txt
+endef
+handoff-dropin: $(H).lef | $(HANDOFF_CHECK_DIR)
+	$(handoff_dropin)
+
+# The comparison must reject a copy of the abstract with cfg_ack moved east by one M7 track (64 nm), and
+# must fail when the reference is missing
+handoff-dropin-fails: $(H).lef | $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_BAD) && rm -f $(HANDOFF_BAD)/missing.lef
+	awk '/^  PIN cfg_ack$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.064); \
+		$$4 = sprintf("%.3f", $$4 + 0.064) } /^  END cfg_ack$$/ { pin = 0 } { print }' $(H).lef > $(HANDOFF_BAD)/moved.lef
+	! cmp -s $(H).lef $(HANDOFF_BAD)/moved.lef
+	! $(HANDOFF_DROPIN) --lef $(HANDOFF_BAD)/moved.lef --reference $(H).lef 2>&1 | tee $(HANDOFF_BAD)/dropin.txt
+	grep -q '^FAULT pin cfg_ack: extra M7' $(HANDOFF_BAD)/dropin.txt
+	@echo "The drop-in comparison rejects the abstract with cfg_ack moved by one track, as it must"
+	! $(HANDOFF_DROPIN) --lef $(H).lef --reference $(HANDOFF_BAD)/missing.lef
+	@echo "The drop-in comparison fails without its reference, as it must"
