@@ -92,21 +92,18 @@ lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Scan pins in pairs along the south edge
-set pitch [expr {$core_width / [llength $scan_pin_order]}]
-set slot 0
-foreach chain $scan_pin_order {
-    set x [expr {$core_x0 + [on_sites [expr {($slot + 0.5) * $pitch}]]}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.48}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.48}] 0] -force_to_die_boundary
-    incr slot
+# Pins where release 1.0 placed them, so that each speed grade is a drop-in for the other. They were placed by
+# edge from the pin lists of the settings, with the scan pins in pairs along the south edge.
+source [file join $::env(FLOW_DIR) pins.tcl]
+if {$frozen_pin_units != [$block getDbUnitsPerMicron]} { error "frozen pins are in other database units" }
+foreach pin $frozen_pins {
+    lassign $pin name layer x1 y1 x2 y2 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "frozen pin $name is not a port" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
 }
-
-# Other pins by edge
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
