@@ -19,8 +19,13 @@ if {![info exists ::free_test_pins]} {
 
 source [file join [file dirname [info script]] ssb_tracker.sdc]
 
-# With the test pins free, test_mode reaches cfg_ack through the cfg_rst_n bypass, from a port timed on clk.
-# Bound it like the reset, one core period inside the block. Sign-off holds test_mode, so only the flow sees this path.
+# With the test pins free, test_mode reaches every handshake output through the reset bypasses, from a port
+# timed on clk. Bound it like the reset, one core period inside the block. Sign-off holds test_mode, so only the
+# flow sees these paths.
 if {[info exists ::free_test_pins]} {
     set_max_delay [expr {$clk_period + $cfg_budget}] -ignore_clock_latency -from [get_ports test_mode] -to [get_ports cfg_ack]
+    set_max_delay [expr {$clk_period + $west_budget}] -ignore_clock_latency -from [get_ports test_mode] \
+        -to [get_ports {s_axis_tready dfe_valid}]
+    set_max_delay [expr {$clk_period + $report_budget}] -ignore_clock_latency -from [get_ports test_mode] \
+        -to [get_ports m_axis_tvalid]
 }

@@ -78,6 +78,10 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_
 # In test mode cfg_rst_n also gates cfg_ack without a register. A max delay to a port loses the port's
 # output delay, so that delay is added back to leave one core period inside the block.
 set_max_delay [expr {$clk_period + $cfg_budget}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
+# The core reset gates the other three handshake outputs the same way in test mode.
+set_max_delay [expr {$clk_period + $west_budget}] -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_ports {s_axis_tready dfe_valid}]
+set_max_delay [expr {$clk_period + $report_budget}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_axis_tvalid]
 # Asynchronous resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
