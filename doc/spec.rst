@@ -801,3 +801,191 @@ request once, so ``u_port.u_access_gate`` opens once for each access, and
 once more after each core reset that cuts an issued access short. While an
 accepted access waits for a core reset to end, or for an access dropped by a
 configuration reset to finish in the core, the gate stays closed.
+
+Speed grade 1.25 GHz
+--------------------
+
+The block has a second speed grade, ``ssb_tracker_1g25``, with ``clk`` at
+0.8 ns in ``func``. It is a drop-in for the 1.0 GHz block: the same RTL
+(``LANES`` = 32, the ten SRAMs), the same behaviour at the ports and
+registers, the same outline and pins, and the same modes. Everything that the
+modem's top level sees is unchanged except the clock. You build it with
+``make GRADE=1g25``, which takes the period, the synthesis settings and the
+build folder from the grade, and the 1.0 GHz block stays the default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - 1.0 GHz
+     - 1.25 GHz
+   * - ``clk`` period in ``func``
+     - 1.0 ns
+     - 0.8 ns
+   * - ``clk`` in ``shift``, ``cfg_clk``
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, OCV
+     - 30 ps setup, 10 ps hold, 5%
+     - the same
+   * - Port budgets
+     - 400 ps west, 500 ps report stream, 4.5 ns register port
+     - the same in ps
+   * - Die
+     - 169.290 x 141.750 um
+     - the same, with the same pins on the same layers
+   * - Starting utilization
+     - 54 to 58%
+     - 54 to 62%, with no overflow at global route
+   * - SLVT share
+     - at most 35% of cells
+     - the same
+   * - Update of both cells
+     - 122,880 cycles
+     - the same in cycles
+   * - SRAM power estimate
+     - 3 mW a 256x64, 1 mW a 64x28
+     - 3.75 mW and 1.25 mW, scaled with the clock
+   * - Static drop
+     - 2.5% per rail
+     - the same
+
+The port budgets keep their picoseconds, so less of each period is left
+inside the block: 400 ps on the west edge instead of 600, and 300 ps on the
+report stream instead of 500. ``m_axis_tready`` therefore has about 270 ps
+inside the block at SS, enough to reach a register's enable and little more.
+
+Because the die is fixed, the grade's starting utilization follows from its
+netlist and may exceed the 1.0 GHz band. The 1,435 um2 of standard cells
+between release 1.0's start of 55.67% and 62% of the core is the area that
+every fix of the grade shares. Structure that costs
+area, such as a parallel-prefix carry, is chosen by the grade's synthesis
+settings rather than by the shared RTL, so that the 1.0 GHz netlist keeps its
+area.
+
+Clock trees of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top level balances its neighbours to the block's mean clock arrival at
+the port registers, so the grade keeps the arrival of release 1.0 within
+10 ps at every corner, for both clocks. The other limits of section Clock
+trees hold, except the ``clk`` flip-flop skew at SS, which is 5% of the
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, grade 1.25 GHz
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - Insertion delay
+     - ``clk``, ``cfg_clk``
+     - 300 ps
+     - none
+     - 180 ps
+   * - Mean arrival at the port registers
+     - ``clk``
+     - 210.7 ps +/- 10 ps
+     - 160.5 ps +/- 10 ps
+     - 134.0 ps +/- 10 ps
+   * - Mean arrival at the port registers
+     - ``cfg_clk``
+     - 107.1 ps +/- 10 ps
+     - 76.7 ps +/- 10 ps
+     - 60.9 ps +/- 10 ps
+   * - Flip-flop skew
+     - ``clk``
+     - 40 ps
+     - none
+     - 30 ps
+   * - Flip-flop skew
+     - ``cfg_clk``
+     - 70 ps
+     - none
+     - 30 ps
+   * - Slew at the clock pins of flip-flops, SRAMs and clock gates
+     - ``clk``, ``cfg_clk``
+     - 60 ps
+     - none
+     - 40 ps
+   * - Slew at every other pin of the tree
+     - ``clk``, ``cfg_clk``
+     - 60 ps
+     - none
+     - 60 ps
+
+The mean arrivals are those of release 1.0 as sign-off measures them: the
+mean over the registers on port paths, each taken midway between its early
+and its late arrival with the constraints' derates. The insertion and slew
+limits do not depend on the period, so they are those of the 1.0 GHz block.
+
+Path budget at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+At 0.8 ns and SS a path between two flip-flops has about 720 ps for
+clock-to-output, logic and setup once the 30 ps of uncertainty and some
+skew are taken off. Timing the release 1.0 layout at 0.8 ns, with sign-off's
+parasitics and functional case analysis, shows where that is not enough. The
+table sorts the failing endpoints by path class (run record *Speed grade
+1.25 GHz*, budget run), with the fix planned for each, in the order of what it
+gains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Failing endpoints
+     - Worst slack
+     - Fix planned
+   * - Lane accumulators
+     - 1,433
+     - -176.1 ps
+     - parallel-prefix carry over the 24 bits, from the grade's synthesis
+       settings, and register copies of the broadcast and reference select
+       placed with each lane group where repair cannot cut the fanout
+   * - Other derotator paths (table, multiply, rounding)
+     - 153
+     - -166.6 ps
+     - wider carry networks from the grade's synthesis settings
+   * - Power unit (squares and sum)
+     - 157
+     - -153.3 ps
+     - the same
+   * - Other control and loops (``u_loops``, ``u_seq``, ``u_regs``)
+     - 132
+     - -131.2 ps
+     - the same
+   * - Report stream (``m_axis_tready`` to the FIFO control)
+     - 29
+     - -167.3 ps
+     - ``m_axis_tready`` reaching only register enables, by RTL if synthesis
+       does not get there
+   * - SRAM paths and the map leak
+     - 32
+     - -130.4 ps
+     - carry networks of the leak from the grade's synthesis settings; the
+       SRAMs stay clocked 50 ps ahead of their registers for hold
+   * - Derotator phase and frequency accumulators
+     - 35
+     - -103.4 ps
+     - parallel-prefix carry, as for the lanes
+   * - West ports (``dfe_*``)
+     - 22
+     - -47.7 ps
+     - output registers and their buffers placed by the west edge, by repair
+   * - Candidate insertion
+     - 151
+     - -45.4 ps
+     - the grade's synthesis settings
+   * - Scan paths
+     - 0
+     -
+     - none
+
+Vt and sizing come last, within the SLVT cap, and useful skew only within the
+clock-tree limits above. Every fix is judged at placement and global route
+before the layout is routed. An RTL change needs a path of this grade that
+fails without it, keeps the behaviour of *SSB sync tracker interface* and
+passes the testbench on both grades.
