@@ -80,7 +80,8 @@ equivalence: $(BUILD)/5_scan_stitch.v $(BUILD)/1_synth.v
 
 # Floorplan and scan targets on the placed design
 FLOORPLAN_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl --outline $(OUTLINE) \
-	--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --floorplan $(BUILD)/3_scan_swap.def
+	--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --floorplan $(BUILD)/3_scan_swap.def \
+	--utilization $(STARTING_UTILIZATION_MIN) $(STARTING_UTILIZATION_MAX)
 check-floorplan: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 	$(FLOORPLAN_CHECK) --placed $(BUILD)/5_scan_stitch.def
 

@@ -150,6 +150,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after global placement and stitching")
+    parser.add_argument("--utilization", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
+                        help="starting utilization band of the grade, in percent")
     args = parser.parse_args()
 
     print("check_floorplan: reading settings, LEF and DEF", flush=True)
@@ -185,8 +187,9 @@ def main():
             cell_area += area
     core_area = width * height / units ** 2
     utilization = 100 * (cell_area + macro_area) / core_area
-    report("utilization", 54.0 <= utilization <= 58.0,
-           f"({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {utilization:.2f}% (54 to 58)")
+    low, high = args.utilization
+    report("utilization", low <= utilization <= high,
+           f"({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {utilization:.2f}% ({low:g} to {high:g})")
 
     # SRAMs: fixed, R0 (N) or MY (FN), inside the core, on the placement grid, in their places
     macros = {name: component for name, component in placed["components"].items()

@@ -2,6 +2,10 @@
 #
 # GRADE is empty for the 1.0 GHz block and 1g25 for the 1.25 GHz grade. The grade chooses the core clock
 # period, the build folders and the sign-off level; RTL, constraints and scripts are the same for both.
+#
+# The starting utilization band is in percent. The outline is derived for 56%, held to two points. The grade
+# keeps the die of the 1.0 GHz block, so its netlist may start up to 62% as long as global route ends without
+# overflow.
 
 GRADE ?=
 
@@ -10,11 +14,15 @@ LEVEL := ssb_tracker
 CLK_PERIOD := 1000
 CLK_PERIOD_NS := 1.0
 GRADE_SUFFIX :=
+STARTING_UTILIZATION_MIN := 54
+STARTING_UTILIZATION_MAX := 58
 else ifeq ($(GRADE),1g25)
 LEVEL := ssb_tracker_1g25
 CLK_PERIOD := 800
 CLK_PERIOD_NS := 0.8
 GRADE_SUFFIX := _1g25
+STARTING_UTILIZATION_MIN := 54
+STARTING_UTILIZATION_MAX := 62
 else
 $(error GRADE must be empty or 1g25, not $(GRADE))
 endif
