@@ -8,9 +8,7 @@ SPEF_SS ?=
 SPEF_FF ?=
 CHECK_SIM_THREADS ?= 2
 
-# Limits. The outline is derived for 56% starting utilization, held to two points as the floorplan check does.
-STARTING_UTILIZATION_MIN := 54
-STARTING_UTILIZATION_MAX := 58
+# Limits. The starting utilization band comes from the grade.
 SLVT_SHARE_MAX := 35
 CLOCK_LIMITS ?= checks/clock_limits.tcl
 
