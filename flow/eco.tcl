@@ -19,10 +19,13 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 }
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "Before the repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set slew_before [sta::max_slew_violation_count]
+set load_before [sta::max_capacitance_violation_count]
+puts [format "Before the repair: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
+    $setup_before $hold_before $slew_before $load_before]
 
-# Pass a design that meets both on unchanged
-if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+# Pass a design that meets timing and the electrical limits on unchanged
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0 && $load_before == 0} {
     puts "Nothing to repair"
     write_db $::env(STAGE_OUT).odb
     write_def $::env(STAGE_OUT).def
@@ -36,12 +39,17 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup, then hold, with any fillers taken out to make room
+# Repair slew and load, setup, then hold, with any fillers taken out to make room
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup
 repair_hold $hold_margin
+
+# Hold cells can end on long wires, such as the write data shared by two map banks, so mend slew and load once more
+repair_design -slew_margin $eco_slew_margin
+puts [format "After the repair: %d slew and %d load violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # Legalize the new and resized cells alone
 set locked {}

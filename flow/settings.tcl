@@ -85,3 +85,6 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Hold margin before extraction. The routed ECO times extracted wires with its own margin, and measured
 # within 0.5 ps of the global route's estimate, so a larger margin here only adds buffers.
 set hold_margin 2
+# Slew margin of the routed ECO, in percent. The ECO's own extraction read a hold cell's output 4 ps slower
+# than sign-off's did, so a few percent covers the difference either way.
+set eco_slew_margin 5
