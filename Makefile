@@ -134,6 +134,11 @@ placed-checks: $(BUILD)/5_scan_stitch.v
 	$(MAKE) check-scan check-reset CHECK_NETLIST=$(BUILD)/5_scan_stitch.v
 
 # What CI runs on every landing
-ci: docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early
+ci: docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early ci-grade
+
+# The 1.25 GHz grade in CI: placement with its checks and equivalence, and the early sign-off
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) GRADE=1g25 place equivalence check-floorplan early
 
 FORCE:
