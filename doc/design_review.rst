@@ -171,3 +171,79 @@ Second review
      - A register-port map read takes the bank for one cycle between dump
        reads and never waits for ``m_axis_tready``.
      - bench run ``backpressure`` (map reads during a held dump)
+
+Review of the 1.25 GHz speed grade
+----------------------------------
+
+The section Speed grade 1.25 GHz of the specification, its limits and its
+order of work were read against the 1.0 GHz block's budgets and limits before
+the grade's layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The open items list admits any row. A shared prefix-adder change that
+       breaks a bench run on the netlist is listed as open, CI passes, and the
+       1.0 GHz block loses its sign-off unseen, while the release run then
+       fails on the open row.
+     - high
+     - A row of ``tb/pending`` stands only for a timing or closure miss of
+       ``ssb_tracker_1g25``, never for the bench, gate simulation, mutants,
+       coverage, equivalence or goals, and never for ``ssb_tracker``. The
+       release run is made on each grade with nothing open, and a grade left
+       open ships marked as not signed off.
+     - run record *Speed grade 1.25 GHz*, section Release, lists the open
+       rows of each grade, and ``ssb_tracker`` has none
+   * - G2
+     - The rebuilt tree moves the FF mean arrival at the port registers from
+       134 to 165 ps, under the 180 ps insertion limit. A DFE balanced to
+       134 ps then misses hold by about 20 ps at the top while the block
+       passes.
+     - high
+     - The grade's mean arrival at the port registers stays within 10 ps of
+       release 1.0 at SS, TT and FF, for both clocks, and ``clk`` skew at SS
+       is 40 ps (5% of 0.8 ns).
+     - the project's clock check reads a table for each grade, measures the
+       mean arrival, and fails on a planted delay at the root
+       (``make check-clocks-fails``)
+   * - G3
+     - Prefix carries and register copies add 500 to 1,500 um2. The release
+       starts at 55.67%, and 58% leaves 528 um2, so the grade fails the
+       floorplan check, and shared RTL pushes the 1.0 GHz block out of its
+       band too.
+     - medium
+     - The grade's starting utilization may reach 62% with no overflow at
+       global route, the 1.0 GHz block keeps 54 to 58%, and structure that
+       costs area is chosen per grade by the synthesis settings.
+     - the floorplan checks take the band of each grade; the run record
+       gives the grade's starting utilization
+   * - G4
+     - A rotated die (141.750 x 169.290 um) or a 170.000 x 141.150 um die
+       passes the area goal but does not fit the top level's hole.
+     - medium
+     - Goals on the die's width and height in both grades' limits.
+     - sign-off ``goals``; ``make GRADE=1g25 handoff`` compares the two
+       abstracts, and ``make handoff-dropin-fails`` shows the comparison
+       rejecting a moved pin
+   * - G5
+     - The grade's clock-tree limits are left to the implementers, who then
+       hold their own useful skew to them, and the shared check keeps 50 ps of
+       skew at SS (6.25% of 0.8 ns).
+     - medium
+     - The specification gives the grade's table (insertion, arrival, skew,
+       slew), and the check reads it for each grade.
+     - as G2
+
+Smaller points were taken as well. The grade has its own clock period
+wherever sign-off reads one, including its design description and so the
+power workload. The grade's placement and early sign-off run in CI, and the
+west outputs (``dfe_rate[23]``, +178 ps at 1.0 GHz) are one of the grade's path
+classes. A lower cell limit was not taken, because the limits keep twice the
+estimate.
