@@ -1,14 +1,15 @@
-# Clock tree skew, insertion delay and slew
+# Clock tree skew, insertion delay, slew and mean arrival
 
 source [file join [file dirname [info script]] open_layout.tcl]
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 source $::env(CHECK_CLOCK_LIMITS)
 
-# Find the limit of a figure, first matching row first
+# Find the limit of a figure, first matching row first. A dash means no limit.
 proc limit_of {clock figure} {
     foreach {name kind corner mode value} $::clock_limits {
         if {$name eq $clock && $kind eq $figure && [string match $corner $::corner] && [string match $mode $::mode]} {
+            if {$value eq "-"} { return "" }
             return $value
         }
     }
@@ -33,13 +34,40 @@ proc set_max_transition {args} {
 }
 foreach sdc $::env(CHECK_SDC) { read_sdc $sdc }
 
-# Lift the case analysis of the test pins. The timer passes no clock edge through a clock gate whose enable is
-# held, and shift mode holds every test enable at 1. The tree and its loads are the same in both modes.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 # Build the timing graph first. Parasitics estimated before it exists are dropped without a warning.
 set_propagated_clock [all_clocks]
 sta::find_timing
+
+# Find the port registers under the mode's own case analysis: every register clock pin whose register is
+# reached from an input port, or reaches an output port. The scan ports count. The asynchronous resets have no
+# port budget, and their synchronizers are left out unless another port reaches them.
+set skipped_ports {rst_n cfg_rst_n}
+foreach clock [get_clocks *] {
+    foreach source [get_property $clock sources] { lappend skipped_ports [get_full_name $source] }
+}
+proc register_clock_pins {pins} {
+    set found {}
+    foreach pin $pins {
+        if {[sta::object_type $pin] ne "Pin"} continue
+        foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+            if {[get_property $cell_pin is_register_clock]} { lappend found [get_full_name $cell_pin] }
+        }
+    }
+    return $found
+}
+set port_pins {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $skipped_ports} continue
+    foreach pin [register_clock_pins [get_fanout -from $port -endpoints_only -flat]] { dict set port_pins $pin 1 }
+}
+foreach port [all_outputs] {
+    foreach pin [register_clock_pins [get_fanin -to $port -startpoints_only -flat]] { dict set port_pins $pin 1 }
+}
+puts "[dict size $port_pins] register clock pins on port paths in $mode"
+
+# Lift the case analysis of the test pins. The timer passes no clock edge through a clock gate whose enable is
+# held, and shift mode holds every test enable at 1. The tree and its loads are the same in both modes.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Parasitics: given, extracted from the routing, or estimated from the placement
 set routed 0
@@ -67,9 +95,21 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     puts "Parasitics estimated from the placement, as the layout has no routing"
 }
 
+# Update timing before any property is read. After extraction the graph is not built yet, and an arrival query then crashes.
+sta::find_timing
+
+# Take each register's arrival midway between its early and its late arrival with the constraints' derates, the
+# arrival that the top level balances its neighbours to
+set midway {}
+foreach pin [all_registers -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($early) > 1e20 || abs($late) > 1e20} continue
+    dict set midway [get_full_name $pin] [expr {($early + $late) / 2}]
+}
+
 # Measure the tree without the constraints' derates, which timing adds to each path on top of the tree's own delays
 unset_timing_derate
-# Update timing before any property is read. After extraction the graph is not built yet, and an arrival query then crashes.
 sta::find_timing
 
 # Walk each clock from its port through buffers, inverters and clock gates
@@ -120,6 +160,7 @@ proc walk {port} {
 }
 
 # Measure each clock
+set unclocked $port_pins
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set sources [get_property $clock sources]
@@ -128,6 +169,15 @@ foreach clock [get_clocks *] {
     lassign [walk $port] tree_pins sinks srams repeaters gates others nets gate_pins
     puts "Clock $name at $corner in $mode: [llength $sinks] flip-flop and [llength $srams] SRAM clock pins,\
         $repeaters buffers and inverters, $gates clock gates, [llength $tree_pins] tree pins"
+    set other_port_pins 0
+    foreach pin [concat $srams $gate_pins] {
+        if {[dict exists $unclocked [get_full_name $pin]]} { incr other_port_pins }
+        dict unset unclocked [get_full_name $pin]
+    }
+    foreach pin $sinks { dict unset unclocked [get_full_name $pin] }
+    if {$other_port_pins} {
+        puts "$other_port_pins SRAM or clock gate pins of $name on port paths are left out of the mean arrival"
+    }
     if {[llength $others]} {
         puts "Clock $name also reaches [llength $others] other pins, such as [lindex $others 0]"
     }
@@ -199,10 +249,49 @@ foreach clock [get_clocks *] {
     foreach figure_name {tree_slew sink_slew} worst_pin [list $worst $worst_sink] {
         set limit [limit_of $name [lindex [split $figure_name _] 0]_slew]
         if {[dict exists $clock_path_limits $name]} {
-            set limit [expr {min($limit, [dict get $clock_path_limits $name])}]
+            set path_limit [dict get $clock_path_limits $name]
+            set limit [expr {$limit eq "" ? $path_limit : min($limit, $path_limit)}]
         }
         figure ${name}_${figure_name}_${mode}_${corner}_ps [lindex $worst_pin 0] %.1f "" $limit
     }
+
+    # Mean arrival at the port registers, and over every flip-flop of the clock
+    set port_arrivals {}
+    set flop_arrivals {}
+    set missing 0
+    foreach pin $sinks {
+        set pin_name [get_full_name $pin]
+        if {![dict exists $midway $pin_name]} {
+            incr missing
+            continue
+        }
+        set arrival [dict get $midway $pin_name]
+        lappend flop_arrivals $arrival
+        if {[dict exists $port_pins $pin_name]} { lappend port_arrivals [list $arrival $pin_name] }
+    }
+    if {$missing || [llength $port_arrivals] == 0} {
+        puts "FIGURE ${name}_arrival_${mode}_${corner}_ps unknown FAIL"
+        puts "$missing flip-flops of $name have no arrival, and [llength $port_arrivals] port registers have one"
+        incr ::faults
+        continue
+    }
+    set port_arrivals [lsort -real -index 0 $port_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $port_arrivals { lindex $item 0 }]] / [llength $port_arrivals]}]
+    puts [format "Mean %s arrival over %d port registers %.1f ps, earliest %s at %.1f ps, latest %s at %.1f ps" \
+        $name [llength $port_arrivals] $mean [lindex $port_arrivals 0 1] [lindex $port_arrivals 0 0] \
+        [lindex $port_arrivals end 1] [lindex $port_arrivals end 0]]
+    set centre [limit_of $name arrival]
+    figure ${name}_arrival_${mode}_${corner}_ps $mean %.1f [expr {$centre - $arrival_window}] \
+        [expr {$centre + $arrival_window}]
+    set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    figure ${name}_flop_arrival_${mode}_${corner}_ps $flop_mean %.1f
+}
+
+# Every port register must hang on one of the trees
+if {[dict size $unclocked]} {
+    puts "FIGURE port_registers_${mode}_${corner} unclocked FAIL"
+    puts "[dict size $unclocked] port registers are on no clock tree, such as [lindex [dict keys $unclocked] 0]"
+    incr ::faults
 }
 
 if {$::faults} { error "$::faults clock figures over their limits or not measured" }
