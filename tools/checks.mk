@@ -5,12 +5,13 @@ FLOORPLAN_DEF ?= $(BUILD)/3_scan_swap.def
 FINAL_DEF ?= $(BUILD)/14_final.def
 CLOCK_DEF ?= $(FINAL_DEF)
 SPEF_SS ?=
+SPEF_TT ?=
 SPEF_FF ?=
 CHECK_SIM_THREADS ?= 2
 
 # Limits. The starting utilization band comes from the grade.
 SLVT_SHARE_MAX := 35
-CLOCK_LIMITS ?= checks/clock_limits.tcl
+CLOCK_LIMITS ?= checks/clock_limits$(GRADE_SUFFIX).tcl
 
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)
 CELL_LIBS := $(filter-out $(MACRO_LIBS),$(SS_LIBS))
@@ -71,7 +72,7 @@ check-cells:
 		CHECK_UTILIZATION_MAX=$(STARTING_UTILIZATION_MAX),$(CHECK_DIR)/starting_cells.log)
 	$(call cell_mix,$(FINAL_DEF),final,CHECK_SLVT_MAX=$(SLVT_SHARE_MAX),$(CHECK_DIR)/final_cells.log)
 
-CLOCK_RUNS := $(foreach corner,SS FF,$(foreach mode,func shift,$(CHECK_DIR)/clocks/$(corner)_$(mode).log))
+CLOCK_RUNS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(CHECK_DIR)/clocks/$(corner)_$(mode).log))
 check-clocks: $(CLOCK_RUNS)
 corner_of = $(word 1,$(subst _, ,$(1)))
 mode_of = $(word 2,$(subst _, ,$(1)))
@@ -117,7 +118,10 @@ check-cells-fails:
 # The third plants 200 ps on the second-level buffer that drives a quarter of the clk tree, and raises the clk
 # insertion and skew limits to 350 and 100 ps, which the tree as built meets, so that only the planted delay fails them.
 # A weaker cell swapped into the layout would leave its routed pins off the new pin shapes and break the extraction.
+# The fourth sets the clk root buffer to 45 ps, about 24 ps over its own delay at SS, which moves every clk arrival
+# and so the mean at the port registers out of its 10 ps window, while insertion and skew stay within their limits.
 CLOCK_SLOW_BUFFER := clkbuf_2_0__f_clk
+CLOCK_ROOT_BUFFER := clkbuf_0_clk
 check-clocks-fails:
 	mkdir -p $(BAD)
 	! ( $(call clock_tree,$(FLOORPLAN_DEF),SS,func,constraints/func.sdc,$(BAD)/no_tree.log) )
@@ -132,7 +136,14 @@ check-clocks-fails:
 	! ( $(call clock_tree,$(CLOCK_DEF),SS,func,$(BAD)/slow_branch.sdc,$(BAD)/slow_branch.log,$(BAD)/loose_limits.tcl) )
 	grep -q 'clk_insertion_func_SS_ps .* max 350 FAIL' $(BAD)/slow_branch.log
 	grep -q 'clk_skew_func_SS_ps .* max 100 FAIL' $(BAD)/slow_branch.log
-	@echo "check-clocks rejects a layout without a clock tree, a tree over a clock-path slew limit, and a tree with" \
-		"200 ps planted in one branch over its insertion and skew limits, as it must"
+	printf 'source constraints/func.sdc\nset_assigned_delay -cell -from $(CLOCK_ROOT_BUFFER)/A -to $(CLOCK_ROOT_BUFFER)/Y 45\n' \
+		> $(BAD)/late_root.sdc
+	! ( $(call clock_tree,$(CLOCK_DEF),SS,func,$(BAD)/late_root.sdc,$(BAD)/late_root.log) )
+	grep -q 'clk_arrival_func_SS_ps .* FAIL' $(BAD)/late_root.log
+	grep -q 'clk_insertion_func_SS_ps .* pass' $(BAD)/late_root.log
+	grep -q 'clk_skew_func_SS_ps .* pass' $(BAD)/late_root.log
+	@echo "check-clocks rejects a layout without a clock tree, a tree over a clock-path slew limit, a tree with" \
+		"200 ps planted in one branch over its insertion and skew limits, and a late root that moves the mean" \
+		"arrival at the port registers out of its window, as it must"
 
 checks-fail: check-scan-fails check-reset-fails check-cells-fails check-clocks-fails
