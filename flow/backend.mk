@@ -56,4 +56,5 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/1_synth.v $(BUILD)/14_final.odb $(BUILD)/14_final.gds $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
 		status=$$?; $(MAKE) -k checks SPEF_SS=$(BUILD)/signoff/parasitics/SS.spef \
-		SPEF_FF=$(BUILD)/signoff/parasitics/FF.spef; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+		SPEF_TT=$(BUILD)/signoff/parasitics/TT.spef SPEF_FF=$(BUILD)/signoff/parasitics/FF.spef; checks=$$?; \
+		[ $$status -eq 0 ] && [ $$checks -eq 0 ]
