@@ -507,6 +507,20 @@ a pin of the tree, from the port to the sinks, and is limited separately at
 the sinks' clock pins. The tree and its loads are the
 same in both modes, so every limit below holds in ``func`` and in ``shift``.
 
+The mean arrival is the figure that the modem's top level balances its
+neighbours to, so it is measured as the top level sees it. It is taken over
+the port registers of a clock, which are the flip-flops whose data input is
+reached from an input port, or that reach an output port, under the mode's
+case analysis. The scan ports count, and the resets do not. Each register is
+counted midway between its early and its late arrival with the constraints'
+5% derates. The check also prints the mean over every flip-flop of the clock,
+which is the figure of sign-off's ``clocks`` check. The limits below are
+release 1.0's figures from that check, and on the release layout the two
+means differ by less than 1 ps (project clock-tree check on the release
+layout with sign-off's parasitics). The mean arrival is also bound at TT, to
+160.5 ps for ``clk`` and 76.7 ps for ``cfg_clk`` within 10 ps, and the other
+figures are printed there without a limit.
+
 .. list-table::
    :header-rows: 1
 
@@ -525,6 +539,17 @@ same in both modes, so every limit below holds in ``func`` and in ``shift``.
        30 ps of the setup uncertainty gives 300 ps at SS, and the kit's ratio
        of fast to slow delay for a loaded clock buffer (BUFx6f at 11.5 fF:
        16.5 ps against 28.7 ps, about 0.6) gives 180 ps at FF.
+   * - Mean arrival at the port registers
+     - ``clk``
+     - 210.7 ps within 10 ps
+     - 134.0 ps within 10 ps
+     - Release 1.0's figure, so that a rebuilt block keeps the balance of the
+       top level.
+   * - Mean arrival at the port registers
+     - ``cfg_clk``
+     - 107.1 ps within 10 ps
+     - 60.9 ps within 10 ps
+     - The same as for ``clk``.
    * - Skew
      - ``clk``
      - 50 ps
