@@ -941,10 +941,10 @@ period.
      - none
      - 60 ps
 
-The mean arrivals are those of release 1.0 as sign-off measures them: the
-mean over the registers on port paths, each taken midway between its early
-and its late arrival with the constraints' derates. The insertion and slew
-limits do not depend on the period, so they are those of the 1.0 GHz block.
+The mean arrival is measured over the port registers as section Clock trees
+describes, and the limits are release 1.0's figures from sign-off's ``clocks``
+check. The insertion and slew limits do not depend on the period, so they are
+those of the 1.0 GHz block.
 
 Path budget at 0.8 ns
 ~~~~~~~~~~~~~~~~~~~~~
