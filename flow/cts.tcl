@@ -65,8 +65,8 @@ foreach entry $srams {
     }
     set target [expr {[get_property [get_pins [$best getName]/CLK] arrival_min_rise] - $sram_advance}]
 
-    # Collect the nets above the flip-flop's leaf that a tree buffer drives, below the root's own net, whose
-    # loads span the die
+    # Collect the nets above the flip-flop's leaf that a tree buffer drives, below the root's own net and the
+    # nets that it drives, whose loads span the die
     set branch {}
     set net [[$best findITerm CLK] getNet]
     while {1} {
@@ -75,7 +75,12 @@ foreach entry $srams {
         set net [[[$driver getInst] findITerm A] getNet]
         set parent_driver [$net getFirstOutput]
         if {$parent_driver eq "NULL" || ![regexp {^BUF} [[[$parent_driver getInst] getMaster] getName]]} break
-        if {[[[[$parent_driver getInst] findITerm A] getNet] getFirstOutput] eq "NULL"} break
+        set grand_driver [[[[$parent_driver getInst] findITerm A] getNet] getFirstOutput]
+        if {$grand_driver eq "NULL"} break
+        # Keep off the nets that the root's net drives too. Each spans half the die, and four or five SRAM
+        # buffers hung on one of them slowed its far end to 64 ps at SS.
+        set grand [$grand_driver getInst]
+        if {[regexp {^BUF} [[$grand getMaster] getName]] && [[[$grand findITerm A] getNet] getFirstOutput] eq "NULL"} break
         lappend branch $net
     }
     if {![llength $branch]} { error "cts: the clock of [$inst getName] has no tree above [$best getName]" }
