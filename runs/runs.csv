@@ -26,3 +26,15 @@ signoff-locked-limits,runs/signoff-locked-limits.rst,sign-off from a clean clone
 handoff-views,runs/handoff-views.rst,"hand-off views of release 1.0, largest arc difference 0.99 ps of 7572",32,,,,,,,,,,
 release-1.0,runs/release-1.0.rst,"release sign-off (--release) on the layout of 95fb15b, 29 passed",32,46184,0.0250,0,0.0030,0,0,22671.8,12981.6,57.7,8.95
 drc-draws,runs/release-1.0.rst,"drc, default draw and --seed 1 to 4: 137 of 255 windows, 0 judged markers",32,,,,,,0,,,,
+speed-grade-1g25-budget,runs/speed-grade-1g25.rst,"release 1.0 layout timed at 0.8 ns, sign-off's parasitics",32,46184,-0.1761,-149.56,,,,22671.8,,,8.95
+speed-grade-1g25-1,runs/speed-grade-1g25.rst,"detailed placement, synthesis at 800 ps",32,46519,-0.0660,-1.913,0.0128,,not routed,22671.8,13151,58,12.1
+speed-grade-1g25-1,runs/speed-grade-1g25.rst,"global route, synthesis at 800 ps",32,47868,-0.0815,-0.152,0.0062,0,not routed,22671.8,13365,59,14.6
+speed-grade-1g25-2,runs/speed-grade-1g25.rst,"global route, handshake outputs bounded one period inside",32,,0.0098,0,0.0058,0,not routed,22671.8,,,
+speed-grade-1g25-3,runs/speed-grade-1g25.rst,"detailed placement, pins frozen",32,47494,0.0087,0,0.0148,,not routed,22671.8,13182,58,15.0
+speed-grade-1g25-3,runs/speed-grade-1g25.rst,"global route, pins frozen",32,49544,0.0028,0,0.0064,0,not routed,22671.8,13425,59,17.8
+speed-grade-1g25-4,runs/speed-grade-1g25.rst,"sign-off, slew mended in the routed ECO",32,49915,0.0126,0,0.0058,0,0,22671.8,,,16.4
+speed-grade-1g25-5,runs/speed-grade-1g25.rst,"global route, leaf clusters of 20",32,49633,0.0092,0,0.0054,0,not routed,22671.8,13455,59,17.3
+speed-grade-1g25-6,runs/speed-grade-1g25.rst,"global route, no SRAM buffer below the root's net",32,49384,0.0094,0,0.0054,0,not routed,22671.8,13647,60,18.1
+speed-grade-1g25-6,runs/speed-grade-1g25.rst,"sign-off of the grade from a clean clone at adfba49",32,52104,0.0195,0,0.0042,0,0,22671.8,13647,59.8,20.58
+release-1.1-1g0,runs/speed-grade-1g25.rst,"sign-off of the 1.0 GHz block from a clean clone at adfba49",32,45690,0.0244,0,0.0062,0,0,22671.8,13074,57.2,10.60
+drc-draws-1g25,runs/speed-grade-1g25.rst,"drc of the grade, default draw and --seed 1 to 4: 134 of 255 windows, 0 judged markers",32,,,,,,0,,,,
