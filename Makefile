@@ -23,6 +23,8 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco_source.mk
+include flow/eco_layout.mk
 include doc/docs.mk
 
 export TOP THREADS OUTLINE SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS DONT_USE

@@ -44,3 +44,17 @@ $(GRADE_DESIGN): design.json flow/grade_design.py flow/grade.mk
 	mkdir -p $(@D)
 	python3 flow/grade_design.py --design design.json --clock clk --period-ns $(CLK_PERIOD_NS) --output $@
 endif
+
+# Change of function made in metal on the base's layout: empty for the base, eco1 for ECO 1. The ECO's
+# patched copy of the frozen design goes to build/ECO, and its layout beside the base's folder.
+ECO ?=
+ifeq ($(ECO),)
+ECO_SUFFIX :=
+else ifeq ($(ECO),eco1)
+ECO_SUFFIX := _eco1
+else
+$(error ECO must be empty or eco1, not $(ECO))
+endif
+ECO_LEVEL := $(LEVEL)$(ECO_SUFFIX)
+ECO_SOURCE := build/$(ECO)
+ECO_BUILD := build/flow$(GRADE_SUFFIX)$(ECO_SUFFIX)

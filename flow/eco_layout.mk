@@ -1,0 +1,1 @@
+# Metal-only change of function on the base layout

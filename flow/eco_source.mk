@@ -1,0 +1,1 @@
+# Patched copy of the frozen design for a change of function
