@@ -1,1 +1,104 @@
 # Patched copy of the frozen design for a change of function
+#
+# The copy takes the locked RTL, model, testbench, cases and design description, applies the ECO's patches in
+# the order of ECO_PARTS with patch -p1 from the copy's root, and points its description into the copy. A
+# missing patch, or one that does not apply exactly, stops make. A patch file of zero bytes changes nothing.
+
+ECO_PATCH_DIR ?= eco/$(ECO)
+ECO_PARTS := rtl model tb cases design
+ECO_PATCHES = $(foreach part,$(ECO_PARTS),$(ECO_PATCH_DIR)/$(part).patch)
+ECO_LOCKED := $(shell git ls-files rtl model tb tests/cases design.json)
+ECO_GRADE_DESIGN := build/designs/ssb_tracker_1g25$(ECO_SUFFIX).json
+
+# Design description of the level: the copy's own, or the grade's written from it
+ifeq ($(GRADE),)
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+else
+ECO_DESIGN := build/designs/$(ECO_LEVEL).json
+endif
+
+.PHONY: eco-source eco-source-fails eco-model-test eco-bench
+
+ifneq ($(ECO),)
+$(ECO_SOURCE).stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --value "$(ECO_PARTS) $(ECO_SOURCE)" $(ECO_LOCKED) $(ECO_PATCHES) flow/eco_design.py flow/eco_source.mk
+
+# Copy, patch and describe
+$(ECO_SOURCE)/design.json: $(ECO_SOURCE).stamp
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_LOCKED) $(ECO_SOURCE)
+	@for part in $(ECO_PARTS); do \
+		file=$(ECO_PATCH_DIR)/$$part.patch; \
+		if [ ! -s $$file ]; then \
+			echo "eco-source: $$file is empty, no change"; \
+			continue; \
+		fi; \
+		echo "eco-source: applying $$file"; \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+			-d $(ECO_SOURCE) -i $(CURDIR)/$$file || { echo "eco-source: $$file does not apply"; exit 1; }; \
+	done
+	python3 flow/eco_design.py --design $@ --copy $(ECO_SOURCE) --output $@
+
+eco-source: $(ECO_SOURCE)/design.json
+	$(MAKE) GRADE=1g25 ECO=$(ECO) $(ECO_GRADE_DESIGN)
+else
+eco-source eco-model-test eco-bench:
+	@echo "$@: name the change with ECO, for example make ECO=eco1 $@"; exit 1
+endif
+
+# Grade's description of the patched copy
+ifneq ($(ECO),)
+ifneq ($(GRADE),)
+$(ECO_DESIGN): $(ECO_SOURCE)/design.json flow/grade_design.py flow/grade.mk
+	mkdir -p $(@D)
+	python3 flow/grade_design.py --design $< --clock clk --period-ns $(CLK_PERIOD_NS) --output $@
+endif
+endif
+
+# The copy must fail on a patch whose context no longer matches the locked files, and on a missing patch
+ECO_BAD := build/eco_source_fails
+eco-source-fails:
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD)/shifted $(ECO_BAD)/missing
+	cp $(ECO_PATCHES) $(ECO_BAD)/shifted/
+	cp $(ECO_PATCHES) $(ECO_BAD)/missing/
+	sed -i '0,/^ .*snap_pshift,$$/s/snap_pshift,/snap_shift,/' $(ECO_BAD)/shifted/rtl.patch
+	! cmp -s $(ECO_PATCH_DIR)/rtl.patch $(ECO_BAD)/shifted/rtl.patch
+	! $(MAKE) ECO=$(ECO) ECO_PATCH_DIR=$(ECO_BAD)/shifted ECO_SOURCE=$(ECO_BAD)/shifted/copy \
+		$(ECO_BAD)/shifted/copy/design.json > $(ECO_BAD)/shifted.log 2>&1
+	grep -q 'rtl.patch does not apply' $(ECO_BAD)/shifted.log
+	@echo "The patched copy stops at an RTL patch that does not apply, as it must"
+	rm $(ECO_BAD)/missing/design.patch
+	! $(MAKE) ECO=$(ECO) ECO_PATCH_DIR=$(ECO_BAD)/missing ECO_SOURCE=$(ECO_BAD)/missing/copy \
+		$(ECO_BAD)/missing/copy/design.json > $(ECO_BAD)/missing.log 2>&1
+	grep -q 'design.patch is missing' $(ECO_BAD)/missing.log
+	@echo "The patched copy stops at a missing design patch, as it must"
+
+# Model self-tests of the patched copy
+eco-model-test: $(ECO_SOURCE)/design.json
+	python3 -m pytest -q $(ECO_SOURCE)/model
+
+# Every bench run of the patched copy's description in the simulator, as make bench does for the locked design
+ECO_BENCH := $(ECO_SOURCE)/bench
+ifneq ($(ECO),)
+$(ECO_BENCH)/verilator/tb: $(ECO_SOURCE)/design.json
+	mkdir -p $(ECO_BENCH)/verilator
+	rtl=$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))'); \
+		bench=$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["bench"]["files"]))'); \
+		verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 --top tb_ssb_tracker \
+		-I$(ECO_SOURCE) -I$(ECO_SOURCE)/tb $$rtl $(ECO_SOURCE)/tb/models/*.sv $$bench \
+		--Mdir $(ECO_BENCH)/verilator -o tb > $(ECO_BENCH)/verilator/build.log
+
+eco-bench: $(ECO_BENCH)/verilator/tb $(ECO_SOURCE)/design.json
+	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SOURCE)/design.json"))["bench"]["plusargs"]))' > $(ECO_BENCH)/runs.txt
+	@failed=0; while read -r plusargs; do \
+		name=$$(echo $$plusargs | sed 's/+cases=[^ ]*//; s/^+//; s/ *$$//; s/ +/,/g'); \
+		$(ECO_BENCH)/verilator/tb $$plusargs +period_ns=$(CLK_PERIOD_NS) > $(ECO_BENCH)/$$name.log 2>&1; \
+		result=$$(tail -n 20 $(ECO_BENCH)/$$name.log | grep BENCH); \
+		echo "eco-bench: $$name $$result"; \
+		[ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < $(ECO_BENCH)/runs.txt; \
+	echo "eco-bench: $$failed runs failed"; [ $$failed -eq 0 ]
+endif
