@@ -2,8 +2,11 @@ SSB sync tracker interface
 ==========================
 
 This page gives what you see at the ports and registers of ``ssb_tracker``.
-The formats of the samples, corrections, report and map, and the rules of the
-update, are given in *SSB sync tracker specification*.
+It holds for every level of the block, ``ssb_tracker``, ``ssb_tracker_1g25``,
+``ssb_tracker_eco1`` and ``ssb_tracker_1g25_eco1``, apart from the core clock
+of the 1.25 GHz grade and the full-scale flag of the ECO 1 levels (section
+ECO 1 levels). The formats of the samples, corrections, report and map, and
+the rules of the update, are given in *SSB sync tracker specification*.
 
 Ports
 -----
@@ -237,7 +240,8 @@ reset values at a core reset.
      - RO
      - see fields
      - [0] map clear, [1] capture, [2] update, [3] loops or report,
-       [4] idle, [5] fresh flag of cell 0, [6] fresh flag of cell 1
+       [4] idle, [5] fresh flag of cell 0, [6] fresh flag of cell 1,
+       [7] ``FULL`` (ECO 1 levels only)
    * - 0x0004
      - ``MISSED``
      - RO
@@ -324,8 +328,29 @@ reset values at a core reset.
        0x2000 + {c, h, o}, [15:0]
 
 ``STATUS`` resets to 0x01 (map clear) and reads 0x10 when the tracker is
-idle. ``BEST`` and ``CAND`` are read as they stand: during an update they show
-the lists being built, so read them once ``UPDATES`` has changed.
+idle, or 0x90 in an ECO 1 level after an update that set ``FULL``. ``BEST`` and
+``CAND`` are read as they stand: during an update they show the lists being
+built, so read them once ``UPDATES`` has changed.
+
+ECO 1 levels
+------------
+
+The ECO 1 levels add one flag, ``FULL``, and the base levels read 0 in its
+bits. The flag is defined in *SSB sync tracker specification*, section ECO 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Base levels
+     - ECO 1 levels
+   * - ``STATUS[7]``, ``FULL``
+     - 0
+     - 1 when the power ``p`` of any lane of either cell equalled 65,535 in
+       the last completed update, 0 after a core reset
+   * - Report beat 0, bit 36
+     - 0
+     - ``FULL`` of the update that the packet reports
 
 Requests that meet
 ------------------

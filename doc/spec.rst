@@ -272,8 +272,10 @@ For each lane the power unit forms::
 
 ``P`` is below 2^46. ``PSHIFT`` (0 to 63) sets the scale, so a weak cell is
 not lost to truncation: a noise-free, aligned cell of amplitude 150 on I and Q
-of both antennas, with 512 valid positions, gives ``P`` of about 4.7e10, which
-is ``p`` = 10 at a shift of 32 but about 2,800 at a shift of 24.
+of both antennas, with 512 valid positions, gives ``p`` = 10 at a shift of 32
+but about 2,800 at a shift of 24 (``P`` is about 4.7e10). A ``p`` of 65,535 is
+full scale and most often means that the shift is too small for the cell. The
+ECO 1 levels report it in the full-scale flag (section ECO 1).
 
 Map
 ~~~
@@ -369,6 +371,10 @@ offset, value}`` (32 bits).
    * - 0
      - [35:32]
      - cell 1 skipped, cell 0 skipped, loops updated, serving cell (bit 32)
+   * - 0
+     - [36]
+     - full-scale flag of this update in the ECO 1 levels, 0 in the base
+       levels (section ECO 1)
    * - 0
      - [63:56]
      - packet tag, 0x5B
@@ -1014,3 +1020,47 @@ clock-tree limits above. Every fix is judged at placement and global route
 before the layout is routed. An RTL change needs a path of this grade that
 fails without it, keeps the behaviour of *SSB sync tracker interface* and
 passes the testbench on both grades.
+
+ECO 1
+-----
+
+ECO 1 adds a full-scale flag, which tells you that the last update saturated
+a power and that ``PSHIFT`` should be raised. It is a change in metal on the
+released layouts of both grades, built from their spare cells, so each grade
+gets a second level with the same outline, pins, placement and clock trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk`` in ``func``
+     - Layout
+     - ``STATUS[7]`` and beat 0 bit 36
+   * - ``ssb_tracker``
+     - 1.0 ns
+     - release 1.1
+     - read 0
+   * - ``ssb_tracker_1g25``
+     - 0.8 ns
+     - release 1.1
+     - read 0
+   * - ``ssb_tracker_eco1``
+     - 1.0 ns
+     - ``ssb_tracker`` with ECO 1 in metal
+     - full-scale flag
+   * - ``ssb_tracker_1g25_eco1``
+     - 0.8 ns
+     - ``ssb_tracker_1g25`` with ECO 1 in metal
+     - full-scale flag
+
+The flag is set by an update in which the power ``p`` of any lane of either
+cell equalled 65,535 (section Power). A skipped cell adds nothing, so an update
+that skips both cells clears the flag. The flag changes only when an update
+completes, at the rising edge of ``clk`` at which ``UPDATES`` steps, and it
+then holds the result of that update alone until the next update completes.
+It reads 0 after a core reset and is not changed by a configuration reset.
+
+You read the flag as ``STATUS[7]`` (``FULL``) at any time, and in bit 36 of
+beat 0 of the report, which carries the flag of the update that the packet
+reports. Every other bit at the ports and registers is the same as in the base
+levels.
