@@ -47,7 +47,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 synth: $(BUILD)/1_synth.v
 
 # Layout stages, each from the checkpoint of the one before
-STAGE_INPUTS := flow/settings.tcl flow/open.tcl $(OUTLINE) $(SDC_FILES) flow/platform.mk
+STAGE_INPUTS := flow/settings.tcl flow/open.tcl flow/spares.tcl $(OUTLINE) $(SDC_FILES) flow/platform.mk
 define layout_stage
 $(BUILD)/$(1).stamp: $(2) FORCE | $(BUILD)/logs $(BUILD)/reports
 	@$$(STAMP) $$@ --value "$$(PNR_VERSION) $$(THREADS) CLK_PERIOD=$$(CLK_PERIOD)" flow/$(3).tcl $$(STAGE_INPUTS) $(2)

@@ -213,7 +213,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set out [[$inst findITerm Y] getNet]
         set in [[$inst findITerm A] getNet]
         if {$in ne "NULL" && [llength [$in getBTerms]]} continue

@@ -77,6 +77,27 @@ set scan_chains 16
 # Placement
 set place_density 0.68
 
+# Spare cells, placed in islands after global placement. Each island holds the mix below (kind, cell, count),
+# sized with the island pitches from ECO 1's spare demand.
+set spare_mix {
+    flop SDFHx1_ASAP7_75t_L 1
+    nand NAND2x1_ASAP7_75t_L 4
+    nor NOR2x1_ASAP7_75t_L 6
+    inv INVx2_ASAP7_75t_L 2
+    aoi AOI22x1_ASAP7_75t_L 1
+    oai OAI22x1_ASAP7_75t_L 1
+    xor XOR2x1_ASAP7_75t_L 1
+    buf BUFx4_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+# Island pitch in um, over the whole core and over the units where late changes are likeliest
+set spare_spacing 18
+set spare_dense_spacing 14
+set spare_dense_units {u_regs u_seq u_loops u_report u_power}
+set spare_dense_margin 0
+# Islands stay this far beyond the halo on each SRAM's pin face, in um, where global route brings in its nets
+set spare_channel 2.7
+
 # Repair
 set setup_margin 0
 # Hold repair may use the kit's delay cells, which the platform bars from synthesis and setup repair,
