@@ -1,1 +1,113 @@
 # Metal-only change of function on the base layout
+#
+# The ECO takes the base's final layout from $(BUILD), whose digest the base's own check must confirm first,
+# connects the patch netlist eco/$(ECO)/patch.v to free spare cells and routes the touched nets again around the
+# held wiring of every other net. Nothing is placed, moved, resized or removed. Results go to $(ECO_BUILD).
+
+.PHONY: eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-drc-windows eco-compare-fails
+
+ECO_PATCH := eco/$(ECO)/patch.v
+ECO_WORK := $(ECO_BUILD)/work
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(ECO_SOURCE)/design.json)
+ECO_SCRIPTS := eco/$(ECO)/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_splice.py flow/eco_compare.py \
+	flow/open_corners.tcl flow/settings.tcl
+ECO_LAYOUT_ENV = FLOW_DIR=flow THREADS=$(BACKEND_THREADS) REPORTS=$(ECO_REPORTS)
+
+ifneq ($(ECO),)
+
+$(ECO_WORK) $(ECO_REPORTS) $(ECO_LOGS):
+	mkdir -p $@
+
+# Patched RTL synthesized with the grade's settings
+$(ECO_BUILD)/1_synth.stamp: $(ECO_SOURCE)/design.json FORCE | $(ECO_LOGS)
+	@$(STAMP) $@ --value "$(TOP) LANES=$(LANES) CLK_PERIOD=$(CLK_PERIOD) $(SYNTH_VERSION) $(THREADS)" \
+		$(ECO_RTL_FILES) $(SYNTH_INPUTS) $(SDC_FILES) flow/platform.mk
+$(ECO_BUILD)/1_synth.v: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/1_synth.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp
+	$(run_synthesis)
+	cp $(ECO_BUILD)/1_synth/synth.v $@
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# Edit, route around the held wiring, splice, and check that only the touched nets changed
+$(ECO_BUILD)/14_final.stamp: $(BUILD)/14_final.odb $(BUILD)/14_final.gds FORCE | $(ECO_LOGS)
+	@$(STAMP) $@ --value "$(PNR_VERSION) $(BACKEND_THREADS) CLK_PERIOD=$(CLK_PERIOD) $(BUILD)" \
+		$(ECO_PATCH) $(ECO_SCRIPTS) $(BUILD)/14_final.odb $(BUILD)/14_final.def
+$(ECO_BUILD)/14_final.odb: $(ECO_BUILD)/14_final.stamp | $(ECO_WORK) $(ECO_REPORTS)
+	@$(MAKE) --no-print-directory -q base-digest-check > /dev/null 2>&1; \
+	if [ $$? -eq 2 ]; then \
+		echo "eco: make has no base-digest-check, so the digest of $(BUILD)/14_final is unchecked; the ECO stops"; \
+		exit 1; \
+	fi
+	$(MAKE) --no-print-directory base-digest-check
+	$(ECO_LAYOUT_ENV) STAGE_IN=$(BUILD)/14_final.odb ECO_PATCH=$(ECO_PATCH) ECO_NETS=$(ECO_WORK)/touched_nets.txt \
+		ECO_EDIT=$(ECO_WORK)/edit.def $(PNR) eco/$(ECO)/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_edit.log
+	python3 flow/eco_splice.py hold --edit $(ECO_WORK)/edit.def --touched $(ECO_WORK)/touched_nets.txt \
+		--tech-lef $(TECH_LEF) --output $(ECO_WORK)/held.def 2>&1 | tee $(ECO_LOGS)/eco_hold.log
+	$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_WORK)/held.def STAGE_OUT=$(ECO_WORK)/routed.def $(PNR) flow/eco_route.tcl \
+		2>&1 | tee $(ECO_LOGS)/eco_route.log
+	python3 flow/eco_splice.py splice --edit $(ECO_WORK)/edit.def --routed $(ECO_WORK)/routed.def \
+		--touched $(ECO_WORK)/touched_nets.txt --output $(ECO_WORK)/spliced.def 2>&1 | tee $(ECO_LOGS)/eco_splice.log
+	$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_WORK)/spliced.def STAGE_OUT=$(ECO_BUILD)/14_final $(PNR) flow/eco_final.tcl \
+		2>&1 | tee $(ECO_LOGS)/eco_final.log
+	python3 flow/eco_compare.py --base $(BUILD)/14_final.def --eco $(ECO_BUILD)/14_final.def \
+		--touched $(ECO_WORK)/touched_nets.txt --report $(ECO_REPORTS)/metal_only.rpt 2>&1 | tee $(ECO_LOGS)/eco_compare.log
+$(ECO_BUILD)/14_final.def $(ECO_BUILD)/14_final.v: $(ECO_BUILD)/14_final.odb ;
+eco-layout: $(ECO_BUILD)/14_final.odb
+
+# GDS of the ECO layout, streamed as the base's is
+$(ECO_BUILD)/14_final.gds: $(ECO_BUILD)/14_final.odb
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/14_final.def --tech $(KLAYOUT_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' \
+		--output $@ 2>&1 | tee $(ECO_LOGS)/14_gds.log
+
+# Paths through the patch at SS and FF in both modes, on the ECO's own extraction
+ECO_TIMING := $(foreach mode,func shift,$(ECO_REPORTS)/eco_timing_$(mode).rpt)
+$(ECO_REPORTS)/eco_timing_%.rpt: $(ECO_BUILD)/14_final.odb flow/eco_timing.tcl constraints/%.sdc
+	$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_BUILD)/14_final.odb SDC=constraints/$*.sdc MODE=$* ECO_NET_PATTERN='$(ECO)_*' \
+		$(PNR) flow/eco_timing.tcl 2>&1 | tee $(ECO_LOGS)/eco_timing_$*.log
+eco-timing: $(ECO_TIMING)
+
+# Equivalence of the ECO netlist with the patched RTL, scan held off
+# The run goes in a make of its own, so that its folder settings reach no prerequisite
+eco-equivalence: $(ECO_BUILD)/14_final.odb $(ECO_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory eco-equivalence-run
+eco-equivalence-run: BUILD := $(ECO_BUILD)
+eco-equivalence-run: RTL_FILES = $(ECO_RTL_FILES)
+eco-equivalence-run: EQUIV_NETLIST = $(ECO_BUILD)/14_final.v
+eco-equivalence-run:
+	$(run_equivalence)
+
+# Sign-off of the ECO level: the base rebuilt as needed and its digest checked, the ECO applied, then sign-off
+# and the project's checks on the ECO layout with sign-off's parasitics
+ECO_CHECKS = CHECK_DIR=$(ECO_BUILD)/checks CHECK_NETLIST=$(ECO_BUILD)/14_final.v FINAL_DEF=$(ECO_BUILD)/14_final.def \
+	CLOCK_DEF=$(ECO_BUILD)/14_final.def SPEF_SS=$(ECO_BUILD)/signoff/parasitics/SS.spef \
+	SPEF_TT=$(ECO_BUILD)/signoff/parasitics/TT.spef SPEF_FF=$(ECO_BUILD)/signoff/parasitics/FF.spef
+signoff: $(ECO_DESIGN) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/14_final.odb $(ECO_BUILD)/14_final.gds $(ECO_TIMING)
+	signoff run signoff/$(ECO_LEVEL).toml -j $(BACKEND_THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS) 2>&1 \
+		| tee $(ECO_LOGS)/signoff.log; \
+		status=$$?; $(MAKE) -k checks $(ECO_CHECKS); checks=$$?; \
+		[ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+# The metal-only check must reject an ECO layout with one untouched net's wire moved and one cell moved
+ECO_BAD := $(ECO_BUILD)/bad
+eco-compare-fails: $(ECO_BUILD)/14_final.odb
+	mkdir -p $(ECO_BAD)
+	python3 flow/eco_compare.py --base $(BUILD)/14_final.def --eco $(ECO_BUILD)/14_final.def \
+		--touched $(ECO_WORK)/touched_nets.txt --report $(ECO_BAD)/good.rpt > /dev/null
+	python3 flow/eco_bad_layout.py --layout $(ECO_BUILD)/14_final.def --output $(ECO_BAD)/moved.def
+	! cmp -s $(ECO_BUILD)/14_final.def $(ECO_BAD)/moved.def
+	! python3 flow/eco_compare.py --base $(BUILD)/14_final.def --eco $(ECO_BAD)/moved.def \
+		--touched $(ECO_WORK)/touched_nets.txt --report $(ECO_BAD)/moved.rpt > $(ECO_BAD)/moved.log
+	grep -q 'cells_moved 1$$' $(ECO_BAD)/moved.rpt
+	grep -q 'clock_nets_changed 1$$' $(ECO_BAD)/moved.rpt
+	grep -q 'METAL-ONLY FAIL' $(ECO_BAD)/moved.rpt
+	@echo "The metal-only check rejects a moved cell and a moved clock wire, as it must"
+
+else
+eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-drc-windows eco-compare-fails:
+	@echo "$@: name the change with ECO, for example make ECO=eco1 $@"; exit 1
+endif

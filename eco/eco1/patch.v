@@ -3,8 +3,8 @@
 // Each port is a tap or a break point on the base layout. A tap reads the net on the named pin. A break
 // point moves the named pin off its net: the old net enters as an input, and the output drives the pin.
 // The core reset may be tapped on any net of its buffer tree with the same polarity, and the ECO script
-// takes the one nearest the site of the cell that reads it. Every instance is given the nearest free spare
-// of its kind to its site, and a spare flip-flop keeps its clock and scan connections.
+// takes the one nearest the spare that reads it. Every instance is given the nearest free spare of its kind
+// to its site, and a spare flip-flop keeps its clock and scan connections.
 
 module eco1_patch (
   (* tap = "clk" *)
