@@ -24,12 +24,27 @@ proc check_value {end role} {
     return [expr {$tree - $delay + $margin}]
 }
 
-# Return the first of the ends that the filter takes, or nothing
-proc first_end {ends filter args} {
+# Return the end with the largest value among those that the filter takes, or nothing. The timer lists
+# ends by slack, and the port delays count from a reference register, so clock reconvergence credit
+# against that register can rank a later arrival or a larger check below a smaller one.
+proc largest_end {ends filter value} {
+    set best ""
     foreach end $ends {
-        if {[apply $filter $end {*}$args]} { return $end }
+        if {![apply $filter $end]} continue
+        set this [apply $value $end]
+        if {$best eq "" || $this > $largest} {
+            set best $end
+            set largest $this
+        }
     }
-    return ""
+    return $best
+}
+
+# Return an output's arrival, negated for the shortest paths so that the earliest ranks first
+proc output_arrival {end side} {
+    set arrival [in_ps [[$end path] arrival]]
+    if {$side eq "min"} { return [expr {-$arrival}] }
+    return $arrival
 }
 
 proc write_row {out fields} {
@@ -38,12 +53,13 @@ proc write_row {out fields} {
     incr count
 }
 
-# Find the worst arc of each kind at every port, by clock and transition, and write them as a table
-proc write_port_arcs {file} {
+# Find the worst arc of each kind at every port, by clock and transition, and write them as a table.
+# Without with_outputs the table holds the input ports' arcs alone.
+proc write_port_arcs {file {with_outputs 1}} {
     set out [open $file w]
     puts $out "port\trole\tclock\tedge\tps\tend"
     set inputs [lsort [lmap port [all_inputs -no_clocks] { get_name $port }]]
-    set outputs [lsort [lmap port [all_outputs] { get_name $port }]]
+    set outputs [expr {$with_outputs ? [lsort [lmap port [all_outputs] { get_name $port }]] : {}}]
     set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
     set count 0
     set depth {-group_path_count 4 -endpoint_path_count 1}
@@ -55,7 +71,8 @@ proc write_port_arcs {file} {
                 foreach {side role} {max setup min hold} {
                     set ends [sta::find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] \
                         -path_delay $side {*}$depth]
-                    set end [first_end $ends {{end} { expr {![$end is_output_delay]} }}]
+                    set end [largest_end $ends {{end} { expr {![$end is_output_delay]} }} \
+                        [list {end} "check_value \$end $role"]]
                     if {$end eq ""} continue
                     write_row $out [list $port $role $clock $edge [format %.2f [check_value $end $role]] \
                         [get_full_name [$end pin]]]
@@ -65,7 +82,7 @@ proc write_port_arcs {file} {
             # Write the longest path through the block from input to output. Only the reset ports have such
             # paths, and their hold is cut by the constraints, so the shortest is left out.
             set ends [sta::find_timing_paths -${edge}_from [get_ports $port] -to [all_outputs] -path_delay max {*}$depth]
-            set end [first_end $ends {{end} { $end is_output_delay }}]
+            set end [largest_end $ends {{end} { $end is_output_delay }} {{end} { path_delay_of $end }}]
             if {$end ne ""} {
                 write_row $out [list $port max_through - $edge [format %.2f [path_delay_of $end]] [get_full_name [$end pin]]]
             }
@@ -80,7 +97,8 @@ proc write_port_arcs {file} {
                 foreach side {max min} {
                     set ends [sta::find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] \
                         -path_delay $side -group_path_count 10 -endpoint_path_count 10 -unique_paths_to_endpoint]
-                    set end [first_end $ends {{end} { expr {![[path_start $end] is_top_level_port]} }}]
+                    set end [largest_end $ends {{end} { expr {![[path_start $end] is_top_level_port]} }} \
+                        [list {end} "output_arrival \$end $side"]]
                     if {$end eq ""} continue
                     write_row $out [list $port ${side}_out $clock $edge [format %.2f [in_ps [[$end path] arrival]]] $port]
                 }
