@@ -15,6 +15,10 @@ HANDOFF_REFERENCE ?= build/flow/handoff/$(TOP).lef
 TT_LIBS := $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt),TT)) $(MACRO_LIBS)
 HANDOFF_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_MODEL_DIR := $(HANDOFF_DIR)/model
+# Port slews in ps at which each view's setup and hold checks are measured against the timer: none, as the
+# view check reads them, and two that a top's drivers and clock tree can give
+HANDOFF_SLEWS := 0 80 160
 HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_layout.tcl flow/handoff_sdc.tcl
 OPENROAD_RUN := openroad -no_init -no_splash -exit
 
@@ -25,7 +29,7 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(H)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(H)_$(mode).sdc)
 HANDOFF_FILES := $(H).gds $(H).odb $(H).def $(H).lef $(H).v $(H)_physical.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fails handoff-dropin handoff-dropin-fails
+.PHONY: handoff handoff-views handoff-check handoff-check-fails handoff-dropin handoff-dropin-fails handoff-repro handoff-raise-fails
 
 # Compare a grade's abstract with the 1.0 GHz block's once its own check has passed
 handoff: handoff-views handoff-check
@@ -34,7 +38,7 @@ ifneq ($(GRADE),)
 endif
 handoff-views: $(HANDOFF_FILES)
 
-$(HANDOFF_DIR) $(HANDOFF_CHECK_DIR):
+$(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(HANDOFF_MODEL_DIR):
 	mkdir -p $@
 
 # Record the grade's clock period, so that views written for another grade in the same folder are redone
@@ -60,12 +64,18 @@ $(H)_TT.spef $(H)_FF.spef: $(H)_SS.spef
 $(H).lef $(H).v $(H)_physical.v &: $(L)/14_final.odb flow/handoff_layout.tcl | $(HANDOFF_DIR)
 	VIEW_DB=$< VIEW_OUT=$(H) $(PNR) flow/handoff_layout.tcl 2>&1 | tee $(HANDOFF_DIR)/layout.log
 
-# Write each mode's timing view one corner a session
+# Write each mode's timing view one corner a session. The timer's model goes to the model folder with the
+# timer's own port checks, and the view is that model with any check that falls short raised to them.
 define handoff_view
-$(H)_$(1)_$(2).lib: $(L)/14_final.odb $(H)_$(2).spef flow/handoff_views.tcl $(SDC_FILES) $(HANDOFF_GRADE) | $(HANDOFF_DIR)
+$(H)_$(1)_$(2).lib: $(L)/14_final.odb $(H)_$(2).spef flow/handoff_views.tcl flow/handoff_arcs.tcl flow/raise_checks.py \
+		$(SDC_FILES) $(HANDOFF_GRADE) | $(HANDOFF_DIR) $(HANDOFF_MODEL_DIR)
 	THREADS=$(HANDOFF_THREADS) VIEW_DB=$(L)/14_final.odb VIEW_SPEF=$(H)_$(2).spef VIEW_LIBS="$($(2)_LIBS)" \
-		VIEW_SDC=constraints/$(1).sdc VIEW_NAME=$(TOP)_$(1)_$(2) VIEW_OUT=$$@ \
+		VIEW_SDC=constraints/$(1).sdc VIEW_NAME=$(TOP)_$(1)_$(2) VIEW_MODEL=$(HANDOFF_MODEL_DIR)/$(1)_$(2).lib \
+		VIEW_CHECKS=$(HANDOFF_MODEL_DIR)/$(1)_$(2) VIEW_SLEWS="$(HANDOFF_SLEWS)" \
 		$(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)_$(2).log
+	python3 flow/raise_checks.py --model $(HANDOFF_MODEL_DIR)/$(1)_$(2).lib --output $$@ \
+		--checks $(foreach slew,$(HANDOFF_SLEWS),$(slew)=$(HANDOFF_MODEL_DIR)/$(1)_$(2)_$(slew).tsv) \
+		2>&1 | tee -a $(HANDOFF_DIR)/$(1)_$(2).log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
 
@@ -131,6 +141,35 @@ handoff-check-fails: $(HANDOFF_FILES) $(HANDOFF_TABLES)
 	! cmp -s $(H)_func.sdc $(HANDOFF_BAD)/$(TOP)_func.sdc
 	! $(HANDOFF_PERIOD_CHECK) --sdc $(HANDOFF_BAD)/$(TOP)_func.sdc
 	@echo "The period check rejects the constraints with clk 25% slow, as it must"
+
+# The view writer must raise a check that the timer puts 5 ps above the model, and must stop on a check that
+# the model lacks
+handoff-raise-fails: $(H)_func_SS.lib
+	mkdir -p $(HANDOFF_BAD)
+	awk -F '\t' -v OFS='\t' '$$1 == "cfg_we" && $$2 == "setup" && $$3 == "cfg_clk" && $$4 == "rise" \
+		{ $$5 = sprintf("%.2f", $$5 + 5) } { print }' $(HANDOFF_MODEL_DIR)/func_SS_0.tsv > $(HANDOFF_BAD)/raised_0.tsv
+	! cmp -s $(HANDOFF_MODEL_DIR)/func_SS_0.tsv $(HANDOFF_BAD)/raised_0.tsv
+	python3 flow/raise_checks.py --model $(HANDOFF_MODEL_DIR)/func_SS.lib --checks 0=$(HANDOFF_BAD)/raised_0.tsv \
+		--output $(HANDOFF_BAD)/raised.lib | tee $(HANDOFF_BAD)/raised.txt
+	grep -q '^Raised setup of cfg_we against cfg_clk, rise, by 5\.0[0-9] ps' $(HANDOFF_BAD)/raised.txt
+	@echo "The view writer raises the check of cfg_we that the timer puts 5 ps higher, as it must"
+	awk 'NR == 2 { print "no_such_port\tsetup\tclk\trise\t1.00\tnone" } { print }' \
+		$(HANDOFF_MODEL_DIR)/func_SS_0.tsv > $(HANDOFF_BAD)/lost_0.tsv
+	! python3 flow/raise_checks.py --model $(HANDOFF_MODEL_DIR)/func_SS.lib --checks 0=$(HANDOFF_BAD)/lost_0.tsv \
+		--output $(HANDOFF_BAD)/lost.lib
+	@echo "The view writer stops on a check that the model lacks, as it must"
+
+# Smallest case of the views' short setup checks: the clk setup of m_axis_tready at SS in func mode, from the
+# timer and from the model, with the mode's derates, with the full adders' CON to SN arcs cut, and with no
+# early derate on the clock paths
+HANDOFF_REPRO_DIR := $(HANDOFF_DIR)/repro
+handoff-repro: $(L)/14_final.odb $(H)_SS.spef flow/handoff_repro.tcl flow/handoff_arcs.tcl | $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_REPRO_DIR)
+	THREADS=$(HANDOFF_THREADS) VIEW_DB=$(L)/14_final.odb VIEW_SPEF=$(H)_SS.spef VIEW_LIBS="$(SS_LIBS)" \
+		VIEW_SDC=constraints/func.sdc REPRO_PORT=m_axis_tready REPRO_GATE=u_report.u_out_gate.u_cell \
+		REPRO_DIR=$(HANDOFF_REPRO_DIR) REPRO_OUT=$(HANDOFF_REPRO_DIR)/repro.txt \
+		$(PNR) flow/handoff_repro.tcl 2>&1 | tee $(HANDOFF_REPRO_DIR)/repro.log
+	test -s $(HANDOFF_REPRO_DIR)/repro.txt
 
 # Compare the abstract with the reference in outline, pins, edges, layers and shapes. A missing reference fails.
 HANDOFF_DROPIN = python3 flow/check_handoff.py dropin
