@@ -162,7 +162,7 @@ ECO 1 case generator: STATUS bit 7 and the full_flag run
          case.wait_idle()
          case.configure(**config)
          case.write(sm.CTRL, ENABLE | TRACK | REPORT)
-@@ -1406,6 +1431,168 @@
+@@ -1406,6 +1431,197 @@
      return case
  
  
@@ -197,7 +197,7 @@ ECO 1 case generator: STATUS bit 7 and the full_flag run
 +
 +
 +def case_full_flag():
-+    case = Case("full_flag", 11, 580_000)
++    case = Case("full_flag", 11, 620_000)
 +    rng = case.rng
 +    references = [random_reference(rng), random_reference(rng)]
 +    setup(case, references, 3)
@@ -217,13 +217,14 @@ ECO 1 case generator: STATUS bit 7 and the full_flag run
 +    def ran():
 +        return [not case.model.registers[sm.CTRL] & load for load in (LOAD0, LOAD1)]
 +
-+    def flagged_window(signal, expected, measure=False):
++    def flagged_window(signal, expected, measure=False, straddle=True):
 +        # Check which cells reach full scale before the window, and the model's flag after it
 +        full, _ = full_cells(case.model, signal)
 +        if [full[cell] and ran()[cell] for cell in range(2)] != expected:
 +            raise ValueError(f"full_flag: full scale in cells {full} with cells run {ran()}, expected {expected}")
 +        case.open_window(signal, measure=measure)
-+        case.straddle()
++        if straddle:
++            case.straddle()
 +        case.close_window()
 +        if bool(case.full_flag()) != any(expected):
 +            raise ValueError("full_flag: the model's flag does not follow the powers of the update")
@@ -286,6 +287,34 @@ ECO 1 case generator: STATUS bit 7 and the full_flag run
 +    quiet = samples(200, 200)
 +    flagged_window(quiet, [False, False])
 +
++    case.note("a configuration reset leaves the flag")
++    case.write(sm.PSHIFT, 0)
++    flagged_window(full_scale, [True, True])
++    case.reset(2, cfg_ps=3300)
++    case.status()
++    case.write(sm.PSHIFT, 24)
++    flagged_window(quiet, [False, False])
++
++    case.note("a configuration reset during an update that reaches full scale")
++    case.write(sm.PSHIFT, 0)
++    flag = case.full_flag()
++    case.open_window(full_scale, period=1)
++    case.close_window(wait=False)
++    case.emit("sjoin")
++    case.emit("wait", 1000)
++    case.reset(2, cfg_ps=7100)
++    case.read(sm.STATUS, UPDATE | flag, IDLE_MASK | FULL_FLAG)
++    case.emit("wbeats", 0)
++    case.emit("wdfe", 0)
++    case.wait_idle()
++    case.status()
++
++    # Without a pass the update ends before the register port can read across it
++    case.note("an update that skips both cells clears the flag")
++    case.write(sm.CTRL, ENABLE | TRACK | REPORT | LOAD0 | LOAD1)
++    flagged_window(full_scale, [False, False], straddle=False)
++    case.write(sm.CTRL, ENABLE | TRACK | REPORT)
++
 +    def restart():
 +        case.read(sm.STATUS, MAP_CLEAR, STATUS_MASK)
 +        case.wait_idle()
@@ -331,7 +360,7 @@ ECO 1 case generator: STATUS bit 7 and the full_flag run
  CASES = {
      "workload": case_workload,
      "requests": case_requests,
-@@ -1417,6 +1604,7 @@
+@@ -1417,6 +1633,7 @@
      "reset_lengths": case_reset_lengths,
      "reset_port": case_reset_port,
      "reset_edges": case_reset_edges,
