@@ -91,12 +91,15 @@ set spare_mix {
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 # Island pitch in um, over the whole core and over the units where late changes are likeliest
-set spare_spacing 18
+set spare_spacing 20
 set spare_dense_spacing 14
+# Each unit's dense region is the box of the middle share of its cells after global placement, in percent,
+# grown by the margin in um
 set spare_dense_units {u_regs u_seq u_loops u_report u_power}
+set spare_dense_share 90
 set spare_dense_margin 0
-# Islands stay this far beyond the halo on each SRAM's pin face, in um, where global route brings in its nets
-set spare_channel 2.7
+# Islands stay this far beyond the halo on each SRAM's pin face, in um, to leave the hold buffers their place
+set spare_channel 1.08
 
 # Repair
 set setup_margin 0

@@ -185,7 +185,8 @@ proc grid {x0 y0 x1 y1 pitch} {
     return $points
 }
 
-# Find the dense regions, the middle half of each unit's cells in x and y after global placement with a margin
+# Find the dense regions, the box of the middle share of each unit's cells in x and y after global placement,
+# with a margin
 set pitch [um $spare_spacing]
 set dense_pitch [um $spare_dense_spacing]
 set regions {}
@@ -201,7 +202,7 @@ foreach unit $spare_dense_units {
     if {[llength $xs] < 10} { error "spares: unit $unit has [llength $xs] named cells" }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set low [expr {[llength $xs] / 4}]
+    set low [expr {round([llength $xs] * (100 - $spare_dense_share) / 200.0)}]
     set high [expr {[llength $xs] - 1 - $low}]
     set margin [um $spare_dense_margin]
     set region [list [expr {max([lindex $xs $low] - $margin, [$core xMin])}] [expr {max([lindex $ys $low] - $margin, [$core yMin])}] \
