@@ -113,7 +113,10 @@ against the 40 s budget, on a machine busy with other jobs, and 17.1 s and
 18.0 s in two earlier runs of the same checks on a copy in
 ``build/tb_eco1_scratch``. The ten released runs keep the cycle counts of the
 locked bench. ``full_flag`` ends at 494,030 cycles against its watchdog of
-620,000 and took 2.5 to 3.5 s.
+620,000 and took 2.5 to 3.5 s. Without ``+cases`` the patched testbench reads
+the locked cases, and on the locked RTL it passed all ten with the cycle counts
+of the locked bench. The simulator's four-state run of the same eleven runs on
+``build/eco1`` (see ``tools/``) passed as well, with the same cycle counts.
 
 The same checks, run with the copy's description pointed back at the locked
 RTL in ``rtl/``, fail two runs, and the other nine pass:
