@@ -18,9 +18,8 @@ report_worst_slack -min
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(TOP) $::env(VIEW_MODEL)
 
 # Measure every input's setup and hold with the timer, as the model times them, at each port slew in
-# VIEW_SLEWS. The model writer leaves out the longest paths that pass an arc between two outputs of one
-# cell (CON to SN of the full adder), so its setup checks can fall short of the timer's, and raise_checks.py
-# lifts them to these figures.
+# VIEW_SLEWS. The model writer leaves out the longest input paths that pass a full adder's arc from CON to
+# SN, so its setup checks can fall short of the timer's, and raise_checks.py lifts them to these figures.
 unset_path_exceptions -setup -from [all_inputs]
 unset_path_exceptions -setup -from [all_clocks]
 source $::env(FLOW_DIR)/handoff_arcs.tcl
