@@ -25,6 +25,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/eco_source.mk
 include flow/eco_layout.mk
+include flow/base.mk
 include doc/docs.mk
 
 export TOP THREADS OUTLINE SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS DONT_USE
@@ -81,14 +82,17 @@ equivalence: $(BUILD)/5_scan_stitch.v $(BUILD)/1_synth.v
 	$(run_equivalence)
 
 # Floorplan and scan targets on the placed design
+# Spare cells' share of the standard cells, in percent. It stands above the 2% first aimed at, since the islands that
+# hold ECO 1's demand and a second change like it within 20 um take 3.7 to 3.9%.
+SPARE_SHARE := 2 4.5
 FLOORPLAN_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl --outline $(OUTLINE) \
 	--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --floorplan $(BUILD)/3_scan_swap.def \
-	--utilization $(STARTING_UTILIZATION_MIN) $(STARTING_UTILIZATION_MAX)
+	--utilization $(STARTING_UTILIZATION_MIN) $(STARTING_UTILIZATION_MAX) --spare-share $(SPARE_SHARE)
 check-floorplan: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 	$(FLOORPLAN_CHECK) --placed $(BUILD)/5_scan_stitch.def
 
 # The same check must reject a copy of the placed DEF with one capture bank flipped from R0 (N) to MX (FS),
-# and one with a reference bank moved up one row, off its M4 tracks
+# one with a reference bank moved up one row, off its M4 tracks, and one with a spare in an SRAM's pin channel
 check-floorplan-fails: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 	sed -E '/^ *- u_capture\.u_bank0\S* fakeram/ s/\) N ;$$/) FS ;/' $(BUILD)/5_scan_stitch.def > $(BUILD)/flipped.def
 	! cmp -s $(BUILD)/5_scan_stitch.def $(BUILD)/flipped.def
@@ -99,6 +103,12 @@ check-floorplan-fails: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 	! cmp -s $(BUILD)/5_scan_stitch.def $(BUILD)/shifted.def
 	! $(FLOORPLAN_CHECK) --placed $(BUILD)/shifted.def
 	@echo "The floorplan check rejects the reference bank moved off its M4 tracks, as it must"
+	awk 'NR == FNR { if (/^ *- u_capture\.u_bank0\.u_sram fakeram/) { x = $$7; y = $$8 } next } \
+		/^ *- spare_0_nand0 / { $$7 = x - 3240; $$8 = y + 10800 } { print }' \
+		$(BUILD)/5_scan_stitch.def $(BUILD)/5_scan_stitch.def > $(BUILD)/spare_in_channel.def
+	! cmp -s $(BUILD)/5_scan_stitch.def $(BUILD)/spare_in_channel.def
+	! $(FLOORPLAN_CHECK) --placed $(BUILD)/spare_in_channel.def
+	@echo "The floorplan check rejects a spare moved into the pin channel of a capture bank, as it must"
 
 # Constraints and taps of the placed design
 early: $(BUILD)/5_scan_stitch.def $(GRADE_DESIGN)

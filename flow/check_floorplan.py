@@ -152,6 +152,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after global placement and stitching")
     parser.add_argument("--utilization", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
                         help="starting utilization band of the grade, in percent")
+    parser.add_argument("--spare-share", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
+                        help="band of the spare cells' share of the standard cells, in percent")
     args = parser.parse_args()
 
     print("check_floorplan: reading settings, LEF and DEF", flush=True)
@@ -190,6 +192,15 @@ def main():
     low, high = args.utilization
     report("utilization", low <= utilization <= high,
            f"({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {utilization:.2f}% ({low:g} to {high:g})")
+
+    # Spare cells of the placed design, which the starting utilization must hold as well
+    spares = {name: component for name, component in placed["components"].items() if name.startswith("spare_")}
+    spare_area = sum(cells[component["master"]]["size"][0] * cells[component["master"]]["size"][1]
+                     for component in spares.values())
+    utilization = 100 * (cell_area + spare_area + macro_area) / core_area
+    report("utilization with spares", low <= utilization <= high,
+           f"({cell_area:.1f} + {spare_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2 = {utilization:.2f}% "
+           f"({low:g} to {high:g})")
 
     # SRAMs: fixed, R0 (N) or MY (FN), inside the core, on the placement grid, in their places
     macros = {name: component for name, component in placed["components"].items()
@@ -262,6 +273,80 @@ def main():
                 intrusions += 1
     report("keep-outs", intrusions == 0 and halo_x >= 2 * units and halo_y >= units,
            f"halo {halo_x / units} x {halo_y / units} um, {intrusions} rows inside a halo")
+
+    # Spare islands: the mix of the settings in each, all FIXED, clear of the halos, the pin channels beyond
+    # each SRAM's pin face and the gaps between the SRAMs of a unit
+    mix = tcl_list(settings["spare_mix"])
+    wanted = {kind: (cell, int(count)) for kind, cell, count in zip(mix[0::3], mix[1::3], mix[2::3])}
+    wanted["tie"] = (settings["spare_tie"], 1)
+    islands = {}
+    faults = []
+    for name, component in sorted(spares.items()):
+        found = re.fullmatch(r"spare_(\d+)_([a-z]+)(\d+)", name)
+        if not found or found.group(2) not in wanted or component["master"] != wanted[found.group(2)][0]:
+            faults.append(f"{name} is no spare of the mix")
+            continue
+        islands.setdefault(int(found.group(1)), []).append(found.group(2))
+        if component["status"] != "FIXED":
+            faults.append(f"{name} is not fixed")
+    for island, kinds in sorted(islands.items()):
+        counts = {kind: kinds.count(kind) for kind in wanted}
+        if counts != {kind: count for kind, (_, count) in wanted.items()}:
+            faults.append(f"island {island} holds {', '.join(f'{count} {kind}' for kind, count in counts.items())}")
+    macro_masters = {component["master"] for component in macros.values()}
+    pin_x = {}
+    for path in args.lef:
+        cell = pin = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                cell = words[1]
+            elif words[:1] == ["PIN"] and cell in macro_masters:
+                pin = words[1]
+            elif words[:1] == ["USE"] and pin and words[1] in ("POWER", "GROUND"):
+                pin = None
+            elif words[:1] == ["RECT"] and pin:
+                pin_x.setdefault(cell, []).append((float(words[1]) + float(words[3])) / 2)
+            elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
+                pin = None
+    channel = round(float(settings["spare_channel"]) * units)
+    keepouts = []
+    unit_boxes = {}
+    for name, box in boxes.items():
+        master = macros[name]["master"]
+        keepouts.append((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+        # Pins of a cell in the west half face west, mirrored by MY (FN)
+        west = sum(pin_x[master]) / len(pin_x[master]) < cells[master]["size"][0] / 2
+        if macros[name]["orient"] == "FN":
+            west = not west
+        if west:
+            keepouts.append((box[0] - halo_x - channel, box[1] - halo_y, box[0], box[3] + halo_y))
+        else:
+            keepouts.append((box[2], box[1] - halo_y, box[2] + halo_x + channel, box[3] + halo_y))
+        unit = name.split(".")[0]
+        old = unit_boxes.get(unit, box)
+        unit_boxes[unit] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    keepouts += [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for box in unit_boxes.values()]
+    inside = []
+    for name, component in sorted(spares.items()):
+        size = cells[component["master"]]["size"]
+        x0, y0 = component["x"], component["y"]
+        x1, y1 = x0 + round(size[0] * units), y0 + round(size[1] * units)
+        if any(x0 < box[2] and box[0] < x1 and y0 < box[3] and box[1] < y1 for box in keepouts):
+            inside.append(name)
+    if inside:
+        faults.append(f"{len(inside)} spares in a halo, pin channel or gap, such as {inside[0]}")
+    report("spare islands", islands and not faults,
+           f"{len(islands)} islands of {', '.join(f'{count} {kind}' for kind, (_, count) in wanted.items())}; "
+           + ("; ".join(faults[:4]) or "all clear of halos, pin channels and gaps"))
+
+    # Spare share of the standard cells, taps aside
+    standard = [name for name, component in placed["components"].items()
+                if cells[component["master"]]["class"] != "BLOCK" and component["master"] != tap]
+    share = 100 * len(spares) / max(len(standard), 1)
+    low, high = args.spare_share
+    report("spare share", low <= share <= high,
+           f"{len(spares)} of {len(standard)} standard cells, {share:.2f}% ({low:g} to {high:g})")
 
     # Pins: side and layer of every port
     die = placed["die"]
