@@ -1,14 +1,12 @@
-# Patched copy of the frozen design for a change of function
-#
-# The copy takes the locked RTL, model, testbench, cases and design description, applies the ECO's patches in
-# the order of ECO_PARTS with patch -p1 from the copy's root, and points its description into the copy. A
-# missing patch, or one that does not apply exactly, stops make. A patch file of zero bytes changes nothing.
+# Patched copy of the frozen design
 
 ECO_PATCH_DIR ?= eco/$(ECO)
 ECO_PARTS := rtl model tb cases design
 ECO_PATCHES = $(foreach part,$(ECO_PARTS),$(ECO_PATCH_DIR)/$(part).patch)
 ECO_LOCKED := $(shell git ls-files rtl model tb tests/cases design.json)
 ECO_GRADE_DESIGN := build/designs/ssb_tracker_1g25$(ECO_SUFFIX).json
+ECO_BENCH := $(ECO_SOURCE)/bench
+ECO_BAD := build/eco_source_fails
 
 # Design description of the level: the copy's own, or the grade's written from it
 ifeq ($(GRADE),)
@@ -19,46 +17,42 @@ endif
 
 .PHONY: eco-source eco-source-fails eco-model-test eco-bench
 
-ifneq ($(ECO),)
+ifeq ($(ECO),)
+eco-source eco-source-fails eco-model-test eco-bench:
+	@echo "$@: name the change with ECO, for example make ECO=eco1 $@"; exit 1
+else
+
+# Redo the copy when a locked file or a patch changes
 $(ECO_SOURCE).stamp: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ --value "$(ECO_PARTS) $(ECO_SOURCE)" $(ECO_LOCKED) $(ECO_PATCHES) flow/eco_design.py flow/eco_source.mk
 
-# Copy, patch and describe
+# Copy the locked files and apply every patch in order
+# patch -p1 runs from the copy's root with no fuzz and no reject file, so a patch that does not apply exactly
+# stops make, and so does a missing or empty patch.
 $(ECO_SOURCE)/design.json: $(ECO_SOURCE).stamp
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents $(ECO_LOCKED) $(ECO_SOURCE)
 	@for part in $(ECO_PARTS); do \
 		file=$(ECO_PATCH_DIR)/$$part.patch; \
-		if [ ! -s $$file ]; then \
-			echo "eco-source: $$file is empty, no change"; \
-			continue; \
-		fi; \
 		echo "eco-source: applying $$file"; \
 		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 			-d $(ECO_SOURCE) -i $(CURDIR)/$$file || { echo "eco-source: $$file does not apply"; exit 1; }; \
 	done
 	python3 flow/eco_design.py --design $@ --copy $(ECO_SOURCE) --output $@
 
+# Write the 1.25 GHz grade's description beside the copy
 eco-source: $(ECO_SOURCE)/design.json
 	$(MAKE) GRADE=1g25 ECO=$(ECO) $(ECO_GRADE_DESIGN)
-else
-eco-source eco-model-test eco-bench:
-	@echo "$@: name the change with ECO, for example make ECO=eco1 $@"; exit 1
-endif
 
-# Grade's description of the patched copy
-ifneq ($(ECO),)
 ifneq ($(GRADE),)
 $(ECO_DESIGN): $(ECO_SOURCE)/design.json flow/grade_design.py flow/grade.mk
 	mkdir -p $(@D)
 	python3 flow/grade_design.py --design $< --clock clk --period-ns $(CLK_PERIOD_NS) --output $@
 endif
-endif
 
-# The copy must fail on a patch whose context no longer matches the locked files, and on a missing patch
-ECO_BAD := build/eco_source_fails
+# The copy must stop at a patch whose context no longer matches the locked files, and at a missing patch
 eco-source-fails:
 	rm -rf $(ECO_BAD)
 	mkdir -p $(ECO_BAD)/shifted $(ECO_BAD)/missing
@@ -76,13 +70,11 @@ eco-source-fails:
 	grep -q 'design.patch is missing' $(ECO_BAD)/missing.log
 	@echo "The patched copy stops at a missing design patch, as it must"
 
-# Model self-tests of the patched copy
+# Run the copy's model self-tests
 eco-model-test: $(ECO_SOURCE)/design.json
 	python3 -m pytest -q $(ECO_SOURCE)/model
 
-# Every bench run of the patched copy's description in the simulator, as make bench does for the locked design
-ECO_BENCH := $(ECO_SOURCE)/bench
-ifneq ($(ECO),)
+# Build the copy's testbench in the simulator, as make bench does for the locked design
 $(ECO_BENCH)/verilator/tb: $(ECO_SOURCE)/design.json
 	mkdir -p $(ECO_BENCH)/verilator
 	rtl=$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))'); \
@@ -91,8 +83,10 @@ $(ECO_BENCH)/verilator/tb: $(ECO_SOURCE)/design.json
 		-I$(ECO_SOURCE) -I$(ECO_SOURCE)/tb $$rtl $(ECO_SOURCE)/tb/models/*.sv $$bench \
 		--Mdir $(ECO_BENCH)/verilator -o tb > $(ECO_BENCH)/verilator/build.log
 
+# Run every bench run of the copy's description and count those that do not end in BENCH PASS
 eco-bench: $(ECO_BENCH)/verilator/tb $(ECO_SOURCE)/design.json
-	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SOURCE)/design.json"))["bench"]["plusargs"]))' > $(ECO_BENCH)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SOURCE)/design.json"))["bench"]["plusargs"]))' \
+		> $(ECO_BENCH)/runs.txt
 	@failed=0; while read -r plusargs; do \
 		name=$$(echo $$plusargs | sed 's/+cases=[^ ]*//; s/^+//; s/ *$$//; s/ +/,/g'); \
 		$(ECO_BENCH)/verilator/tb $$plusargs +period_ns=$(CLK_PERIOD_NS) > $(ECO_BENCH)/$$name.log 2>&1; \
@@ -101,4 +95,5 @@ eco-bench: $(ECO_BENCH)/verilator/tb $(ECO_SOURCE)/design.json
 		[ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done < $(ECO_BENCH)/runs.txt; \
 	echo "eco-bench: $$failed runs failed"; [ $$failed -eq 0 ]
+
 endif
