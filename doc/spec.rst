@@ -1026,8 +1026,9 @@ ECO 1
 
 ECO 1 adds a full-scale flag, which tells you that the last update saturated
 a power and that ``PSHIFT`` should be raised. It is a change in metal on the
-released layouts of both grades, built from their spare cells, so each grade
-gets a second level with the same outline, pins, placement and clock trees.
+base layouts of both grades, built from the spare cells that they hold, so each
+grade gets a second level with the same outline, pins, placement and clock
+trees.
 
 .. list-table::
    :header-rows: 1
@@ -1038,11 +1039,11 @@ gets a second level with the same outline, pins, placement and clock trees.
      - ``STATUS[7]`` and beat 0 bit 36
    * - ``ssb_tracker``
      - 1.0 ns
-     - release 1.1
+     - base layout
      - read 0
    * - ``ssb_tracker_1g25``
      - 0.8 ns
-     - release 1.1
+     - base layout
      - read 0
    * - ``ssb_tracker_eco1``
      - 1.0 ns
