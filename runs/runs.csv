@@ -38,3 +38,4 @@ speed-grade-1g25-6,runs/speed-grade-1g25.rst,"global route, no SRAM buffer below
 speed-grade-1g25-6,runs/speed-grade-1g25.rst,"sign-off of the grade from a clean clone at adfba49",32,52104,0.0195,0,0.0042,0,0,22671.8,13647,59.8,20.58
 release-1.1-1g0,runs/speed-grade-1g25.rst,"sign-off of the 1.0 GHz block from a clean clone at adfba49",32,45690,0.0244,0,0.0062,0,0,22671.8,13074,57.2,10.60
 drc-draws-1g25,runs/speed-grade-1g25.rst,"drc of the grade, default draw and --seed 1 to 4: 134 of 255 windows, 0 judged markers",32,,,,,,0,,,,
+handoff-views-1g25,runs/handoff-views.rst,"hand-off views of the grade on a copy of the release 1.1 layout, short input checks raised to the timer's: 7572 arcs within 0.65 ps",32,,,,,,,,,,
