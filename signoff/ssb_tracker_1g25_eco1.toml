@@ -20,7 +20,8 @@ vars = { CLK_PERIOD = "800" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Metal-only change
+# Metal-only change: the cells and their places, the clock tree, the pins and outline, and the supply grid's
+# wires and vias on V7 to M9 stay as they are on the base
 [frozen]
 start = "build/flow_1g25/14_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
