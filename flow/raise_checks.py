@@ -38,7 +38,7 @@ def numbers(text):
 
 
 def read_templates(lines):
-    """Return {name: {variable: index values}} for every lookup table template."""
+    """Return the variables and index values of every lookup table template, by name."""
     templates = {}
     name = None
     for line in lines:
@@ -133,7 +133,7 @@ def raise_checks(args):
                 break
         text = "".join(block)
         values = re.search(r"values\((.*)\);", text, re.S)
-        if not values or table.group(2) not in templates:
+        if not values or table.group(2) not in templates or re.search(r"index_\d", text):
             fail(f"table of {pin} against {related} not understood")
         rows = [numbers(row) for row in re.findall(r'"([^"]*)"', values.group(1))]
         key = (pin, role, related, TABLES[table.group(1)])
