@@ -78,9 +78,10 @@ set scan_chains 16
 set place_density 0.68
 
 # Spare cells, placed in islands after global placement. Each island holds the mix below (kind, cell, count),
-# sized with the island pitches from ECO 1's spare demand.
+# sized with the island pitches from ECO 1's spare demand, in this order behind its tie cell. The flip-flop stands
+# last: placed first in each island it moved the clk tree's mean arrival at the port registers 7 ps earlier than
+# release 1.1's, out of its window.
 set spare_mix {
-    flop SDFHx1_ASAP7_75t_L 1
     nand NAND2x1_ASAP7_75t_L 4
     nor NOR2x1_ASAP7_75t_L 6
     inv INVx2_ASAP7_75t_L 2
@@ -88,6 +89,7 @@ set spare_mix {
     oai OAI22x1_ASAP7_75t_L 1
     xor XOR2x1_ASAP7_75t_L 1
     buf BUFx4_ASAP7_75t_L 1
+    flop SDFHx1_ASAP7_75t_L 1
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 # Island pitch in um, over the whole core and over the units where late changes are likeliest
