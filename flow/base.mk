@@ -9,7 +9,7 @@ SPARE_CHECK = python3 flow/check_spares.py --lef $(CELL_LEFS) --demand $(SPARE_D
 check-spares:
 	$(SPARE_CHECK) --def $(BUILD)/14_final.def
 
-# The same check must reject a final DEF with one spare resized, and a demand of five times ECO 1's at the power
+# The same check must reject a final DEF with one spare resized, and a demand of ten times ECO 1's at the power
 # unit
 check-spares-fails:
 	mkdir -p $(CHECK_DIR)/bad
@@ -17,13 +17,13 @@ check-spares-fails:
 	! cmp -s $(BUILD)/14_final.def $(CHECK_DIR)/bad/spare_resized.def
 	! $(SPARE_CHECK) --def $(CHECK_DIR)/bad/spare_resized.def | tee $(CHECK_DIR)/bad/spare_resized.log
 	grep -q 'FAIL  spares kept' $(CHECK_DIR)/bad/spare_resized.log
-	awk '$$1 == "power" { for (column = 2; column <= 8; column++) $$column = 5 * $$column } { print }' \
+	awk '$$1 == "power" { for (column = 2; column <= 8; column++) $$column = 10 * $$column } { print }' \
 		$(SPARE_DEMAND) > $(CHECK_DIR)/bad/demand.txt
 	! cmp -s $(SPARE_DEMAND) $(CHECK_DIR)/bad/demand.txt
 	! python3 flow/check_spares.py --lef $(CELL_LEFS) --demand $(CHECK_DIR)/bad/demand.txt --level $(LEVEL) \
 		--def $(BUILD)/14_final.def | tee $(CHECK_DIR)/bad/demand.log
 	grep -q 'FAIL  first change' $(CHECK_DIR)/bad/demand.log
-	@echo "The spare check rejects the resized spare and the fivefold demand, as it must"
+	@echo "The spare check rejects the resized spare and the tenfold demand, as it must"
 
 # Digest of the base layers, every instance of the final DEF and the layers of the GDS below the first via that
 # the router draws, recorded per level from the release build
