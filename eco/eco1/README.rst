@@ -34,16 +34,16 @@ Patches
      - Adds the bench run ``+test=full_flag``, the eleventh.
      - by hand
 
-Nothing else of the testbench's checking changes. The RTL and model patches
-are described with the patched copy.
+Nothing else of the testbench's checking changes.
 
 Checks
 ------
 
 Every ``STATUS`` read of the cases compares bits 7 to 0 with the patched
-model, where the locked cases compare bits 6 to 0. Four reads fall in a
-capture or an update just after a configuration reset. They compare bits 7
-and 4 to 0, and expect in bit 7 the flag of the update before. Report beat 0
+model, where the locked cases compare bits 6 to 0. Five reads (two in
+``resets``, two in ``reset_port`` and one in ``full_flag``) fall in a capture
+or an update just after a configuration reset. They compare bits 7 and 4 to 0,
+and expect in bit 7 the flag of the update before. Report beat 0
 is compared in full, as before, so bit 36 is checked in every report of every
 run, in the same word as ``UPDATES``. In the ten released runs the patched
 cases differ from the locked ones only in 85 ``STATUS`` reads and in 143
