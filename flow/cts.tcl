@@ -29,6 +29,26 @@ set clock_root BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -apply_ndr none {*}$::env(CTS_ARGS)
 report_cts
 
+# Move each clock's root buffer beside its port. The tree builder places the root of a small tree amid its
+# loads, and on cfg_clk that left a 31 um port net for the top level's driver, with a 46 ps edge at the root.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+    set port [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+    set loads [lmap iterm [[$port getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} { error "cts: port [$port getName] drives [llength $loads] pins, not its root buffer alone" }
+    set root [[lindex $loads 0] getInst]
+    set master [$root getMaster]
+    set pin [$port getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$root getLocation] old_x old_y
+    $root setLocation $x $y
+    puts [format "Root %s of %s moved %.1f um to its port" [$root getName] [$port getName] \
+        [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]]
+}
+
 # Stitch the scan chains again along the built trees
 source $::env(FLOW_DIR)/scan_restitch.tcl
 
