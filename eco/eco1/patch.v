@@ -115,7 +115,8 @@ module eco1_patch (
   // Drive full_flag to the register file and the report
   (* site = "flag_repeater" *) BUFx4_ASAP7_75t_L u_flag_repeater (.A(full_flag_n), .Y(full_flag_far_n));
 
-  // STATUS[7]: OR full_flag into the read data on a STATUS read
+  // STATUS[7]: add full_flag to the read data on a STATUS read
+  // The old D is 0 whenever the term is 1, so an XOR serves as the OR with one gate on the old D's path.
   wire request;
   wire index_low;
   wire index_mid_short;
@@ -124,7 +125,7 @@ module eco1_patch (
   wire request_short;
   wire index_upper;
   wire status_short;
-  wire read_data_old_n;
+  wire status_term;
 
   (* site = "regs" *) NOR2x1_ASAP7_75t_L u_request (.A(register_pending_n), .B(register_select_n), .Y(request));
   (* site = "regs" *) NOR2x1_ASAP7_75t_L u_index_low (.A(held_address_n0), .B(held_address_n1), .Y(index_low));
@@ -134,17 +135,17 @@ module eco1_patch (
   (* site = "regs" *) NAND2x1_ASAP7_75t_L u_request_short (.A(request), .B(index_low), .Y(request_short));
   (* site = "regs" *) NOR2x1_ASAP7_75t_L u_index_upper (.A(index_mid_short), .B(index_high_short), .Y(index_upper));
   (* site = "regs" *) NAND2x1_ASAP7_75t_L u_status_short (.A(index_upper), .B(status_flag), .Y(status_short));
-  (* site = "regs" *) INVx2_ASAP7_75t_L u_read_data_invert (.A(read_data_old), .Y(read_data_old_n));
-  (* site = "regs" *) OAI22x1_ASAP7_75t_L u_read_data (.A1(read_data_old_n), .A2(read_data_old_n), .B1(request_short), .B2(status_short), .Y(read_data_new));
+  (* site = "regs" *) NOR2x1_ASAP7_75t_L u_status_term (.A(request_short), .B(status_short), .Y(status_term));
+  (* site = "read_data" *) XOR2x1_ASAP7_75t_L u_read_data (.A(read_data_old), .B(status_term), .Y(read_data_new));
 
-  // Beat 0 bit 36: OR full_flag into the output data on a report's first beat
+  // Beat 0 bit 36: add full_flag to the output data on a report's first beat, again by an XOR
   wire report_next;
   wire report_flag;
   wire beat_low_short;
   wire first_short;
   wire first_beat;
   wire tdata_short;
-  wire tdata_old_n;
+  wire tdata_term;
 
   (* site = "report" *) OAI22x1_ASAP7_75t_L u_report_next (.A1(report_active_n), .A2(report_active_n), .B1(track_done_n), .B2(snap_report_n), .Y(report_next));
   (* site = "report" *) NOR2x1_ASAP7_75t_L u_report_flag (.A(rst), .B(full_flag_far_n), .Y(report_flag));
@@ -152,7 +153,7 @@ module eco1_patch (
   (* site = "report" *) NAND2x1_ASAP7_75t_L u_first_short (.A(beat_n2), .B(report_next), .Y(first_short));
   (* site = "report" *) NOR2x1_ASAP7_75t_L u_first_beat (.A(beat_low_short), .B(first_short), .Y(first_beat));
   (* site = "report" *) NAND2x1_ASAP7_75t_L u_tdata_short (.A(first_beat), .B(report_flag), .Y(tdata_short));
-  (* site = "report" *) INVx2_ASAP7_75t_L u_tdata_invert (.A(tdata_old), .Y(tdata_old_n));
-  (* site = "report" *) NAND2x1_ASAP7_75t_L u_tdata (.A(tdata_old_n), .B(tdata_short), .Y(tdata_new));
+  (* site = "report" *) INVx2_ASAP7_75t_L u_tdata_term (.A(tdata_short), .Y(tdata_term));
+  (* site = "report_data" *) XOR2x1_ASAP7_75t_L u_tdata (.A(tdata_old), .B(tdata_term), .Y(tdata_new));
 
 endmodule
