@@ -183,9 +183,16 @@ dict for {name inst} $chosen {
     }
 }
 
-# Move each break pin to a new net; its old net enters the patch as an input
+# Read the nets of the taps and the old nets of the break pins, then move each break pin to a new net
 set patch_nets {}
 set prefix eco1_
+dict for {name port} $ports {
+    lassign $port kind point direction
+    if {$direction ne "input" || $name in {clk rst}} continue
+    set net [[base_iterm $point] getNet]
+    if {$net eq "NULL"} { fail "no net on $point" }
+    dict set patch_nets $name $net
+}
 dict for {name port} $ports {
     lassign $port kind point direction
     if {$kind ne "break" || $direction ne "output"} continue
@@ -196,13 +203,6 @@ dict for {name port} $ports {
     $iterm connect $net
     dict set patch_nets $name $net
     touch $net
-}
-dict for {name port} $ports {
-    lassign $port kind point direction
-    if {$direction ne "input" || $name in {clk rst} || [dict exists $patch_nets $name]} continue
-    set net [[base_iterm $point] getNet]
-    if {$net eq "NULL"} { fail "no net on $point" }
-    dict set patch_nets $name $net
 }
 
 # Take the spare outputs' nets, a flip-flop's scan link among them, then make the patch's own nets
