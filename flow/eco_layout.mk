@@ -72,12 +72,16 @@ $(ECO_REPORTS)/eco_timing_%.rpt: $(ECO_BUILD)/14_final.odb flow/eco_timing.tcl c
 eco-timing: $(ECO_TIMING)
 
 # Equivalence of the ECO netlist with the patched RTL, scan held off
-# The run goes in a make of its own, so that its folder settings reach no prerequisite
+# The checker pairs registers by name, so its copy of the netlist gives each spare flip-flop of the patch the
+# name of the register that synthesis of the patched RTL made; the layout keeps the spare names. The run goes in
+# a make of its own, so that its folder settings reach no prerequisite.
 eco-equivalence: $(ECO_BUILD)/14_final.odb $(ECO_BUILD)/1_synth.v
+	python3 flow/eco_equivalence_names.py --netlist $(ECO_BUILD)/14_final.v --registers $(ECO_REPORTS)/eco_registers.txt \
+		--ladder $(ECO_BUILD)/1_synth/stages/ladder.txt --output $(ECO_WORK)/equivalence.v
 	$(MAKE) --no-print-directory eco-equivalence-run
 eco-equivalence-run: BUILD := $(ECO_BUILD)
 eco-equivalence-run: RTL_FILES = $(ECO_RTL_FILES)
-eco-equivalence-run: EQUIV_NETLIST = $(ECO_BUILD)/14_final.v
+eco-equivalence-run: EQUIV_NETLIST = $(ECO_WORK)/equivalence.v
 eco-equivalence-run:
 	$(run_equivalence)
 

@@ -17,11 +17,13 @@ foreach {all kind point direction name} [regexp -all -inline \
     dict set ports $name [list $kind $point $direction]
 }
 set cells {}
-foreach {all site master name body} [regexp -all -inline \
-        {\(\*\s*site\s*=\s*"(\w+)"\s*\*\)\s*(\w+)\s+(\w+)\s*\(([^;]*)\);} $patch_text] {
+set registers {}
+foreach {all site register master name body} [regexp -all -inline \
+        {\(\*\s*site\s*=\s*"(\w+)"(?:\s*,\s*register\s*=\s*"([^"]+)")?\s*\*\)\s*(\w+)\s+(\w+)\s*\(([^;]*)\);} $patch_text] {
     set pins {}
     foreach {pin_all pin net} [regexp -all -inline {\.(\w+)\(\s*([\w\[\]]+)\s*\)} $body] { dict set pins $pin $net }
     lappend cells [list $name $site $master $pins]
+    if {$register ne ""} { dict set registers $name $register }
 }
 if {![llength $cells] || ![dict size $ports]} { fail "no cells or no ports in $::env(ECO_PATCH)" }
 puts "Patch: [llength $cells] cells, [dict size $ports] ports"
@@ -126,6 +128,11 @@ foreach cell $cells {
     puts $report [format "%-22s %-16s %-22s %-24s %.2f" $name $site $master [$best getName] [expr {$best_distance / $dbu}]]
 }
 close $report
+
+# Note the register of the patched RTL that each spare flip-flop implements
+set listing [open $reports/eco_registers.txt w]
+dict for {name register} $registers { puts $listing "[[dict get $chosen $name] getName] $register" }
+close $listing
 
 # Trace the core reset's buffer tree, and keep the nets of the root's polarity
 set reset_root [[base_iterm [lindex [dict get $ports rst] 1]] getNet]

@@ -4,7 +4,8 @@
 // point moves the named pin off its net: the old net enters as an input, and the output drives the pin.
 // The core reset may be tapped on any net of its buffer tree with the same polarity, and the ECO script
 // takes the one nearest the spare that reads it. Every instance is given the nearest free spare of its kind
-// to its site, and a spare flip-flop keeps its clock and scan connections.
+// to its site, and a spare flip-flop keeps its clock and scan connections. A flip-flop names the register of
+// the patched RTL that it implements, for the equivalence check.
 
 module eco1_patch (
   (* tap = "clk" *)
@@ -104,13 +105,13 @@ module eco1_patch (
 
   // Set full_seen on a hit and clear it at finish
   (* site = "power" *) AOI22x1_ASAP7_75t_L u_seen_next (.A1(keep_n), .A2(keep_n), .B1(full_hit_n), .B2(full_seen_n), .Y(seen_next));
-  (* site = "power" *) SDFHx1_ASAP7_75t_L u_full_seen (.CLK(clk), .D(seen_next), .QN(full_seen_n));
+  (* site = "power", register = "u_power.full_seen" *) SDFHx1_ASAP7_75t_L u_full_seen (.CLK(clk), .D(seen_next), .QN(full_seen_n));
 
   // Load full_flag from full_seen | full_hit at finish
   (* site = "power" *) NAND2x1_ASAP7_75t_L u_seen_or_hit (.A(full_hit_n), .B(full_seen_n), .Y(seen_or_hit));
   (* site = "power" *) INVx2_ASAP7_75t_L u_seen_or_hit_invert (.A(seen_or_hit), .Y(seen_or_hit_n));
   (* site = "power" *) OAI22x1_ASAP7_75t_L u_flag_next (.A1(finish_far_n), .A2(seen_or_hit_n), .B1(keep_n), .B2(full_flag_n), .Y(flag_next));
-  (* site = "power" *) SDFHx1_ASAP7_75t_L u_full_flag (.CLK(clk), .D(flag_next), .QN(full_flag_n));
+  (* site = "power", register = "u_power.full_flag" *) SDFHx1_ASAP7_75t_L u_full_flag (.CLK(clk), .D(flag_next), .QN(full_flag_n));
 
   // Drive full_flag to the register file and the report
   (* site = "flag_repeater" *) BUFx4_ASAP7_75t_L u_flag_repeater (.A(full_flag_n), .Y(full_flag_far_n));
