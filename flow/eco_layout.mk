@@ -85,6 +85,12 @@ eco-equivalence-run: EQUIV_NETLIST = $(ECO_WORK)/equivalence.v
 eco-equivalence-run:
 	$(run_equivalence)
 
+# DRC windows that hold the rerouted nets, and which of them the ECO's sign-off drew
+eco-drc-windows: $(ECO_BUILD)/14_final.odb
+	$(PYTHON_EXE) runs/eco_drc_windows.py --def $(ECO_BUILD)/14_final.def --touched $(ECO_WORK)/touched_nets.txt \
+		--tech-lef $(TECH_LEF) $(if $(wildcard $(ECO_BUILD)/signoff/drc/window*.gds),--signoff $(ECO_BUILD)/signoff) \
+		--output $(ECO_REPORTS)/drc_windows.txt
+
 # Sign-off of the ECO level: the base rebuilt as needed and its digest checked, the ECO applied, then sign-off
 # and the project's checks on the ECO layout with sign-off's parasitics
 ECO_CHECKS = CHECK_DIR=$(ECO_BUILD)/checks CHECK_NETLIST=$(ECO_BUILD)/14_final.v FINAL_DEF=$(ECO_BUILD)/14_final.def \
