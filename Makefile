@@ -146,11 +146,21 @@ placed-checks: $(BUILD)/5_scan_stitch.v
 	$(MAKE) check-scan check-reset CHECK_NETLIST=$(BUILD)/5_scan_stitch.v
 
 # What CI runs on every landing
-ci: docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early ci-grade
+ci: docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early ci-grade \
+	ci-eco
 
 # The 1.25 GHz grade in CI: placement with its checks and equivalence, and the early sign-off
 .PHONY: ci-grade
 ci-grade:
 	$(MAKE) GRADE=1g25 place equivalence check-floorplan early
+
+# ECO 1 in CI: the patched copy, its model tests and cases, and the sign-off's description and testbench checks
+# on both ECO levels
+.PHONY: ci-eco
+ci-eco:
+	$(MAKE) ECO=eco1 eco-source eco-source-fails eco-model-test
+	python3 eco/eco1/make_cases_patch.py --check
+	signoff run signoff/ssb_tracker_eco1.toml -j $(THREADS) --out build/signoff_ci_eco1 --only lock,design,bench
+	signoff run signoff/ssb_tracker_1g25_eco1.toml -j $(THREADS) --out build/signoff_ci_1g25_eco1 --only lock,design,bench
 
 FORCE:
