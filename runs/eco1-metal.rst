@@ -40,14 +40,15 @@ Route
 -----
 
 A first trial routed the touched nets incrementally in the base's own
-session. On a trial layout, the release 1.0 GHz layout with islands put in place of fillers, the router moved the wire of three other
-nets, one of them the clock net ``clknet_leaf_23_clk``. The flow therefore
-routes in a session of its own from the DEF, in which every untouched net
-is held as special wiring, and splices the new wiring of the touched nets
-back into the edited DEF. ``flow/eco_compare.py`` then holds the result to
-the base: every cell in its place, every untouched net's wire and the power
-grid unchanged. ``make ECO=eco1 eco-compare-fails`` shows it rejecting a
-moved cell and a moved clock wire.
+session. On a trial layout, the release 1.0 GHz layout with islands put in
+place of fillers, the router moved the wire of three other nets, one of them
+the clock net ``clknet_leaf_23_clk``. The flow therefore routes in a session
+of its own from the DEF, in which every untouched net is held as special
+wiring, and splices the new wiring of the touched nets back into the edited
+DEF. ``flow/eco_compare.py`` then holds the result to the base: every cell
+in its place, every untouched net's wire and the power grid unchanged.
+``make ECO=eco1 eco-compare-fails`` shows it rejecting a moved cell and a
+moved clock wire.
 
 ===================================  =========  =========
 Figure                               1.0 GHz    1.25 GHz
