@@ -1,5 +1,9 @@
 # Clock tree
 
+# Slowest edge at SS, in ps, that a clock gate may drive before it gets a buffer of its own, and that buffer
+set gate_slew_limit 60
+set gate_buffer BUFx6f_ASAP7_75t_SL
+
 source $::env(FLOW_DIR)/open_corners.tcl
 read_sdc $::env(SDC)
 estimate_parasitics -placement
@@ -56,6 +60,40 @@ source $::env(FLOW_DIR)/scan_restitch.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Buffer each clock gate whose output edge is slower than the tree slew limit at SS. The gates are x1 cells, kept
+# from resizing, and the tree builder can leave one driving a long net, such as two leaf buffers 12 um apart.
+set gate_index 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set slew 0
+    foreach iterm $loads {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slew <= $gate_slew_limit} continue
+
+    # Place the buffer beside the gate and move the gate's loads onto it
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] "clock_gate_buffer_$gate_index"]
+    set buffered [odb::dbNet_create $block "clock_gate_net_$gate_index"]
+    $buffered setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock gate %s drove %d loads with a %.1f ps edge, now through %s" [$inst getName] [llength $loads] \
+        $slew [$buffer getName]]
+    incr gate_index
+}
+global_connect
 estimate_parasitics -placement
 
 # Hang each SRAM on the register tree through a buffer of its own beside its clock pin. An SRAM holds its
