@@ -4,12 +4,14 @@
 # connects the patch netlist eco/$(ECO)/patch.v to free spare cells and routes the touched nets again around the
 # held wiring of every other net. Nothing is placed, moved, resized or removed. Results go to $(ECO_BUILD).
 
-.PHONY: eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-drc-windows eco-compare-fails
+.PHONY: eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows \
+	eco-compare-fails
 
 ECO_PATCH := eco/$(ECO)/patch.v
 ECO_WORK := $(ECO_BUILD)/work
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_LOGS := $(ECO_BUILD)/logs
+ECO_BAD := $(ECO_BUILD)/bad
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(ECO_SOURCE)/design.json)
 ECO_SCRIPTS := eco/$(ECO)/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_splice.py flow/eco_compare.py \
@@ -85,6 +87,18 @@ eco-equivalence-run: EQUIV_NETLIST = $(ECO_WORK)/equivalence.v
 eco-equivalence-run:
 	$(run_equivalence)
 
+# The proof must fail on a copy of that netlist with the STATUS term cut off its XOR at the register file
+eco-equivalence-fails: $(ECO_BUILD)/14_final.odb $(ECO_BUILD)/1_synth.v
+	mkdir -p $(ECO_BAD)
+	python3 flow/eco_equivalence_names.py --netlist $(ECO_BUILD)/14_final.v --registers $(ECO_REPORTS)/eco_registers.txt \
+		--ladder $(ECO_BUILD)/1_synth/stages/ladder.txt --output $(ECO_BAD)/equivalence.v
+	sed "s/\.B($(ECO)_status_term))/.B(1'b0))/" $(ECO_BAD)/equivalence.v > $(ECO_BAD)/equivalence_cut.v
+	! cmp -s $(ECO_BAD)/equivalence.v $(ECO_BAD)/equivalence_cut.v
+	! $(MAKE) --no-print-directory eco-equivalence-run EQUIV_NETLIST=$(ECO_BAD)/equivalence_cut.v \
+		EQUIV_DIR=$(abspath $(ECO_BAD))/equivalence
+	grep -Eq 'Verdict: (NOT EQUIVALENT|INCONCLUSIVE)' $(ECO_BAD)/equivalence/eqcheck.log
+	@echo "The equivalence of the ECO netlist fails with the STATUS term cut, as it must"
+
 # DRC windows that hold the rerouted nets, and which of them the ECO's sign-off drew
 eco-drc-windows: $(ECO_BUILD)/14_final.odb
 	$(PYTHON_EXE) runs/eco_drc_windows.py --def $(ECO_BUILD)/14_final.def --touched $(ECO_WORK)/touched_nets.txt \
@@ -103,7 +117,6 @@ signoff: $(ECO_DESIGN) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/14_final.odb $(ECO_BU
 		[ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # The metal-only check must reject an ECO layout with one untouched net's wire moved and one cell moved
-ECO_BAD := $(ECO_BUILD)/bad
 eco-compare-fails: $(ECO_BUILD)/14_final.odb
 	mkdir -p $(ECO_BAD)
 	python3 flow/eco_compare.py --base $(BUILD)/14_final.def --eco $(ECO_BUILD)/14_final.def \
@@ -118,6 +131,6 @@ eco-compare-fails: $(ECO_BUILD)/14_final.odb
 	@echo "The metal-only check rejects a moved cell and a moved clock wire, as it must"
 
 else
-eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-drc-windows eco-compare-fails:
+eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows eco-compare-fails:
 	@echo "$@: name the change with ECO, for example make ECO=eco1 $@"; exit 1
 endif
