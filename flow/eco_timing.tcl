@@ -31,6 +31,9 @@ foreach corner {slow fast} {
     foreach delay {max min} {
         set check [expr {$delay eq "max" ? "setup" : "hold"}]
         puts "Corner $corner, $check, paths through the patch"
+        set file [open $out a]
+        puts $file "\nCorner $corner, $check: paths through the patch, then those to its register inputs"
+        close $file
         report_checks -through $patch_nets -path_delay $delay -scenes $corner -group_path_count 1 -digits 1
         report_checks -through $patch_nets -path_delay $delay -scenes $corner -format end -group_path_count 50 \
             -endpoint_path_count 1 -digits 1 >> $out
