@@ -1,8 +1,4 @@
 # Metal-only change of function on the base layout
-#
-# The ECO takes the base's final layout from $(BUILD), whose digest the base's own check must confirm first,
-# connects the patch netlist eco/$(ECO)/patch.v to free spare cells and routes the touched nets again around the
-# held wiring of every other net. Nothing is placed, moved, resized or removed. Results go to $(ECO_BUILD).
 
 .PHONY: eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows \
 	eco-compare-fails
@@ -38,6 +34,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/14_final.stamp: $(BUILD)/14_final.odb $(BUILD)/14_final.gds FORCE | $(ECO_LOGS)
 	@$(STAMP) $@ --value "$(PNR_VERSION) $(BACKEND_THREADS) CLK_PERIOD=$(CLK_PERIOD) $(BUILD)" \
 		$(ECO_PATCH) $(ECO_SCRIPTS) $(BUILD)/14_final.odb $(BUILD)/14_final.def
+# The base's digest is checked first. Until that check exists the ECO stops rather than run on an unchecked base.
 $(ECO_BUILD)/14_final.odb: $(ECO_BUILD)/14_final.stamp | $(ECO_WORK) $(ECO_REPORTS)
 	@$(MAKE) --no-print-directory -q base-digest-check > /dev/null 2>&1; \
 	if [ $$? -eq 2 ]; then \
