@@ -39,3 +39,5 @@ speed-grade-1g25-6,runs/speed-grade-1g25.rst,"sign-off of the grade from a clean
 release-1.1-1g0,runs/speed-grade-1g25.rst,"sign-off of the 1.0 GHz block from a clean clone at adfba49",32,45690,0.0244,0,0.0062,0,0,22671.8,13074,57.2,10.60
 drc-draws-1g25,runs/speed-grade-1g25.rst,"drc of the grade, default draw and --seed 1 to 4: 134 of 255 windows, 0 judged markers",32,,,,,,0,,,,
 handoff-views-1g25,runs/handoff-views.rst,"hand-off views of the grade on a copy of the release 1.1 layout, short input checks raised to the timer's: 7572 arcs within 0.65 ps",32,,,,,,,,,,
+clock-arrival-1g0,runs/clock-arrival.rst,"sign-off's slack and electrical on the 1.0 GHz layout with spare cells, clock roots beside their ports",32,47471,0.0369,0,0.0044,,,22671.8,13261,58,10.7
+clock-arrival-1g25,runs/clock-arrival.rst,"sign-off's slack and electrical on the 1.25 GHz layout with spare cells, clock roots beside their ports",32,51725,0.0172,0,0.0037,,,22671.8,13648,60,16.6
