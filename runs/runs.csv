@@ -41,5 +41,5 @@ drc-draws-1g25,runs/speed-grade-1g25.rst,"drc of the grade, default draw and --s
 handoff-views-1g25,runs/handoff-views.rst,"hand-off views of the grade on a copy of the release 1.1 layout, short input checks raised to the timer's: 7572 arcs within 0.65 ps",32,,,,,,,,,,
 clock-arrival-1g0,runs/clock-arrival.rst,"sign-off's slack and electrical on the 1.0 GHz layout with spare cells, clock roots beside their ports",32,47471,0.0369,0,0.0044,,,22671.8,13261,58,10.7
 clock-arrival-1g25,runs/clock-arrival.rst,"sign-off's slack and electrical on the 1.25 GHz layout with spare cells, clock roots beside their ports",32,51725,0.0172,0,0.0037,,,22671.8,13648,60,16.6
-spare-cells-1g0,runs/spare-cells.rst,"sign-off's slack and clocks on the 1.0 GHz layout with spare cells (build/spares)",32,47395,0.0216,0,0.0045,0,,22671.8,13259,58.1,10.6
-spare-cells-1g25,runs/spare-cells.rst,"sign-off's slack and clocks on the 1.25 GHz layout with spare cells (build/spares_1g25)",32,52309,0.0157,0,0.0020,0,,22671.8,13688,59.8,16.7
+spare-cells-1g0,runs/spare-cells.rst,"sign-off's slack and clocks on the 1.0 GHz layout with spare cells (build/spares)",32,47471,0.0369,0,0.0044,0,,22671.8,13261,58.1,10.7
+spare-cells-1g25,runs/spare-cells.rst,"sign-off's slack and clocks on the 1.25 GHz layout with spare cells (build/spares_1g25)",32,51725,0.0172,0,0.0037,0,,22671.8,13648,59.8,16.6

@@ -10,10 +10,10 @@ to the final layout and GDS with 4 threads::
     make BUILD=build/spares final gds
     make GRADE=1g25 BUILD=build/spares_1g25 final gds
 
-The figures below come from those two folders, built at commit 68fd43d with
-the clock tree stage of commit 3a32060, and are compared with release 1.1
-(``build/flow`` and ``build/flow_1g25``, commit adfba49). Synthesis gave the
-same netlist as release 1.1 in both grades.
+The figures below come from those two folders, built with the spare settings of
+commit 68fd43d and the clock tree stage of commit f315d9e, and are compared
+with release 1.1 (``build/flow`` and ``build/flow_1g25``, commit adfba49).
+Synthesis gave the same netlist as release 1.1 in both grades.
 
 .. image:: spare-cells.png
    :width: 300
@@ -80,14 +80,14 @@ Results
 Figure                                 1.0 GHz       1.0 GHz       1.25 GHz      1.25 GHz
                                        release 1.1   spares        release 1.1   spares
 =====================================  ============  ============  ============  ============
-Standard cells, final                  45,690        47,395        52,104        52,309
+Standard cells, final                  45,690        47,471        52,104        51,725
 Spare cells (islands)                  none          1,710 (95)    none          1,872 (104)
-Standard cell area, final              7,280 um2     7,466 um2     7,854 um2     7,895 um2
+Standard cell area, final              7,280 um2     7,468 um2     7,854 um2     7,855 um2
 Starting utilization                   55.65%        56.48%        56.34%        57.25%
-Final utilization                      57.24%        58.07%        59.77%        59.83%
-Setup, flow's final report             +19.0 ps      +10.5 ps      +13.5 ps      +11.2 ps
-Hold, flow's final report              +6.5 ps       +4.5 ps       +4.6 ps       +2.5 ps
-SLVT share                             10.6%         10.6%         20.6%         16.7%
+Final utilization                      57.24%        58.06%        59.77%        59.77%
+Setup, flow's final report             +19.0 ps      +31.0 ps      +13.5 ps      +11.7 ps
+Hold, flow's final report              +6.5 ps       +4.4 ps       +4.6 ps       +4.7 ps
+SLVT share                             10.6%         10.7%         20.6%         16.6%
 ECO 1, farthest spare                  none          14.8 um       none          8.2 um
 Second change, farthest spare          none          19.6 um       none          19.7 um
 =====================================  ============  ============  ============  ============
@@ -108,25 +108,23 @@ The spare flip-flops change the clk tree, and its figures move by several
 picoseconds with any change of placement. With the flip-flop first in each
 island the 1.0 GHz tree's mean arrival at the port registers was 198.3 ps at SS
 on the flow's own extraction, below its window of 200.7 to 220.7 ps, so the
-flip-flop stands last. Eleven orders of the island were built to the final
-layout in both grades with the clock tree stage of commit 3a32060. None passed
-the clock check in both grades. Every miss was either the clk mean arrival at
-SS, 0.2 to 2.2 ps below its window, or the tree slew at SS at the input of a
-leaf buffer on a gated clock net, 61 to 73 ps against 60 ps.
-
-With the order now committed, ``make checks`` with the flow's own extraction
-passed every figure at 1.0 GHz. At 1.25 GHz the scan, reset and cell checks
-passed, and so did every clock figure at TT and FF, but the tree slew at SS
-failed in both modes::
+flip-flop stands last. Eleven orders of the island were then built to the final
+layout in both grades with the clock tree stage of commit 3a32060, and none
+passed the clock check in both grades. Every miss was either the clk mean
+arrival at SS, 0.2 to 2.2 ps below its window, or the tree slew at SS at the
+input of a leaf buffer on a gated clock net, 61 to 73 ps against 60 ps. With
+the committed order the 1.25 GHz grade failed on the second::
 
     Worst clk tree slew at clkbuf_leaf_0__008867_/A, at a clock pin u_capture.u_stream_gate.u_cell/CLK
     FIGURE clk_tree_slew_func_SS_ps 64.4 max 60 FAIL
 
-On sign-off's SS parasitics the same check gives 64.7 ps. Net ``_008867_`` is
-the output of the clock gate ``u_power.u_best_gate`` (ICGx1, which the platform
-bars from sizing) and drives two BUFx6f leaf buffers. The fix belongs in the
-clock tree stage, and the 1.25 GHz layout with spares is not ready for release
-until it is made.
+Net ``_008867_`` is the output of the clock gate ``u_power.u_best_gate``
+(ICGx1, which the platform bars from sizing), and it drove two BUFx6f leaf
+buffers. The clock tree stage of commit f315d9e gives such a gate a buffer of
+its own. Rebuilt from the clock tree stage on, both layouts pass ``make
+checks`` with the flow's own extraction: scan, reset, cell mix and every clock
+figure at SS, TT and FF in both modes. At SS the clk tree slew is 54.0 and
+51.9 ps, and the clk mean arrival 204.1 and 212.0 ps, at 1.0 and 1.25 GHz.
 
 Sign-off's ``slack`` and ``clocks`` checks were run on both layouts, with the
 level's configuration pointed at the build folder
@@ -135,8 +133,8 @@ level's configuration pointed at the build folder
 ========  ===========================  ===========================
 Grade     Release 1.1, setup and hold  Spares, setup and hold
 ========  ===========================  ===========================
-1.0 GHz   +24.4 ps, +6.2 ps            +21.6 ps, +4.5 ps
-1.25 GHz  +19.5 ps, +4.2 ps            +15.7 ps, +2.0 ps
+1.0 GHz   +24.4 ps, +6.2 ps            +36.9 ps, +4.4 ps
+1.25 GHz  +19.5 ps, +4.2 ps            +17.2 ps, +3.7 ps
 ========  ===========================  ===========================
 
 Both checks passed in both grades: slack 36 of 36 items and clocks 16 of 16.
@@ -146,9 +144,10 @@ Not checked
 
 The whole sign-off was not run, nor DRC, LVS, power or drop, on either
 layout. The base digests are not recorded yet. ``make
-base-digest-check-fails`` wrote a digest of each layout, moved one standard
-cell one site east in a copy of its final DEF, and the check named the group
-of 128 instances that holds it. On the unchanged 1.25 GHz layout the same
-check passed. The router draws M1 and V1 to V6 in the base and in a trial
+base-digest-check-fails`` wrote a digest of the layout in each build folder,
+before the last rebuild from the clock tree stage, moved one standard cell one
+site east in a copy of its final DEF, and the check named the group of 128
+instances that holds it. On the unchanged 1.25 GHz layout the same check
+passed. The router draws M1 and V1 to V6 in the base and in a trial
 route of ECO 1 on a layout with spares, and never V0, so the digest takes the
 front-end layers and V0.
