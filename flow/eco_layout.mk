@@ -57,6 +57,10 @@ $(ECO_BUILD)/14_final.odb: $(ECO_BUILD)/14_final.stamp | $(ECO_WORK) $(ECO_REPOR
 $(ECO_BUILD)/14_final.def $(ECO_BUILD)/14_final.v: $(ECO_BUILD)/14_final.odb ;
 eco-layout: $(ECO_BUILD)/14_final.odb
 
+# Parasitics of the ECO layout for its hand-off views, extracted as the final stage extracts the base's
+$(ECO_BUILD)/14_final.spef: $(ECO_BUILD)/14_final.odb flow/extract.tcl
+	$(ECO_LAYOUT_ENV) STAGE_IN=$< STAGE_OUT=$(ECO_BUILD)/14_final $(PNR) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/extract.log
+
 # GDS of the ECO layout, streamed as the base's is
 $(ECO_BUILD)/14_final.gds: $(ECO_BUILD)/14_final.odb
 	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/14_final.def --tech $(KLAYOUT_TECH) \
