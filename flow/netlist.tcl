@@ -25,7 +25,8 @@ proc plain_loads {net} {
 proc sole_follower {inst} {
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} { return "" }
-    set loads [plain_loads $net]
+    # Skip the scan input, which the chain may already have put on the same net as the follower's D
+    set loads [lmap load [plain_loads $net] { if {[[$load getMTerm] getName] eq "SI"} continue; set load }]
     if {[llength $loads] != 1} { return "" }
     set load [lindex $loads 0]
     set next [$load getInst]
