@@ -1,7 +1,7 @@
 # Metal-only change of function on the base layout
 
 .PHONY: eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows \
-	eco-compare-fails
+	eco-compare-fails eco-picture
 
 ECO_PATCH := eco/$(ECO)/patch.v
 ECO_WORK := $(ECO_BUILD)/work
@@ -106,6 +106,19 @@ eco-drc-windows: $(ECO_BUILD)/14_final.odb
 		--tech-lef $(TECH_LEF) $(if $(wildcard $(ECO_BUILD)/signoff/drc/window*.gds),--signoff $(ECO_BUILD)/signoff) \
 		--output $(ECO_REPORTS)/drc_windows.txt
 
+# Picture of the ECO layout with the touched nets marked, drawn by OpenROAD's viewer off screen
+# It reads the final DEF and net list where they stand and builds neither, so that ECO_BUILD may name a copy of
+# another build's layout.
+$(ECO_BUILD)/eco_nets.png: flow/eco_picture.tcl FORCE
+	test -s $(ECO_BUILD)/14_final.def
+	test -s $(ECO_WORK)/touched_nets.txt
+	rm -f $@
+	mkdir -p $(ECO_LOGS)
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(ECO_BUILD)/14_final.def ECO_NETS=$(ECO_WORK)/touched_nets.txt STAGE_OUT=$@ \
+		openroad -gui -no_init -no_splash -exit flow/eco_picture.tcl 2>&1 | tee $(ECO_LOGS)/eco_picture.log
+	test -s $@
+eco-picture: $(ECO_BUILD)/eco_nets.png
+
 # Sign-off of the ECO level: the base rebuilt as needed and its digest checked, the ECO applied, then sign-off
 # and the project's checks on the ECO layout with sign-off's parasitics
 ECO_CHECKS = CHECK_DIR=$(ECO_BUILD)/checks CHECK_NETLIST=$(ECO_BUILD)/14_final.v FINAL_DEF=$(ECO_BUILD)/14_final.def \
@@ -132,6 +145,7 @@ eco-compare-fails: $(ECO_BUILD)/14_final.odb
 	@echo "The metal-only check rejects a moved cell and a moved clock wire, as it must"
 
 else
-eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows eco-compare-fails:
+eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows eco-compare-fails \
+	eco-picture:
 	@echo "$@: name the change with ECO, for example make ECO=eco1 $@"; exit 1
 endif
