@@ -247,3 +247,81 @@ power workload. The grade's placement and early sign-off run in CI, and the
 west outputs (``dfe_rate[23]``, +178 ps at 1.0 GHz) are one of the grade's path
 classes. A lower cell limit was not taken, because the limits keep twice the
 estimate.
+
+Review of the spare cells and ECO 1
+-----------------------------------
+
+Release 1.2 puts spare cells into the base layers of both grades and makes
+ECO 1, the full-scale flag, in metal on those bases. The plan for both was
+worked through with concrete cases against the locked testbench and cases,
+the clock table of each grade and sign-off's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Sign-off runs the testbench from the project's root, so the ECO's
+       bench would read the locked cases. In the locked ``extremes`` case
+       beat 0 is expected as 0x5B00000200000007, while the patched RTL sends
+       0x5B00001200000007. Bench and gate simulation then fail, and no case
+       reads the flag. Signing off inside the copy instead leaves the lock
+       check N/A.
+     - high
+     - The patched testbench takes its case folder from ``+cases``
+       (``eco/eco1/tb.patch`` and the copy's design description). ECO levels
+       are signed off from the project's root. The regenerated cases compare
+       ``STATUS`` reads up to bit 7.
+     - bench and gate simulation of both ECO levels pass with the lock check
+       passing; bench run ``full_flag`` (*ECO 1 testbench and cases*)
+   * - E2
+     - In release 1.1 the mean ``cfg_clk`` arrival at the port registers of
+       the 1.25 GHz grade was 116.2 ps at SS, with the window ending at
+       117.1 ps. Spare flip-flops and the legalization around the islands
+       would push it out, and a metal-only ECO cannot bring it back.
+     - high
+     - The base first gains margin, with each clock root beside its port.
+       ``cfg_clk`` gets no spare flip-flop, and an ECO reroutes no clock net,
+       which ``flow/eco_compare.py`` checks.
+     - the project's clock check on both bases and both ECO layouts (run
+       record *Clock arrival at the port registers*, and the release record)
+   * - E3
+     - One DRC draw of sign-off covers 51 of the die's 255 windows, so one
+       passing sign-off leaves most of the rerouted metal unchecked.
+     - medium
+     - ``make ECO=eco1 eco-drc-windows`` lists the windows that hold
+       rerouted nets, and further draws with ``--seed`` are run until each
+       of them has been checked.
+     - the ECO record lists those windows and the draw that covered each
+   * - E4
+     - Sign-off's ``frozen`` check compares the ECO layout with the base DEF
+       that the same run rebuilt. A flow change that moves the rebuilt base
+       therefore still passes.
+     - medium
+     - A digest of each grade's base layers is kept in ``runs/``
+       (``runs/base_digest.py``), and ``make base-digest-check`` runs before
+       the ECO is applied.
+     - the check passes on both rebuilt bases, and ``make
+       base-digest-check-fails`` shows it rejecting one cell moved by one
+       site
+   * - E5
+     - The plan counted 15 spare gates. ECO 1 needs about 40, because the
+       spare flip-flops give only QN and none has a reset or an enable.
+     - medium
+     - The patch netlist ``eco/eco1/patch.v`` was written in the spare kinds
+       first (46 cells), and the island mix and pitches were sized from it,
+       so that ECO 1 and a second change of the same size anywhere find
+       their spares within 20 um.
+     - ``make check-spares`` and ``check-spares-fails``. The spares came to
+       3.6% of the standard cells instead of the planned 2%, as the run
+       record *Spare cells*, section Sizing, explains.
+
+One point stays open. On the layout with spares, the 1.25 GHz grade's ``clk``
+mean arrival at SS lies 2.8 ps inside its window, short of the 3 ps that the
+plan asked for (run record *Clock arrival at the port registers*, section Open
+and not checked).
