@@ -17,6 +17,14 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     write_spef $::env(STAGE_OUT).spef
     read_spef $::env(STAGE_OUT).spef
 }
+# Give the scan inputs of clk more hold than the constraints ask. Their delays count from a register near the
+# mean clock arrival, which sign-off's parasitics put up to 7 ps from this extraction's, and a chain head beside
+# its pin has no data path to spare: one missed hold at FF by 2.4 ps at sign-off after passing here with 4 ps.
+set scan_hold_margin 8
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$::core_side -min [expr {-$scan_hold_margin}] $scan_inputs
+
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set slew_before [sta::max_slew_violation_count]
