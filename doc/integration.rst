@@ -1,21 +1,130 @@
 SSB sync tracker integration
 ============================
 
-``ssb_tracker`` is delivered as one flat hard block in ASAP7, with a 1.0 GHz
-core clock, a 100 MHz register-port clock and ten SRAMs inside. You place it
-in the modem's top level as one macro, with its own clock trees and supply
-grid up to M9. The ports' functions and the registers are given in *SSB sync
-tracker interface*, and the formats and rules in *SSB sync tracker
-specification*.
+``ssb_tracker`` is delivered as one flat hard block in ASAP7, with a core clock
+of 1.0 GHz or, in the grade ``ssb_tracker_1g25``, 1.25 GHz, a 100 MHz
+register-port clock and ten SRAMs inside. You place it in the modem's top
+level as one macro, with its own clock trees and supply grid up to M9. The
+ports' functions and the registers are given in *SSB sync tracker
+interface*, and the formats and rules in *SSB sync tracker specification*.
 
-Unless a figure names another run, it comes from the release sign-off
-(``make signoff`` at commit 95fb15b, run record *Release 1.0*). That run
-built the layout from a clean checkout, and both the sign-off and the
-project's checks that follow it passed on that layout. Release 1.1 adds a
-1.25 GHz grade and rebuilds the 1.0 GHz block on flow changes that both
-grades share, with the same outline and pins. Section Speed grade 1.25 GHz
-gives both grades' figures from the release 1.1 sign-off, and the other
-sections were not refreshed from it.
+Levels
+------
+
+Release 1.2 delivers four layouts of one design. The base layouts of both
+grades now hold spare cells in their base layers, and ECO 1 adds the
+full-scale flag to each base by wiring some of those spares in metal. The
+ECO 1 levels ship to the top level, and you integrate their views (section
+Hand-off views). The base levels stay the starting point of any later change
+in metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk`` in ``func``
+     - Layout
+     - ``STATUS[7]``, beat 0 bit 36
+   * - ``ssb_tracker``
+     - 1.0 ns
+     - base, with spare cells (``build/flow``)
+     - read 0
+   * - ``ssb_tracker_1g25``
+     - 0.8 ns
+     - base, with spare cells (``build/flow_1g25``)
+     - read 0
+   * - ``ssb_tracker_eco1``
+     - 1.0 ns
+     - ``ssb_tracker`` with ECO 1 in metal (``build/flow_eco1``)
+     - full-scale flag
+   * - ``ssb_tracker_1g25_eco1``
+     - 0.8 ns
+     - ``ssb_tracker_1g25`` with ECO 1 in metal (``build/flow_1g25_eco1``)
+     - full-scale flag
+
+Each level is signed off in a clean checkout by its own make target (``make
+signoff``, ``make GRADE=1g25 signoff``, ``make ECO=eco1 signoff`` and ``make
+GRADE=1g25 ECO=eco1 signoff``, each run with ``SIGNOFF_ARGS=--record``). The
+target runs the sign-off command on the final layout and then the project's
+checks with the parasitics that sign-off extracted. The ECO levels rebuild
+their base in their own checkout and stop unless it matches the recorded base
+digest. Every figure on this page comes from one of these runs, named by its
+level and commit, for example "release 1.2 sign-off of
+``ssb_tracker_1g25_eco1``". A run that did not pass gives no figure here, and
+each section says which run it waits for.
+
+No release 1.2 sign-off has passed yet, so this page gives no figure of
+release 1.2. The first runs of the 1.0 GHz levels, ``ssb_tracker`` at commit
+9ba0b62 and ``ssb_tracker_eco1`` at commit 0aa158c, failed sign-off's
+``slack`` check on one hold path at FF, from ``scan_in[0]`` to
+``u_lanes.drain_imag0[5]``. All four levels are being signed off again, the
+bases at commit 197961d and the ECO levels at commit 112e420. Figures of
+release 1.1 and of the run records are not repeated here, because they belong
+to other layouts.
+
+ECO 1 at the ports and registers
+--------------------------------
+
+ECO 1 adds the full-scale flag ``FULL``, which tells you that the last update
+saturated a power and that ``PSHIFT`` should be raised (*SSB sync tracker
+specification*, section ECO 1). Two bits change, and the base levels read 0
+in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Base levels
+     - ECO 1 levels
+   * - ``STATUS[7]``, ``FULL``
+     - 0
+     - 1 when the power ``p`` of any lane of either cell equalled 65,535 in
+       the last completed update
+   * - Report beat 0, bit 36
+     - 0
+     - ``FULL`` of the update that the packet reports
+
+The flag changes only when an update completes, at the ``clk`` edge at which
+``UPDATES`` steps. It reads 0 after a core reset and is not changed by a
+configuration reset. An idle ECO 1 level therefore reads ``STATUS`` as 0x90
+after an update that set the flag, and as 0x10 otherwise. Every port, every
+other register bit and every port budget is the same in all four levels.
+
+ECO 1 is wired from the spare cells of the base layout. No cell is added,
+removed, moved or resized, and the clock trees, the pins, the outline and the
+supply grid's wires and vias on V7 to M9 stay as they are on the base.
+Sign-off's ``frozen`` check compares each ECO layout with its base's final DEF.
+Its figures (cells added, removed, moved and resized, nets rerouted) wait for
+the release 1.2 sign-off of the ECO 1 levels (``ssb_tracker_eco1`` and
+``ssb_tracker_1g25_eco1``).
+
+Spare cells
+-----------
+
+The base layouts hold islands of spare cells, so that a change of function such
+as ECO 1 can be made in metal. Each island holds four NAND2, six NOR2, two INV
+and one each of AOI22, OAI22, XOR2 and BUF as logic spares, and one scan
+flip-flop (SDFHx1), behind a tie cell that holds every input low, with the
+outputs left open. Their instance names start with ``spare_``. The final DEFs
+of both bases in the release 1.2 runs (commit 197961d) hold 95 islands, 1,710
+spare and tie cells, in the 1.0 GHz base and 104 islands, 1,872 cells, in the
+grade.
+
+Nothing changes at the pins. The spares stand among the block's own cells,
+under the abstract's obstructions, and the outline, pins, layers and shapes are
+those of release 1.1. The pin map below matches the final DEF of
+release 1.1 and the final DEFs of both bases in the release 1.2 runs
+(``doc/gen_pinmap.py --check``). What the spares change for you:
+
+- The spare flip-flops are clocked by ``clk`` and stand on scan chains 0 to
+  14, so those chains are longer than in release 1.1 (section Test and scan).
+- They load the ``clk`` tree, so its arrivals are not those of release 1.1
+  (section Clocks).
+- Their leakage and clock power are part of the power figures.
+
+A later change in metal keeps the abstract, but it changes the netlist, the
+parasitics and the timing views. Take the views of the level that you
+integrate.
 
 Outline and pins
 ----------------
@@ -31,14 +140,15 @@ the die edge.
 The tables in this section are generated from the final DEF by
 ``doc/gen_pinmap.py``, so that you can regenerate them for any later layout::
 
-    python3 doc/gen_pinmap.py --def build/flow/14_final.def
+    python3 doc/gen_pinmap.py --def build/flow_1g25_eco1/14_final.def
 
 The script replaces the generated part of this page. With ``--check`` it only
 reports whether the page still matches the DEF, and with ``--csv`` it prints
 every signal pin with its edge, layer and position instead. The tables below
-were made from the final DEF of the release sign-off. A bus is one row,
-with the span of its pins along the edge, and the bits of neighbouring buses
-can interleave within their spans.
+were made from the final DEF of release 1.1. Check them against the DEF of the
+level that you integrate once its release 1.2 sign-off has passed. A bus is one
+row, with the span of its pins along the edge, and the bits of neighbouring
+buses can interleave within their spans.
 
 .. Generated by doc/gen_pinmap.py from the final DEF. Edit the script, not the text below.
 
@@ -141,23 +251,23 @@ Net      Width (um)  Lines  Centres in y (um)                                   
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps of its own grid, seven for each net, 1.6 um
-wide at a pitch of 21.6 um, running the height of the core. Each VSS strap
-lies 3.2 um west of a VDD strap (1.6 um apart, edge to edge). The mesh is
-offset by half a pitch (``m9_mesh`` in ``flow/settings.tcl``), so that one
-pair runs straight over the two reference banks. Below it, horizontal M8
-straps of the same width and pitch join the M9 straps to M7 (10.8 um pitch),
-M6 and M5 (5.4 um pitch) and the M1 and M2 rails. The reference banks have a
-denser grid of their own from M5 to M8, whose 1.0 um M8 straps join the M9
-pair above them.
+The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps
+of its own grid, seven for each net, 1.6 um wide at a pitch of 21.6 um,
+running the height of the core. Each VSS strap lies 3.2 um west of a VDD strap
+(1.6 um apart, edge to edge). The mesh is offset by half a pitch
+(``m9_mesh`` in ``flow/settings.tcl``), so that one pair runs straight over
+the two reference banks. Below it, horizontal M8 straps of the same width and
+pitch join the M9 straps to M7 (10.8 um pitch), M6 and M5 (5.4 um pitch) and
+the M1 and M2 rails. The reference banks have a denser grid of their own from
+M5 to M8, whose 1.0 um M8 straps join the M9 pair above them.
 
 Your grid must land on all fourteen M9 straps, along their length, either with
 M9 straps of its own at the same positions and width, or with straps on the
-layer above crossing them through V9 cuts. The static drop below was solved
-with every strap held at the supply over its whole length, so a strap that
-your grid feeds at one end only will see more drop than the figure shows.
-Keep your own wires over the block off M1 to M9, which the block uses for its
-signals (M1 to M7) and its grid (M8 and M9).
+layer above crossing them through V9 cuts. The static drop in section Power
+and static drop was solved with every strap held at the supply over its whole
+length, so a strap that your grid feeds at one end only will see more drop
+than the figure shows. Keep your own wires over the block off M1 to M9, which
+the block uses for its signals (M1 to M7) and its grid (M8 and M9).
 
 Clocks
 ------
@@ -167,74 +277,53 @@ of SLVT buffers inside the block. The two clocks are asynchronous to each
 other, and every path between them passes a synchronizer or a handshake
 inside the block, so the top level needs no timing relation between them.
 The limits on insertion delay, skew and slew are given in the specification,
-section Clock trees.
+sections Clock trees and Speed grade 1.25 GHz.
+
+Balance your neighbours to the mean arrival of each clock at the block's port
+registers, the flip-flops that an input reaches or that reach an output. Each
+level must keep release 1.0's figure within 10 ps at SS, TT and FF, so that
+neighbours balanced to an earlier release keep their balance. ECO 1 leaves the
+clock trees as they are, so an ECO level differs from its base only through
+the extraction of the rerouted nets. The project's clock-tree check measures
+the mean on the final layout with the parasitics that sign-off extracted, each
+register counted midway between its early and its late arrival with the
+constraints' 5% derates, in the functional mode.
+
+The release 1.2 mean arrivals wait for the release 1.2 sign-off of the four
+levels and its project clock-tree check. The windows that every level must
+meet, from release 1.0's figures, are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Clock
+   * - Clock
      - SS
      - TT
      - FF
-     - Run
-   * - Insertion delay, latest clock pin
-     - ``clk``
-     - 232.2 ps
-     - not run
-     - 149.3 ps
-     - project clock-tree check
-   * - Insertion delay, latest clock pin
-     - ``cfg_clk``
-     - 112.8 ps
-     - not run
-     - 67.4 ps
-     - project clock-tree check
-   * - Mean arrival at the port registers
-     - ``clk``
-     - 210.7 ps
-     - 160.5 ps
-     - 134.0 ps
-     - sign-off ``clocks``
-   * - Mean arrival at the port registers
-     - ``cfg_clk``
-     - 107.1 ps
-     - 76.7 ps
-     - 60.9 ps
-     - sign-off ``clocks``
-   * - Largest offset of a port register from the mean
-     - ``clk``
-     - 11.8 ps
-     - 8.7 ps
-     - 6.8 ps
-     - sign-off ``clocks``
-   * - Largest offset of a port register from the mean
-     - ``cfg_clk``
-     - 2.6 ps
-     - 4.9 ps
-     - 5.5 ps
-     - sign-off ``clocks``
+   * - ``clk``
+     - 200.7 to 220.7 ps
+     - 150.5 to 170.5 ps
+     - 124.0 to 144.0 ps
+   * - ``cfg_clk``
+     - 97.1 to 117.1 ps
+     - 66.7 to 86.7 ps
+     - 50.9 to 70.9 ps
 
-The project's clock-tree check ran in the checks step of the release sign-off,
-on the release layout with the parasitics that sign-off extracted from it. It
-measures as the specification's section Clock trees does, without derates,
-and gives the same figures in both modes. Each SRAM is clocked through its own
-buffer ahead of its registers (*SSB sync tracker specification*, section
-Clock trees), so at SS the ``clk`` flip-flops arrive between 203.4 and
-231.5 ps and the SRAM clock pins between 129.2 and 232.2 ps. The latest
-``clk`` pin is therefore an SRAM at SS (``u_capture.u_bank1``) and a
-flip-flop at FF.
+Sign-off's ``clocks`` check takes its mean over every flip-flop of the clock,
+which lies a few picoseconds from the port registers' mean, and bounds how far
+each port register stands from it (the offset).
 
-Sign-off's ``clocks`` check takes the mean over the registers on port paths
-(250 for ``clk`` and 84 for ``cfg_clk`` in the functional mode), each counted
-midway between its early and its late arrival with the constraints' 5%
-derates. The offsets above are those of the functional mode, and the shift
-mode's are no larger. At SS the ``clk`` mean of 210.7 ps lies inside the
-check's flip-flop arrivals, while the ``cfg_clk`` mean of 107.1 ps lies
-4.1 ps ahead of the check's earliest ``cfg_clk`` flip-flop (111.2 ps). These
-figures do not show where that gap comes from. Balance your neighbours
-against sign-off's mean arrival, because the port budgets below count from
-it.
+Its figures, and the largest offset of a port register, wait for the release
+1.2 sign-off of the four levels.
+
+The same project check gives the insertion delay, skew and slew, measured as
+the specification's section Clock trees does, without derates.
+
+These figures wait for the release 1.2 sign-off of the four levels.
+
+Each SRAM is clocked through its own buffer ahead of its registers
+(*SSB sync tracker specification*, section Clock trees), so the SRAM clock
+pins count in the insertion delay and not in the skew.
 
 Port budgets
 ------------
@@ -246,7 +335,8 @@ through the wires to the pin. An output budget is the time that your side
 needs before the next edge, from the pin to the neighbour's register
 including its setup. Every minimum delay is 0, which assumes that your
 neighbour's clock arrives with the block's mean arrival. Check hold on your
-side of each port against that.
+side of each port against that. The budgets have the same picoseconds in both
+grades and in all four levels.
 
 .. list-table::
    :header-rows: 1
@@ -297,43 +387,13 @@ side of each port against that.
 The constraints assume that a ``BUFx2_ASAP7_75t_R`` drives every input and
 that every output carries 10 fF. Every port but the two clock pins meets a
 buffer of its own right inside the block, so such a pin sees one cell and
-nothing else. In
-the functional mode ``scan_en`` and ``test_mode`` are held at 0, so their
-budget matters in the shift mode only.
+nothing else. In the functional mode ``scan_en`` and ``test_mode`` are held
+at 0, so their budget matters in the shift mode only.
 
-Sign-off met every budget at all three corners, in both modes. The margins
-left are smallest on ``m_axis_tready`` for setup and on ``scan_in[14]`` and
-``cfg_wdata`` for hold, and your side should not take more than its budget
-there. The worst setup path of the block lies inside it and is listed
-first:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Slack
-     - Corner
-   * - ``u_lanes.gen_lane[31].same[0]`` to
-       ``u_lanes.gen_lane[31].u_lane.real0[23]`` (worst setup path of the
-       block)
-     - +25.0 ps
-     - SS
-   * - ``m_axis_tready`` to ``u_report.m_axis_tlast`` (worst input setup)
-     - +34.3 ps
-     - SS
-   * - ``u_loops.dfe_rate[23]`` to ``dfe_rate[23]`` (worst output setup)
-     - +178.1 ps
-     - SS
-   * - ``scan_in[14]`` to ``u_report.send_index[2]`` (worst input hold)
-     - +4.2 ps
-     - FF
-   * - ``cfg_wdata[17]`` to ``u_port.request_data[17]`` (worst input hold on
-       the register port)
-     - +5.0 ps
-     - FF
-   * - ``u_report.m_axis_tdata[6]`` to ``m_axis_tdata[6]`` (worst output hold)
-     - +50.1 ps
-     - FF
+Sign-off checks every budget at all three corners in both modes. The worst
+setup and hold paths of the ECO 1 levels, and their margins at the ports, wait
+for the release 1.2 sign-off of the ECO 1 levels (``ssb_tracker_eco1`` and
+``ssb_tracker_1g25_eco1``).
 
 Resets
 ------
@@ -341,11 +401,11 @@ Resets
 Both reset pins are active low and asynchronous. Inside the block each is
 synchronized into every clock domain that it resets, for assertion as well as
 release, through two flip-flops of that clock. The timing constraints bound
-the path from each reset pin to its synchronizers by one core period (1 ns),
-with no hold check, so you can drive the pins from any clock or none. In
-test mode ``cfg_rst_n`` also reaches ``cfg_ack`` without passing a register,
-and that path is bounded by one core period inside the block. Both clocks must
-run during a reset. The resets may overlap in any way.
+the path from each reset pin to its synchronizers by one core period, with no
+hold check, so you can drive the pins from any clock or none. In test mode
+``cfg_rst_n`` also reaches ``cfg_ack`` without passing a register, and that
+path is bounded by one core period inside the block. Both clocks must run
+during a reset. The resets may overlap in any way.
 
 .. list-table::
    :header-rows: 1
@@ -362,11 +422,11 @@ run during a reset. The resets may overlap in any way.
      - 8 ``cfg_clk`` cycles
 
 The minimum lengths are derived in the specification, section Minimum reset
-lengths. The project's reset check, which passed on the release netlist in
-the checks step of the release sign-off, requires ``s_axis_tready``,
+lengths. The project's reset check requires ``s_axis_tready``,
 ``m_axis_tvalid``, ``dfe_valid`` and ``cfg_ack`` to be low from the third
 rising edge of their clock after the reset pin falls, and every control output
-to be known once the reset ends.
+to be known once the reset ends. Its result on the release 1.2 netlists waits
+for the release 1.2 sign-off of the four levels.
 
 What each reset alone does at the ports:
 
@@ -395,9 +455,9 @@ What each reset alone does at the ports:
        not yet issued is dropped, and one already issued completes without an
        acknowledge.
    * - Registers
-     - every register takes its reset value. The tracker then clears the map
-       (256 ``clk`` cycles, ``STATUS`` bit 0) before it accepts a window
-       start.
+     - every register takes its reset value, and ``FULL`` reads 0 in the
+       ECO 1 levels. The tracker then clears the map (256 ``clk`` cycles,
+       ``STATUS`` bit 0) before it accepts a window start.
      - no effect, and the core keeps running
 
 In test mode (``test_mode`` high) the synchronizers are bypassed, and each
@@ -407,10 +467,11 @@ Test and scan
 -------------
 
 The block is full scan. Every flip-flop but those of the reset synchronizers
-is a scan flip-flop on one of 16 chains, stitched by location after
-placement and stitched again along the clock tree once the tree is built.
-``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. The pins stand
-in pairs along the south edge, chain 15 at the west end, then chains 0 to 14.
+is a scan flip-flop on one of 16 chains, the spare flip-flops included,
+stitched by location after placement and stitched again along the clock tree
+once the tree is built. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]``
+ends it. The pins stand in pairs along the south edge, chain 15 at the west
+end, then chains 0 to 14.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +483,7 @@ in pairs along the south edge, chain 15 at the west end, then chains 0 to 14.
    * - Functional
      - 0
      - 0
-     - ``clk`` 1.0 ns, ``cfg_clk`` 10 ns
+     - ``clk`` 1.0 ns (0.8 ns in the grade), ``cfg_clk`` 10 ns
    * - Shift
      - 1
      - 1
@@ -432,77 +493,32 @@ in pairs along the south edge, chain 15 at the west end, then chains 0 to 14.
 enable of every clock gate, so every gated clock runs while you shift.
 ``test_mode`` bypasses the reset synchronizers, so scan controls both resets
 directly. Chains 0 to 14 hold ``clk`` flip-flops and shift on ``clk``. Chain
-15 holds the ``cfg_clk`` flip-flops and shifts on ``cfg_clk``. No chain crosses
-a clock.
+15 holds the ``cfg_clk`` flip-flops and shifts on ``cfg_clk``. No chain
+crosses a clock.
 
-The project's scan check traced and shifted the chains of the release
-netlist in the checks step of the release sign-off, and passed on every
-chain:
+The chain lengths and polarities of release 1.2 wait for the scan check of the
+release 1.2 sign-off of the ECO 1 levels (``ssb_tracker_eco1`` and
+``ssb_tracker_1g25_eco1``). The spare flip-flops lengthen chains 0 to 14, and
+chain 15 keeps the ``cfg_clk`` flip-flops alone.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flip-flops
-     - Output
-   * - 0, 2, 6, 7, 8, 9, 12, 13
-     - ``clk``
-     - 547 each
-     - inverted
-   * - 1, 3, 4, 5, 10, 11, 14
-     - ``clk``
-     - 546 each
-     - true
-   * - 15
-     - ``cfg_clk``
-     - 85
-     - inverted
-
-That is 8,283 scan flip-flops, the 8,289 registers of the design less the six
-of the three reset synchronizers. An inverted chain delivers at
-``scan_out[i]`` the complement of the bit that entered ``scan_in[i]``. The
-kit's scan flip-flop has an inverted output only (``QN``), and the repair
-steps left inverters on some chains, so a chain inverts when its flip-flops
-and inverters add up to an odd number. The lengths and polarities change
-whenever the chains are stitched again, so take them from the scan check of
-the layout you integrate.
+An inverted chain delivers at ``scan_out[i]`` the complement of the bit that
+entered ``scan_in[i]``. The kit's scan flip-flop has an inverted output only
+(``QN``), and the repair steps left inverters on some chains, so a chain
+inverts when its flip-flops and inverters add up to an odd number. The lengths
+and polarities change whenever the chains are stitched again, so take them
+from the scan check of the layout you integrate.
 
 Power and static drop
 ---------------------
 
-Sign-off measured 63.8 mW at the slow corner, in the functional mode, with the
-activity of the testbench's ``workload`` run:
+Sign-off measures the power at the slow corner, in the functional mode, with
+the activity of the testbench's ``workload`` run, and solves the static drop
+with that power at the slow corner's 0.63 V. The limit is 2.5% per rail.
+Counted from your supply to the block's cells, the drop that your grid may add
+is 2.5% less the block's own drop on each rail.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Power
-   * - SRAMs, from their Liberty views
-     - 28.2 mW
-   * - SRAMs, estimate added per instance
-     - 26.0 mW
-   * - Clock tree
-     - 2.3 mW
-   * - Flip-flops
-     - 3.9 mW
-   * - Logic
-     - 3.4 mW
-   * - Total
-     - 63.8 mW
-
-The 37.8 mW that the Liberty views give splits into 32.7 mW internal,
-3.2 mW switching and 1.9 mW leakage power. The SRAM estimate is not split.
-SLVT cells make up 8.9% of the block's 46,184 standard cells (4,133 cells, by
-the project's cell-mix check on the release layout).
-
-At that power and the slow corner's 0.63 V, the block's own static drop,
-with every M9 strap held at the supply, is 8.1 mV (1.28%) on VDD and 7.8 mV
-(1.24%) on VSS, both worst at ``u_capture.u_bank2.u_sram``. The limit is 2.5%
-per rail. Counted from your supply to the block's cells, it leaves your grid
-at most 1.22% (7.7 mV) on VDD and 1.26% (7.9 mV) on VSS, from the supply to
-the block's M9 straps, at this power.
+The power, its split and the drop of release 1.2 wait for the release 1.2
+sign-off of the four levels.
 
 SRAM views and estimates
 ------------------------
@@ -511,28 +527,27 @@ The SRAMs have a Liberty view at the typical corner only, which gives their
 timing and part of their power. Timing uses that view at every corner and
 derates the SRAM cells by 10% early and late, against 5% for the standard
 cells, so the slack of every path into or out of an SRAM is an estimate.
-Power adds a fixed estimate to each SRAM instance (3.0 mW for each
-``fakeram_256x64`` and 1.0 mW for each ``fakeram7_64x28``, from the project's
-locked limits), so the power above and the static drop are estimates too.
-DRC and LVS took the SRAMs as black boxes with their LEF pins.
+Power adds a fixed estimate to each SRAM instance, from the project's locked
+limits: 3.0 mW for each ``fakeram_256x64`` and 1.0 mW for each
+``fakeram7_64x28`` at 1.0 GHz, and 3.75 mW and 1.25 mW in the grade. The power
+figures and the static drop are therefore estimates too. DRC and LVS took the
+SRAMs as black boxes with their LEF pins.
 
 Speed grade 1.25 GHz
 --------------------
 
-The grade ``ssb_tracker_1g25`` is the same block with ``clk`` at 0.8 ns in
-``func``. Its abstract has the outline, pins, layers and shapes of the 1.0 GHz
-abstract (``make GRADE=1g25 handoff`` compares them), its ports behave the
-same, and ``shift`` and ``cfg_clk`` keep 10 ns. You build its views with
-``make GRADE=1g25 handoff``, into ``build/flow_1g25/handoff``. The figures
-below come from the release 1.1 sign-off of both grades (run record *Speed
-grade 1.25 GHz*).
+The grade ``ssb_tracker_1g25`` and its ECO level ``ssb_tracker_1g25_eco1``
+are the same block with ``clk`` at 0.8 ns in ``func``. The abstract has the
+outline, pins, layers and shapes of the 1.0 GHz abstract, the ports behave the
+same, and ``shift`` and ``cfg_clk`` keep 10 ns. The port budgets keep their
+picoseconds, so less of each period is left inside the block:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz block
-     - 1.25 GHz grade
+     - 1.0 GHz
+     - 1.25 GHz
    * - ``clk`` period in ``func``
      - 1.0 ns
      - 0.8 ns
@@ -542,79 +557,84 @@ grade 1.25 GHz*).
    * - Time inside the block, report stream
      - 500 ps
      - 300 ps
-   * - Worst setup slack at SS
-     - +24.4 ps
-     - +19.5 ps (``m_axis_tready`` to the report FIFO count)
-   * - Worst output slack at SS
-     - +157.2 ps (``dfe_timing[8]``)
-     - +64.4 ps (``m_axis_tvalid``)
-   * - Worst hold slack at FF
-     - +6.2 ps
-     - +4.2 ps
-   * - ``clk`` mean arrival, SS / TT / FF
-     - 209.3 / 158.5 / 131.6 ps
-     - 205.9 / 156.1 / 129.7 ps
-   * - ``cfg_clk`` mean arrival, SS / TT / FF
-     - 115.5 / 82.8 / 65.8 ps
-     - 116.4 / 84.3 / 67.5 ps
-   * - Power at the workload
-     - 63.9 mW
-     - 81.0 mW
-   * - Static drop, VDD
-     - 8.1 mV (1.28%)
-     - 10.5 mV (1.67%)
 
-The mean arrivals of both clocks lie within 10 ps of release 1.0's (210.7,
-160.5 and 134.0 ps for ``clk``, 107.1, 76.7 and 60.9 ps for ``cfg_clk``), so
-neighbours balanced to release 1.0 keep their balance with either grade. Note
-that ``cfg_clk`` arrives 8 to 9 ps later at SS than in release 1.0 in both
-grades. The grade's power uses SRAM estimates of 3.75 mW for each
-``fakeram_256x64`` and 1.25 mW for each ``fakeram7_64x28``, so its power and
-drop are estimates as well. Budget the grade's drop with its 1.67%.
+Sign-off's figures of the grade's two levels wait for the release 1.2
+sign-off of ``ssb_tracker_1g25`` and ``ssb_tracker_1g25_eco1``.
 
-The grade's timing views carry one known error. Their setup arcs of
-``m_axis_tready`` are up to 5.1 ps smaller than the flat block's at SS (3.0 ps
-at FF), and the ``m_axis_tvalid`` output arc is 3.7 ps larger at SS. In the
-grade ``m_axis_tready`` reaches the enable of a clock gate, and the difference
-is about 5% of that gate's clock latency at each corner, which points to the
-early derate on the gate's clock being left out of the views. This was not
-traced further. The view check fails on
-these 13 arcs against its 2 ps tolerance, and every other arc agrees within
-it. Time ``m_axis_tready`` at the top with 6 ps more setup than the views
-give.
+Hand-off views
+--------------
+
+The views that you integrate are those of the ECO 1 levels. The hand-off
+target writes them from the ECO layout into its own folder, with parasitics
+extracted from it, and then checks them::
+
+    make ECO=eco1 handoff
+    make GRADE=1g25 ECO=eco1 handoff
+
+The views go to ``build/flow_eco1/handoff`` and
+``build/flow_1g25_eco1/handoff`` under the file names that *SSB sync tracker*,
+section Hand-off views, lists. The check reads each view back as a top level
+does, with the written SDC and propagated clocks, and compares every arc with
+the flat block's own timing within a tolerance of 2 ps. The grade's target then
+compares its abstract with the 1.0 GHz abstract named by ``HANDOFF_REFERENCE``,
+by default ``build/flow/handoff/ssb_tracker.lef``, so build that one first or
+name another.
+
+The timer's model writer leaves out of an input's setup checks the longest path
+where that path runs through a full adder's arc from CON to SN. In the grade
+this is the longest path from ``m_axis_tready``. Each view is therefore written
+from the model with every input check raised to the block's own timing wherever
+the model falls short. These are the setup arcs of ``m_axis_tready`` (run
+record *Hand-off views*, section Views of the 1.25 GHz grade). How far they are
+raised in the release 1.2 views waits for the hand-off run of
+``ssb_tracker_1g25_eco1``. The check that every arc of both grades' views
+agrees with the flat block within 2 ps waits for the hand-off runs of both ECO
+1 levels. Time ``m_axis_tready`` with the views as they are, and add no margin.
+
+Time the block at the top with propagated clocks and with the derates of the
+mode's SDC. The views hold the derates in their setup and hold arcs but not in
+their clock-to-output arcs, and with ideal clocks the timer moves each check
+by the block's own clock tree delay. The two reset ports, ``rst_n`` and
+``cfg_rst_n``, are bounded inside the block by a maximum delay that ignores
+clock latency. Liberty cannot hold such a bound, so the views time them as
+ordinary inputs, and the bound stays in the written SDC.
 
 Not checked
 -----------
 
 These were not checked, or were checked only in part:
 
-- The release sign-off's DRC ran on 51 of the die's 255 windows, the default
-  draw for a die of this size. Four further draws (``--seed`` 1 to 4) were
-  run on the release layout, and the run record *Release 1.0* gives how many
-  distinct windows they covered. Windows outside these draws were not checked.
-- The kit has no LVS deck and no antenna rules. LVS traced the metal and vias
-  of the GDS to the cells' pins and extracted no device, and no antenna check
-  ran.
-- The insides of the SRAMs, which DRC, LVS and timing saw only through their
+- No release 1.2 sign-off has passed, so none of the checks below has
+  judged a release 1.2 layout yet (section Levels).
+- Sign-off's DRC runs on 51 of the die's 255 windows in one draw, and windows
+  outside its draws are not checked. In the ECO levels the rerouted nets reach
+  windows that one draw can miss, and ``make ECO=eco1 eco-drc-windows`` lists
+  them.
+- The kit has no LVS deck and no antenna rules. LVS traces the metal and vias
+  of the GDS to the cells' pins and extracts no device, and no antenna check
+  runs.
+- The insides of the SRAMs, which DRC, LVS and timing see only through their
   abstract and typical-only views.
-- The activity for power came from a simulation without cell delays, so glitch
-  power is left out. Dynamic drop and current density were not judged.
+- The activity for power comes from a simulation without cell delays, so
+  glitch power is left out. Dynamic drop and current density are not judged.
 - One set of extraction rules serves the slow and the fast corner, so wire
   capacitance is the same at both.
-- The equivalence of the final netlist with the synthesized one was proved
-  with ``scan_en`` at 0 only, and the scan outputs were left out of it.
-- The sign-off's comparison of the RTL with the netlist rests 545 of its
-  25,722 compare points (registers of the derotator, such as ``u_derot.i0``)
-  on 20,000 random cycles rather than on a proof.
-- The crossings check did not search the shift mode, and the bypass of the
+- The equivalence of the final netlist with the synthesized one is proved
+  with ``scan_en`` at 0 only, and the scan outputs are left out of it.
+- Sign-off's comparison of the RTL with the netlist rests some compare points
+  of the derotator's registers (such as ``u_derot.i0``) on 20,000 random
+  cycles rather than on a proof. Their count on release 1.2 waits for its
+  sign-off.
+- The crossings check does not search the shift mode, and the bypass of the
   reset synchronizers in test mode is listed with its reason but not
   verified.
 - No test patterns were generated and no fault coverage was measured. Timing
   covers the functional and the shift mode, not a capture cycle with
   ``test_mode`` high and ``scan_en`` low.
-- The clock trees were checked against the limits of the specification's
-  section Clock trees only by the project's clock-tree check, on the release
-  layout with sign-off's parasitics, at SS and FF. Both trees met every
-  limit in both modes, the closest to its limit being the ``clk`` tree slew
-  at SS (53.6 ps against 60 ps). The gap between the check's ``cfg_clk``
-  arrivals and sign-off's mean was not traced.
+- The raised checks of the views come from the same timer as the flat
+  block's figures, so for those arcs the view check confirms the written
+  tables and their reading at a top, not an independent figure. Port slews
+  other than 0, 80 and 160 ps are read between those points, and
+  clock-to-output and through arcs are not raised.
+- No top level was placed, routed or timed against the views beyond the view
+  check's own wrapper.
