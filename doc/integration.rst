@@ -25,22 +25,27 @@ in metal.
      - ``clk`` in ``func``
      - Layout
      - ``STATUS[7]``, beat 0 bit 36
+     - Release 1.2 sign-off
    * - ``ssb_tracker``
      - 1.0 ns
      - base, with spare cells (``build/flow``)
      - read 0
+     - SIGNOFF PASS, project checks passed, commit 197961d
    * - ``ssb_tracker_1g25``
      - 0.8 ns
      - base, with spare cells (``build/flow_1g25``)
      - read 0
+     - not passed yet
    * - ``ssb_tracker_eco1``
      - 1.0 ns
      - ``ssb_tracker`` with ECO 1 in metal (``build/flow_eco1``)
      - full-scale flag
+     - not passed yet
    * - ``ssb_tracker_1g25_eco1``
      - 0.8 ns
      - ``ssb_tracker_1g25`` with ECO 1 in metal (``build/flow_1g25_eco1``)
      - full-scale flag
+     - not passed yet
 
 Each level is signed off in a clean checkout by its own make target (``make
 signoff``, ``make GRADE=1g25 signoff``, ``make ECO=eco1 signoff`` and ``make
@@ -53,14 +58,16 @@ level and commit, for example "release 1.2 sign-off of
 ``ssb_tracker_1g25_eco1``". A run that did not pass gives no figure here, and
 each section says which run it waits for.
 
-No release 1.2 sign-off has passed yet, so this page gives no figure of
-release 1.2. The first runs of the 1.0 GHz levels, ``ssb_tracker`` at commit
-9ba0b62 and ``ssb_tracker_eco1`` at commit 0aa158c, failed sign-off's
-``slack`` check on one hold path at FF, from ``scan_in[0]`` to
-``u_lanes.drain_imag0[5]``. All four levels are being signed off again, the
-bases at commit 197961d and the ECO levels at commit 112e420. Figures of
-release 1.1 and of the run records are not repeated here, because they belong
-to other layouts.
+The release 1.2 sign-off of ``ssb_tracker`` (commit 197961d) passed, with
+the project's checks, and this page gives its figures. The other three levels
+have no passed run yet, and their figures are left out below. The sign-off of
+``ssb_tracker_eco1`` (commit 112e420) ended SIGNOFF PASS, but the project's
+clock-tree check that follows it failed the ``clk`` slew at the clock pins at
+FF (limit 40 ps), so that level waits for a run that passes both. The runs of
+``ssb_tracker_1g25`` (commit 197961d) and ``ssb_tracker_1g25_eco1`` (commit
+112e420) had not ended when these notes were written. Figures of release 1.1
+and of the run records are not repeated here, because they belong to other
+layouts.
 
 ECO 1 at the ports and registers
 --------------------------------
@@ -94,9 +101,8 @@ ECO 1 is wired from the spare cells of the base layout. No cell is added,
 removed, moved or resized, and the clock trees, the pins, the outline and the
 supply grid's wires and vias on V7 to M9 stay as they are on the base.
 Sign-off's ``frozen`` check compares each ECO layout with its base's final DEF.
-Its figures (cells added, removed, moved and resized, nets rerouted) wait for
-the release 1.2 sign-off of the ECO 1 levels (``ssb_tracker_eco1`` and
-``ssb_tracker_1g25_eco1``).
+Its figures of ``ssb_tracker_eco1`` and ``ssb_tracker_1g25_eco1`` wait for
+their release 1.2 sign-off.
 
 Spare cells
 -----------
@@ -287,39 +293,100 @@ clock trees as they are, so an ECO level differs from its base only through
 the extraction of the rerouted nets. The project's clock-tree check measures
 the mean on the final layout with the parasitics that sign-off extracted, each
 register counted midway between its early and its late arrival with the
-constraints' 5% derates, in the functional mode.
-
-The release 1.2 mean arrivals wait for the release 1.2 sign-off of the four
-levels and its project clock-tree check. The windows that every level must
-meet, from release 1.0's figures, are:
+constraints' 5% derates, in the functional mode:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Level
+     - Clock
      - SS
      - TT
      - FF
-   * - ``clk``
+   * - Window
+     - ``clk``
      - 200.7 to 220.7 ps
      - 150.5 to 170.5 ps
      - 124.0 to 144.0 ps
-   * - ``cfg_clk``
+   * - Window
+     - ``cfg_clk``
      - 97.1 to 117.1 ps
      - 66.7 to 86.7 ps
      - 50.9 to 70.9 ps
+   * - ``ssb_tracker``
+     - ``clk``
+     - 209.5 ps
+     - 159.4 ps
+     - 132.9 ps
+   * - ``ssb_tracker``
+     - ``cfg_clk``
+     - 106.0 ps
+     - 77.8 ps
+     - 62.9 ps
+
+The rows are from the project's clock-tree check in the release 1.2 sign-off of
+``ssb_tracker``, commit 197961d. The mean arrivals of ``ssb_tracker_eco1``,
+``ssb_tracker_1g25_eco1`` and ``ssb_tracker_1g25`` wait for their release 1.2
+sign-off.
+
+Every mean lies inside its window. ``ssb_tracker`` comes closest to a window
+edge with ``cfg_clk`` at FF, 8.0 ps inside.
 
 Sign-off's ``clocks`` check takes its mean over every flip-flop of the clock,
 which lies a few picoseconds from the port registers' mean, and bounds how far
-each port register stands from it (the offset).
+each port register stands from it (the offset):
 
-Its figures, and the largest offset of a port register, wait for the release
-1.2 sign-off of the four levels.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS, mean / offset
+     - TT, mean / offset
+     - FF, mean / offset
+   * - ``ssb_tracker``
+     - ``clk``
+     - 209.3 / 8.4 ps
+     - 159.1 / 8.1 ps
+     - 132.6 / 7.7 ps
+   * - ``ssb_tracker``
+     - ``cfg_clk``
+     - 106.0 / 1.1 ps
+     - 77.8 / 2.6 ps
+     - 63.0 / 3.5 ps
+
+The figures are those of the functional mode, and the shift mode gives the same
+means. The figures of ``ssb_tracker_eco1``, ``ssb_tracker_1g25_eco1`` and
+``ssb_tracker_1g25`` wait for their release 1.2 sign-off.
 
 The same project check gives the insertion delay, skew and slew, measured as
-the specification's section Clock trees does, without derates.
+the specification's section Clock trees does, without derates:
 
-These figures wait for the release 1.2 sign-off of the four levels.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS / FF
+     - ``ssb_tracker``
+   * - ``clk`` insertion delay, latest clock pin
+     - 242.7 / 157.4 ps
+   * - ``clk`` flip-flop skew
+     - 24.9 / 18.4 ps
+   * - ``clk`` tree slew
+     - 54.4 / 40.0 ps
+   * - ``clk`` slew at the clock pins
+     - 48.4 / 38.7 ps
+   * - ``cfg_clk`` insertion delay, latest clock pin
+     - 112.7 / 67.7 ps
+   * - ``cfg_clk`` flip-flop skew
+     - 4.2 / 3.3 ps
+   * - ``cfg_clk`` tree slew
+     - 43.1 / 21.4 ps
+   * - ``cfg_clk`` slew at the clock pins
+     - 26.9 / 19.0 ps
+
+Every figure is within the limits of the specification in both modes, at SS, TT
+and FF. The figures of ``ssb_tracker_eco1``, ``ssb_tracker_1g25_eco1`` and
+``ssb_tracker_1g25`` wait for their release 1.2 sign-off.
 
 Each SRAM is clocked through its own buffer ahead of its registers
 (*SSB sync tracker specification*, section Clock trees), so the SRAM clock
@@ -390,10 +457,35 @@ buffer of its own right inside the block, so such a pin sees one cell and
 nothing else. In the functional mode ``scan_en`` and ``test_mode`` are held
 at 0, so their budget matters in the shift mode only.
 
-Sign-off checks every budget at all three corners in both modes. The worst
-setup and hold paths of the ECO 1 levels, and their margins at the ports, wait
-for the release 1.2 sign-off of the ECO 1 levels (``ssb_tracker_eco1`` and
-``ssb_tracker_1g25_eco1``).
+Sign-off met every budget at all three corners, in both modes. The worst paths
+of each level, with the block's internal paths among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst
+     - Slack
+     - Path
+   * - ``ssb_tracker``
+     - setup, SS
+     - +37.7 ps
+     - ``u_lanes.bus_a0[14]`` to ``u_lanes.gen_lane[10].u_lane.real0[23]``
+   * - ``ssb_tracker``
+     - output setup, SS
+     - +155.0 ps
+     - ``u_loops.dfe_freq[27]`` to ``dfe_freq[27]``
+   * - ``ssb_tracker``
+     - hold, FF
+     - +4.8 ps
+     - ``cfg_addr[12]`` to ``u_port.request_address[12]``
+   * - ``ssb_tracker``
+     - output hold, FF
+     - +48.0 ps
+     - ``u_report.m_axis_tdata[32]`` to ``m_axis_tdata[32]``
+
+The worst paths of ``ssb_tracker_eco1``, ``ssb_tracker_1g25_eco1`` and
+``ssb_tracker_1g25`` wait for their release 1.2 sign-off.
 
 Resets
 ------
@@ -425,8 +517,10 @@ The minimum lengths are derived in the specification, section Minimum reset
 lengths. The project's reset check requires ``s_axis_tready``,
 ``m_axis_tvalid``, ``dfe_valid`` and ``cfg_ack`` to be low from the third
 rising edge of their clock after the reset pin falls, and every control output
-to be known once the reset ends. Its result on the release 1.2 netlists waits
-for the release 1.2 sign-off of the four levels.
+to be known once the reset ends. It passed on the final netlist of
+``ssb_tracker`` in its release 1.2 sign-off. Its result of
+``ssb_tracker_eco1``, ``ssb_tracker_1g25_eco1`` and ``ssb_tracker_1g25`` wait
+for their release 1.2 sign-off.
 
 What each reset alone does at the ports:
 
@@ -496,10 +590,31 @@ directly. Chains 0 to 14 hold ``clk`` flip-flops and shift on ``clk``. Chain
 15 holds the ``cfg_clk`` flip-flops and shifts on ``cfg_clk``. No chain
 crosses a clock.
 
-The chain lengths and polarities of release 1.2 wait for the scan check of the
-release 1.2 sign-off of the ECO 1 levels (``ssb_tracker_eco1`` and
-``ssb_tracker_1g25_eco1``). The spare flip-flops lengthen chains 0 to 14, and
-chain 15 keeps the ``cfg_clk`` flip-flops alone.
+The project's scan check traced and shifted the chains of the final netlist in
+the release 1.2 sign-off of ``ssb_tracker``, commit 197961d, and passed on
+every chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - ``ssb_tracker``
+   * - 0, 1, 2, 3, 4, 6, 7, 8, 10, 11, 12, 13, 14
+     - ``clk``
+     - 553 each, inverted
+   * - 5, 9
+     - ``clk``
+     - 552 each, true
+   * - 15
+     - ``cfg_clk``
+     - 85, inverted
+   * - All
+     -
+     - 8,378
+
+The chains of ``ssb_tracker_eco1``, ``ssb_tracker_1g25_eco1`` and
+``ssb_tracker_1g25`` wait for their release 1.2 sign-off.
 
 An inverted chain delivers at ``scan_out[i]`` the complement of the bit that
 entered ``scan_in[i]``. The kit's scan flip-flop has an inverted output only
@@ -517,8 +632,33 @@ with that power at the slow corner's 0.63 V. The limit is 2.5% per rail.
 Counted from your supply to the block's cells, the drop that your grid may add
 is 2.5% less the block's own drop on each rail.
 
-The power, its split and the drop of release 1.2 wait for the release 1.2
-sign-off of the four levels.
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``ssb_tracker``
+   * - SRAMs, from their Liberty views
+     - 28.2 mW
+   * - SRAMs, estimate added per instance
+     - 26.0 mW
+   * - Clock tree
+     - 2.6 mW
+   * - Flip-flops
+     - 4.0 mW
+   * - Logic
+     - 3.4 mW
+   * - Total
+     - 64.2 mW
+   * - Static drop, VDD
+     - 8.1 mV (1.28%)
+   * - Static drop, VSS
+     - 7.8 mV (1.24%)
+
+The figures come from the release 1.2 sign-off of ``ssb_tracker``, commit
+197961d. At this power ``ssb_tracker`` leaves your grid 1.22% on VDD and 1.26%
+on VSS, both worst at ``u_capture.u_bank2.u_sram``. The figures of
+``ssb_tracker_eco1``, ``ssb_tracker_1g25_eco1`` and ``ssb_tracker_1g25`` wait
+for their release 1.2 sign-off.
 
 SRAM views and estimates
 ------------------------
@@ -558,8 +698,8 @@ picoseconds, so less of each period is left inside the block:
      - 500 ps
      - 300 ps
 
-Sign-off's figures of the grade's two levels wait for the release 1.2
-sign-off of ``ssb_tracker_1g25`` and ``ssb_tracker_1g25_eco1``.
+Sign-off's figures of ``ssb_tracker_1g25_eco1`` and ``ssb_tracker_1g25`` wait
+for their release 1.2 sign-off.
 
 Hand-off views
 --------------
@@ -604,8 +744,8 @@ Not checked
 
 These were not checked, or were checked only in part:
 
-- No release 1.2 sign-off has passed, so none of the checks below has
-  judged a release 1.2 layout yet (section Levels).
+- The levels whose release 1.2 sign-off has not passed (``ssb_tracker_eco1``,
+  ``ssb_tracker_1g25_eco1`` and ``ssb_tracker_1g25``).
 - Sign-off's DRC runs on 51 of the die's 255 windows in one draw, and windows
   outside its draws are not checked. In the ECO levels the rerouted nets reach
   windows that one draw can miss, and ``make ECO=eco1 eco-drc-windows`` lists
@@ -623,8 +763,7 @@ These were not checked, or were checked only in part:
   with ``scan_en`` at 0 only, and the scan outputs are left out of it.
 - Sign-off's comparison of the RTL with the netlist rests some compare points
   of the derotator's registers (such as ``u_derot.i0``) on 20,000 random
-  cycles rather than on a proof. Their count on release 1.2 waits for its
-  sign-off.
+  cycles rather than on a proof. They are 545 of 25,778 in ``ssb_tracker``.
 - The crossings check does not search the shift mode, and the bypass of the
   reset synchronizers in test mode is listed with its reason but not
   verified.
