@@ -43,3 +43,9 @@ clock-arrival-1g0,runs/clock-arrival.rst,"sign-off's slack and electrical on the
 clock-arrival-1g25,runs/clock-arrival.rst,"sign-off's slack and electrical on the 1.25 GHz layout with spare cells, clock roots beside their ports",32,51725,0.0172,0,0.0037,,,22671.8,13648,60,16.6
 spare-cells-1g0,runs/spare-cells.rst,"sign-off's slack and clocks on the 1.0 GHz layout with spare cells (build/spares)",32,47471,0.0369,0,0.0044,0,,22671.8,13261,58.1,10.7
 spare-cells-1g25,runs/spare-cells.rst,"sign-off's slack and clocks on the 1.25 GHz layout with spare cells (build/spares_1g25)",32,51725,0.0172,0,0.0037,0,,22671.8,13648,59.8,16.6
+release-1.2-attempt-1,runs/release-1.2.rst,"sign-off of the 1.0 GHz base from a clean clone at 38d1ff0: crossings failed, chain 15 ended on a synchronizer's first stage",32,,,,,,,22671.8,,,
+release-1.2-attempt-2,runs/release-1.2.rst,"sign-off of the 1.0 GHz base from a clean clone at 9ba0b62: hold failed at FF, scan_in[0] to the head of chain 0",32,,,,-0.0024,,,22671.8,,,
+release-1.2-1g0,runs/release-1.2.rst,"sign-off of the 1.0 GHz base from a clean clone at 197961d",32,47745,0.0377,0,0.0048,0,0,22671.8,13181,58.1,10.19
+release-1.2-1g25,runs/release-1.2.rst,"sign-off of the 1.25 GHz base from a clean clone at 197961d",32,52178,0.0183,0,0.0070,0,0,22671.8,13569,59.9,16.00
+release-1.2-eco1,runs/eco1.rst,"sign-off of ECO 1 on the 1.0 GHz base, clean clone at 112e420",32,47745,0.0376,0,0.0048,0,0,22671.8,13181,58.1,10.19
+release-1.2-1g25-eco1,runs/eco1.rst,"sign-off of ECO 1 on the 1.25 GHz base, clean clone at 112e420",32,52178,0.0188,0,0.0072,0,0,22671.8,13569,59.9,16.00
