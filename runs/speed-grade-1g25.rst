@@ -293,11 +293,16 @@ handoff-dropin-fails`` rejected ``cfg_ack`` moved by one track.
 Not run or open
 ---------------
 
-- The grade's hand-off view check fails on the 13 arcs above.
+- The grade's hand-off view check fails on the 13 arcs above. The guess
+  about the clock gate's derate was wrong: the view writer leaves out the
+  longest input paths through a full adder's CON to SN arc, and the flat
+  figure of ``m_axis_tvalid`` came from the wrong path. Both were fixed after
+  release 1.1 (*Hand-off views*, section on the 1.25 GHz grade's views).
 - ``cfg_clk`` arrives 9.3 ps after release 1.0's mean at SS in the grade and
   8.4 ps in the rebuilt 1.0 GHz block, inside the 10 ps window but with little
   margin. Its tree of 87 flip-flops is deeper than at release 1.0, and that
-  was not changed.
+  was not changed here; the root's place was the cause (*Clock arrival at the
+  port registers*).
 - Sign-off's mutants check passes on both grades with the same four survivors
   as at release 1.0 (run record *Mutants*).
 - The 1.0 GHz block of release 1.1 was not given DRC draws beyond the default
