@@ -61,9 +61,9 @@ The bases were signed off at commit 197961d and the ECO levels at commit
 112e420. Every sign-off ended SIGNOFF PASS. The project's checks passed in
 three levels. In ``ssb_tracker_eco1`` the clock-tree check failed one figure,
 the ``clk`` slew at the clock pins at FF (section Clocks), and every other
-project check of that run passed. The release run of sign-off on
-``ssb_tracker`` (commit 197961d) also ended SIGNOFF PASS, and the release runs
-of the other three levels had not ended when these notes were written. Figures
+project check of that run passed. The release runs of sign-off
+(``--release``) on the same four layouts also ended SIGNOFF PASS, with
+nothing open. Figures
 of release 1.1 and of the run records are not repeated here, because they
 belong to other layouts.
 
