@@ -6,8 +6,9 @@ spare cells in their base layers, and ECO 1's metal-only layouts on those
 bases. The base commit is 197961d, whose flow builds both bases, and commit
 112e420 records their digests in ``runs/``. Every run below was made in a
 clean clone of its commit, with an empty home folder, and the lock beside it.
-The release commit, which adds only records, documents and the figures that
-these runs wrote to ``runs/signoff.csv``, is named in the README.
+The release commit, dbcfdfa, and the commits between it and 112e420 add only
+records, documents, the pending list and the figures that these runs wrote
+to ``runs/signoff.csv``.
 
 Runs
 ----
