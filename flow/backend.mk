@@ -18,7 +18,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	THREADS=$$(BACKEND_THREADS) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $$(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 	$$(call unmatched_constraints,$(BUILD)/logs/$(1).log)
 endef
-$(eval $(call backend_stage,9_cts,$(BUILD)/7_detail_place.odb,cts,$(CTS_ARGS)))
+$(eval $(call backend_stage,9_cts,$(BUILD)/7_detail_place.odb,cts,$(CTS_ARGS) $(PORT_LEAF_BUFFER)))
 $(eval $(call backend_stage,10_global_route,$(BUILD)/9_cts.odb,global_route))
 $(eval $(call backend_stage,11_detail_route,$(BUILD)/10_global_route.odb,detail_route))
 $(eval $(call backend_stage,12_eco,$(BUILD)/11_detail_route.odb,eco,$(ECO_SPEF_DIR)))

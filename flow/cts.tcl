@@ -62,6 +62,52 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Give each leaf buffer that clocks a port register at least the size PORT_LEAF_BUFFER, where the grade sets one.
+# The top level balances its neighbours to the mean arrival at the port registers, and in the 1.25 GHz grade the
+# tree builder gave the 112 port registers behind the stream and output clock gates BUFx4 leaves, which put that
+# mean 7 ps later than release 1.0's at SS. A port register is one that an input port other than a clock, a
+# reset or a test enable reaches, or that reaches an output port.
+if {[info exists ::env(PORT_LEAF_BUFFER)] && $::env(PORT_LEAF_BUFFER) ne ""} {
+    set port_leaf [[ord::get_db] findMaster $::env(PORT_LEAF_BUFFER)]
+    if {$port_leaf eq "NULL"} { error "cts: no cell $::env(PORT_LEAF_BUFFER)" }
+    set port_rank [lsearch -exact $clock_buffers $::env(PORT_LEAF_BUFFER)]
+    if {$port_rank < 0} { error "cts: $::env(PORT_LEAF_BUFFER) is not one of the tree's buffers" }
+    # The test enables reach every flip-flop here, where the flow leaves them free, so they are skipped too.
+    set skipped_ports {rst_n cfg_rst_n scan_en test_mode}
+    foreach clock [all_clocks] { lappend skipped_ports [get_full_name [lindex [get_property $clock sources] 0]] }
+    set port_flops {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in $skipped_ports} continue
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[sta::object_type $pin] ne "Pin"} continue
+            dict set port_flops [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach port [all_outputs] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {[sta::object_type $pin] ne "Pin"} continue
+            dict set port_flops [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+        }
+    }
+    set resized 0
+    set port_regs 0
+    foreach inst [dict keys $port_flops] {
+        if {$inst eq "NULL"} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        incr port_regs
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        set rank [lsearch -exact $clock_buffers [[$leaf getMaster] getName]]
+        if {$rank < 0 || $rank >= $port_rank} continue
+        $leaf swapMaster $port_leaf
+        incr resized
+    }
+    puts "Leaf buffers of port registers raised to $::env(PORT_LEAF_BUFFER): $resized, for $port_regs port registers"
+    estimate_parasitics -placement
+}
+
 # Buffer each clock gate whose output edge is slower than the tree slew limit at SS. The gates are x1 cells, kept
 # from resizing, and the tree builder can leave one driving a long net, such as two leaf buffers 12 um apart.
 set gate_index 0

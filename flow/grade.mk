@@ -23,6 +23,9 @@ CLK_PERIOD_NS := 0.8
 GRADE_SUFFIX := _1g25
 STARTING_UTILIZATION_MIN := 54
 STARTING_UTILIZATION_MAX := 62
+# Smallest leaf buffer of a port register's clock (flow/cts.tcl), which holds the clk mean arrival at the port
+# registers inside its window at SS
+PORT_LEAF_BUFFER := BUFx6f_ASAP7_75t_SL
 else
 $(error GRADE must be empty or 1g25, not $(GRADE))
 endif
@@ -32,7 +35,7 @@ CHECK_DIR ?= build/checks$(GRADE_SUFFIX)
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 
 # The constraints read the core clock period from the environment
-export CLK_PERIOD GRADE
+export CLK_PERIOD GRADE PORT_LEAF_BUFFER
 
 # Design description of the grade: design.json with the core clock period of the grade. Sign-off runs the
 # testbench and the power workload at the period that it names.
