@@ -113,16 +113,55 @@ Clock pin slew              49.4 / 39.2      26.8 / 19.1      50.4 / 37.0      1
 
 Every clock figure passes in both modes at every corner in both grades.
 
+Port-register leaves in the 1.25 GHz grade
+------------------------------------------
+
+With the spare cells in, the grade's ``clk`` mean at SS stood 2.8 ps inside
+its window in the release 1.2 sign-off at commit 197961d (217.9 ps against
+220.7 ps). A timing run on that layout with sign-off's parasitics gave each
+port register's clock path. Of the 256 port registers of ``clk``, the 48
+behind the stream gate ``u_capture.u_stream_gate`` and the 64 behind the
+output gate ``u_report.u_out_gate`` hung on ``BUFx4`` leaves, at a mean of
+221.6 and 222.1 ps; the port registers on ``BUFx6f`` leaves averaged
+214.7 ps. The 1.0 GHz block drives the stream gate's 48 registers from one
+``BUFx16f`` and the output gate's through ``BUFx6f`` leaves, and its mean is
+209.5 ps.
+
+The clock tree stage now raises every leaf buffer that clocks a port register
+to the size that the grade names (``PORT_LEAF_BUFFER`` in ``flow/grade.mk``,
+``BUFx6f`` in the grade, none in the 1.0 GHz block), before the clock gates'
+own buffers and the SRAM taps are placed and before repair. It finds the port
+registers as the project's clock check does, from every port but the clocks,
+resets and test enables. In the grade it found 343 port registers of both
+clocks and raised 11 leaves. The 1.0 GHz block, rebuilt from the clock tree stage, has the same
+final DEF as before and equals its digest.
+
+The grade was rebuilt from the clock tree stage on copies of the release
+stages (commit 23ca151), and sign-off's parasitics were extracted from it
+(``signoff run ... --only parasitics``):
+
+==============================  ==============  ==============  ==============
+``clk`` mean at the port        SS              TT              FF
+registers, ps (inside)
+==============================  ==============  ==============  ==============
+Window                          200.7 to 220.7  150.5 to 170.5  124.0 to 144.0
+1.25 GHz, release 1.2 at        217.9 (2.8)     165.2 (5.3)     137.0 (7.0)
+197961d
+1.25 GHz, port leaves raised    213.5 (7.2)     161.8 (8.7)     134.3 (9.7)
+==============================  ==============  ==============  ==============
+
+``cfg_clk`` read 106.2, 78.0 and 63.0 ps (9.1, 8.7 and 7.9 ps inside). Every
+other clock figure passed in both modes at every corner: at SS the ``clk``
+insertion was 235.8 ps, skew 26.0 ps, tree slew 52.3 ps and clock pin slew
+51.3 ps, and at FF 153.1, 14.9, 37.9 and 36.6 ps. Sign-off's ``slack``,
+``clocks`` and ``electrical`` passed on that layout, with setup +16.8 ps and
+hold +5.6 ps; the layout held 52,510 standard cells, 14.8% of them SLVT, and
+global route ended with no overflow. The release sign-off of the grade at the digest commit is in the
+run record *Release 1.2*.
+
 Open and not checked
 --------------------
 
-- The grade's ``clk`` arrives 217.9 ps at SS with the spare cells, 2.8 ps
-  inside its window. The spare flip-flops led the tree builder to a tree one
-  level deeper in places (depth 6 to 8, latency 230.7 to 245.9 ps at the
-  builder's estimate, against 211.2 to 227.1 ps). Building the same netlist
-  with the spare flip-flops off the tree moved the builder's latency by -8 ps
-  in the grade and by +8 ps in the 1.0 GHz block, so it was not taken, and the
-  cause was not traced further.
 - No whole sign-off was run on these layouts. Sign-off's ``slack`` and
   ``electrical`` checks passed on both layouts with the spare cells (``signoff
   run ... --only slack,electrical``), with setup +36.9 ps and hold +4.4 ps in

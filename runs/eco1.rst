@@ -146,36 +146,35 @@ Clock trees
 The project's clock check on sign-off's parasitics passes on the 1.25 GHz ECO
 layout. On the 1.0 GHz ECO layout it fails one figure: the clk slew at a
 clock pin at FF is 41.2 ps against 40 ps, at ``u_power.u_part_gate.u_cell/CLK``,
-where the base reads 38.7 ps. The rerouted nets of the power unit's site run
-beside the leaf net that feeds that gate, and their coupling slows its edge.
-A reroute that keeps the ECO's wires a spacing away from clock wires was not
-made, and the item stands in the pending list. The mean clock arrivals at the
-port registers move by 1 ps or less against the bases; the grade's clk mean at
-SS is 218.2 ps, 2.5 ps inside its window, short of the 3 ps that the base
-revision aimed at.
+where the base reads 38.7 ps. That pin hangs on the leaf net
+``clknet_leaf_14_clk``, whose wiring is the same in the base and the ECO
+layout (a comparison of its DEF record). Sign-off's FF parasitics of the two
+layouts, read net by net, give the cause:
 
-DRC windows
------------
+=========================================  =========  =========
+Capacitance of ``clknet_leaf_14_clk``, fF  Base       ECO 1
+=========================================  =========  =========
+Total                                      17.73      18.77
+To ground                                  14.92      14.69
+Between nodes of the net itself            0.94       2.47
+To ``net2692``                             0.15       none
+To ``clknet_leaf_39_clk``                  0.37       0.21
+To the rerouted nets                       none       0.07
+=========================================  =========  =========
 
-A draw of sign-off's deck checks 51 of the die's 255 windows. The windows
-that hold wire of the rerouted nets (``make ECO=eco1 eco-drc-windows``) were
-compared with the windows that each draw checked: the sign-off's default draw
-and ``--seed`` 1 to 4, each run with ``signoff run ... --only drc --seed N``
-in its own ``--out`` on the release ECO layouts. Every draw passed with no
-judged marker.
+``net2692`` is one of the rerouted nets. In the base it ran for 3.5 um in the
+M7 track beside the leaf net's M7 wire, 96 nm away; the ECO took it
+elsewhere. With that track empty, the extraction lists 1.5 fF more between
+nodes of the leaf net itself, which the timer counts as load. The rerouted
+nets' own coupling to the leaf net is 0.07 fF. So the slew comes from a wire
+that left, not from wires that came, and a reroute that keeps the ECO's wires
+a spacing away from clock wires would not mend it; the first reading of this
+item, which blamed the new wires, was wrong. The ECO must destroy and reroute
+every touched net's wire, and the base leaves that pin 1.3 ps below its limit,
+so no metal-only remedy was found. The item stands in the pending list. Why the
+extraction adds the net's self-capacitance where the neighbour left was not
+traced further.
 
-========  =======  =======  ======  ======  ======  ======  ==========  ===========
-Grade     Windows  Default  Seed 1  Seed 2  Seed 3  Seed 4  Checked by  Unchecked
-                                                            any draw
-========  =======  =======  ======  ======  ======  ======  ==========  ===========
-1.0 GHz   35       9        8       13      11      15      27          8
-1.25 GHz  27       9        10      10      7       13      23          4
-========  =======  =======  ======  ======  ======  ======  ==========  ===========
-
-The windows that no draw checked, by column and row of the 17 by 15 grid from
-the south-west corner, are (7, 11), (12, 11), (16, 11), (10, 12), (10, 13),
-(8, 14), (9, 14) and (14, 14) at 1.0 GHz, and (12, 11), (16, 11), (10, 13) and
-(14, 14) at 1.25 GHz. Most of them hold one rerouted net. Further draws until
-each of these is checked were not run, so the ECO's wiring there is unchecked
-by sign-off's deck. The router's own rule check of the whole ECO layout
-(``reports/eco_final_drc.rpt``) found no violation in either grade.
+The mean clock arrivals at the port registers move by 1 ps or less against the
+bases. The grade's figures at the release commit are in the run record
+*Release 1.2*.

@@ -49,3 +49,4 @@ release-1.2-1g0,runs/release-1.2.rst,"sign-off of the 1.0 GHz base from a clean 
 release-1.2-1g25,runs/release-1.2.rst,"sign-off of the 1.25 GHz base from a clean clone at 197961d",32,52178,0.0183,0,0.0070,0,0,22671.8,13569,59.9,16.00
 release-1.2-eco1,runs/eco1.rst,"sign-off of ECO 1 on the 1.0 GHz base, clean clone at 112e420",32,47745,0.0376,0,0.0048,0,0,22671.8,13181,58.1,10.19
 release-1.2-1g25-eco1,runs/eco1.rst,"sign-off of ECO 1 on the 1.25 GHz base, clean clone at 112e420",32,52178,0.0188,0,0.0072,0,0,22671.8,13569,59.9,16.00
+clock-arrival-1g25-leaves,runs/clock-arrival.rst,"sign-off's slack, clocks and electrical on the 1.25 GHz layout rebuilt from the clock tree stage with the port-register leaves raised (23ca151)",32,52510,0.0168,0,0.0056,0,,22671.8,13688,60,14.8
