@@ -24,6 +24,10 @@ set faults [check_wiring]
 puts "Wiring faults: $faults"
 check_placement -verbose
 detailed_route -check_only -output_drc $reports/eco_final_drc.rpt
+set stream [open $reports/eco_final_drc.rpt]
+set violations [regexp -all {violation type:} [read $stream]]
+close $stream
+puts "Rule violations: $violations"
 set antennas [check_antennas -report_file $reports/eco_final_antenna.rpt]
 puts "Antenna violations: $antennas"
 
@@ -31,3 +35,4 @@ write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def
 write_verilog $::env(STAGE_OUT).v
 if {$faults > 0} { error "eco_final: $faults wiring faults" }
+if {$violations > 0} { error "eco_final: $violations rule violations in $reports/eco_final_drc.rpt" }

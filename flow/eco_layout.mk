@@ -1,7 +1,7 @@
 # Metal-only change of function on the base layout
 
 .PHONY: eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows \
-	eco-compare-fails eco-picture
+	eco-compare-fails eco-picture eco-window-drc eco-window-drc-fails
 
 ECO_PATCH := eco/$(ECO)/patch.v
 ECO_WORK := $(ECO_BUILD)/work
@@ -30,9 +30,14 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp
 	cp $(ECO_BUILD)/1_synth/synth.v $@
 eco-synth: $(ECO_BUILD)/1_synth.v
 
-# Edit, route around the held wiring, splice, and check that only the touched nets changed
+# Edit, route around the held wiring, splice, and check that only the touched nets changed. Where the route
+# leaves rule violations, the untouched nets with wire within ECO_RELEASE_MARGIN um of one are freed, unwired and
+# rerouted with the touched nets, clock nets never, for at most ECO_ROUTE_ROUNDS rounds; a violation left then
+# stops the ECO.
+ECO_ROUTE_ROUNDS ?= 2
+ECO_RELEASE_MARGIN ?= 0.5
 $(ECO_BUILD)/14_final.stamp: $(BUILD)/14_final.odb $(BUILD)/14_final.gds FORCE | $(ECO_LOGS)
-	@$(STAMP) $@ --value "$(PNR_VERSION) $(BACKEND_THREADS) CLK_PERIOD=$(CLK_PERIOD) $(BUILD)" \
+	@$(STAMP) $@ --value "$(PNR_VERSION) $(BACKEND_THREADS) CLK_PERIOD=$(CLK_PERIOD) $(BUILD) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_MARGIN)" \
 		$(ECO_PATCH) $(ECO_SCRIPTS) $(BUILD)/14_final.odb $(BUILD)/14_final.def
 # The base's digest is checked first. Until that check exists the ECO stops rather than run on an unchecked base.
 $(ECO_BUILD)/14_final.odb: $(ECO_BUILD)/14_final.stamp | $(ECO_WORK) $(ECO_REPORTS)
@@ -44,10 +49,25 @@ $(ECO_BUILD)/14_final.odb: $(ECO_BUILD)/14_final.stamp | $(ECO_WORK) $(ECO_REPOR
 	$(MAKE) --no-print-directory base-digest-check
 	$(ECO_LAYOUT_ENV) STAGE_IN=$(BUILD)/14_final.odb ECO_PATCH=$(ECO_PATCH) ECO_NETS=$(ECO_WORK)/touched_nets.txt \
 		ECO_EDIT=$(ECO_WORK)/edit.def $(PNR) eco/$(ECO)/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_edit.log
-	python3 flow/eco_splice.py hold --edit $(ECO_WORK)/edit.def --touched $(ECO_WORK)/touched_nets.txt \
-		--tech-lef $(TECH_LEF) --output $(ECO_WORK)/held.def 2>&1 | tee $(ECO_LOGS)/eco_hold.log
-	$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_WORK)/held.def STAGE_OUT=$(ECO_WORK)/routed.def $(PNR) flow/eco_route.tcl \
-		2>&1 | tee $(ECO_LOGS)/eco_route.log
+	cp $(ECO_WORK)/edit.def $(ECO_WORK)/edit_0.def
+	cp $(ECO_WORK)/touched_nets.txt $(ECO_WORK)/touched_0.txt
+	set -o pipefail; round=0; while :; do \
+		python3 flow/eco_splice.py hold --edit $(ECO_WORK)/edit_$$round.def --touched $(ECO_WORK)/touched_$$round.txt \
+			--tech-lef $(TECH_LEF) --output $(ECO_WORK)/held.def 2>&1 | tee $(ECO_LOGS)/eco_hold_$$round.log || exit 1; \
+		$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_WORK)/held.def STAGE_OUT=$(ECO_WORK)/routed.def $(PNR) flow/eco_route.tcl \
+			2>&1 | tee $(ECO_LOGS)/eco_route_$$round.log || exit 1; \
+		cp $(ECO_REPORTS)/eco_route_drc.rpt $(ECO_REPORTS)/eco_route_drc_$$round.rpt; \
+		if ! grep -q 'violation type:' $(ECO_REPORTS)/eco_route_drc.rpt; then break; fi; \
+		if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+			echo "eco: the route left violations after $$round rounds of freeing nearby nets"; exit 1; \
+		fi; \
+		python3 flow/eco_splice.py release --edit $(ECO_WORK)/edit_$$round.def --touched $(ECO_WORK)/touched_$$round.txt \
+			--drc $(ECO_REPORTS)/eco_route_drc.rpt --margin $(ECO_RELEASE_MARGIN) --tech-lef $(TECH_LEF) \
+			--output $(ECO_WORK)/edit_$$((round + 1)).def --touched-output $(ECO_WORK)/touched_$$((round + 1)).txt \
+			2>&1 | tee $(ECO_LOGS)/eco_release_$$round.log || exit 1; \
+		round=$$((round + 1)); \
+	done; \
+	cp $(ECO_WORK)/edit_$$round.def $(ECO_WORK)/edit.def; cp $(ECO_WORK)/touched_$$round.txt $(ECO_WORK)/touched_nets.txt
 	python3 flow/eco_splice.py splice --edit $(ECO_WORK)/edit.def --routed $(ECO_WORK)/routed.def \
 		--touched $(ECO_WORK)/touched_nets.txt --output $(ECO_WORK)/spliced.def 2>&1 | tee $(ECO_LOGS)/eco_splice.log
 	$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_WORK)/spliced.def STAGE_OUT=$(ECO_BUILD)/14_final $(PNR) flow/eco_final.tcl \
@@ -105,6 +125,22 @@ eco-drc-windows: $(ECO_BUILD)/14_final.odb
 	$(PYTHON_EXE) runs/eco_drc_windows.py --def $(ECO_BUILD)/14_final.def --touched $(ECO_WORK)/touched_nets.txt \
 		--tech-lef $(TECH_LEF) $(if $(wildcard $(ECO_BUILD)/signoff/drc/window*.gds),--signoff $(ECO_BUILD)/signoff) \
 		--output $(ECO_REPORTS)/drc_windows.txt
+
+# Own DRC of the windows named in ECO_DRC_WINDOWS (COLUMN,ROW each), which hold rerouted wire and which no draw
+# of sign-off's deck checks: the kit's deck on a clip of the ECO's GDS and of the base's, and no marker in the
+# window that the base lacks. It must fail on the same clips with a square of M4 planted in each window.
+ECO_DRC_WINDOWS ?=
+ECO_WINDOW_DRC = $(PYTHON_EXE) flow/eco_window_drc.py --def $(ECO_BUILD)/14_final.def --eco-gds $(ECO_BUILD)/14_final.gds \
+	--base-gds $(BUILD)/14_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --windows $(ECO_DRC_WINDOWS)
+eco-window-drc: $(ECO_BUILD)/14_final.gds $(BUILD)/14_final.gds | $(ECO_REPORTS)
+	test -n "$(ECO_DRC_WINDOWS)" || { echo "eco-window-drc: name the windows in ECO_DRC_WINDOWS"; exit 1; }
+	$(ECO_WINDOW_DRC) --work $(ECO_WORK)/window_drc --report $(ECO_REPORTS)/window_drc.txt
+eco-window-drc-fails: $(ECO_BUILD)/14_final.gds $(BUILD)/14_final.gds
+	test -n "$(ECO_DRC_WINDOWS)" || { echo "eco-window-drc-fails: name the windows in ECO_DRC_WINDOWS"; exit 1; }
+	mkdir -p $(ECO_BAD)
+	! $(ECO_WINDOW_DRC) --work $(ECO_BAD)/window_drc --report $(ECO_BAD)/window_drc.txt --plant
+	grep -q '^ECO WINDOW DRC FAIL: 0 of' $(ECO_BAD)/window_drc.txt
+	@echo "The own window DRC fails on every window with a planted square of M4, as it must"
 
 # Picture of the ECO layout with the touched nets marked, drawn by OpenROAD's viewer off screen
 # It reads the final DEF and net list where they stand and builds neither, so that ECO_BUILD may name a copy of

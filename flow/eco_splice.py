@@ -188,6 +188,45 @@ def splice(args):
     print(f'eco_splice: wiring of {count} nets spliced into {args.output}')
 
 
+def release(args):
+    # Free the untouched nets whose wire lies near a rule violation that the route left, so that a second route
+    # has room. Clock nets are never freed. The freed nets lose their wire in the edited DEF and join the touched
+    # list, so that they are rerouted and counted as rerouted.
+    touched = [line.strip() for line in open(args.touched) if line.strip()]
+    widths = read_widths(args.tech_lef)
+    margin = round(args.margin * 1000)
+    boxes = []
+    text = open(args.drc).read()
+    for layer_box in re.finditer(r'bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*-\s*\(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*on Layer (\S+)',
+                                 text):
+        x1, y1, x2, y2 = (round(float(value) * 1000) for value in layer_box.groups()[:4])
+        boxes.append((layer_box.group(5), x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+    if text.count('violation type:') != len(boxes):
+        sys.exit(f'eco_splice: {text.count("violation type:")} violations in {args.drc} but {len(boxes)} boxes read')
+    if not boxes:
+        sys.exit(f'eco_splice: {args.drc} holds no violation, so nothing is freed')
+    parts = split_def(args.edit)
+    freed = []
+    for position, record in enumerate(parts['NETS']):
+        name = net_name(record)
+        if name in touched:
+            continue
+        head, wiring = split_record(record)
+        if not wiring or re.search(r'\+\s*USE\s+CLOCK', head):
+            continue
+        rects, vias = held_shapes(name, wiring, widths)
+        near = any(layer == box_layer and x1 <= bx2 and bx1 <= x2 and y1 <= by2 and by1 <= y2
+                   for layer, x1, y1, x2, y2 in rects for box_layer, bx1, by1, bx2, by2 in boxes)
+        if near:
+            parts['NETS'][position] = head + ' ;'
+            freed.append(name)
+    if not freed:
+        sys.exit(f'eco_splice: no untouched net lies within {args.margin} um of the {len(boxes)} violations')
+    join_def(parts, args.output)
+    open(args.touched_output, 'w').write('\n'.join(touched + freed) + '\n')
+    print(f'eco_splice: {len(freed)} nets within {args.margin} um of {len(boxes)} violations freed: {" ".join(freed)}')
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -201,8 +240,16 @@ def main():
     splice_parser.add_argument('--routed', required=True, help='DEF of the route with the held nets')
     splice_parser.add_argument('--touched', required=True)
     splice_parser.add_argument('--output', required=True)
+    release_parser = commands.add_parser('release', help='free the untouched nets near the violations of a route')
+    release_parser.add_argument('--edit', required=True)
+    release_parser.add_argument('--touched', required=True)
+    release_parser.add_argument('--drc', required=True, help="the router's violation report")
+    release_parser.add_argument('--margin', type=float, default=0.5, help='distance from a violation, in um')
+    release_parser.add_argument('--tech-lef', required=True)
+    release_parser.add_argument('--output', required=True, help='edited DEF with the freed nets unwired')
+    release_parser.add_argument('--touched-output', required=True)
     args = parser.parse_args()
-    hold(args) if args.command == 'hold' else splice(args)
+    {'hold': hold, 'splice': splice, 'release': release}[args.command](args)
 
 
 if __name__ == '__main__':
