@@ -54,6 +54,8 @@ def clip(gds, box, output, plant=False):
 
 
 def run_deck(deck, gds, report, log):
+    # The deck reads a relative report path from the layout's folder, so both go absolute
+    gds, report = os.path.abspath(gds), os.path.abspath(report)
     command = ['klayout', '-b', '-r', deck, '-rd', f'in_gds={gds}', '-rd', f'report_file={report}']
     with open(log, 'w') as stream:
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
