@@ -30,22 +30,22 @@ in metal.
      - 1.0 ns
      - base, with spare cells (``build/flow``)
      - read 0
-     - SIGNOFF PASS, project checks passed, commit 197961d
+     - SIGNOFF PASS, project checks passed, commit 2f3e422
    * - ``ssb_tracker_1g25``
      - 0.8 ns
      - base, with spare cells (``build/flow_1g25``)
      - read 0
-     - SIGNOFF PASS, project checks passed, commit 197961d
+     - SIGNOFF PASS, project checks passed, commit 2f3e422
    * - ``ssb_tracker_eco1``
      - 1.0 ns
      - ``ssb_tracker`` with ECO 1 in metal (``build/flow_eco1``)
      - full-scale flag
-     - SIGNOFF PASS, project clock check failed one figure, commit 112e420
+     - SIGNOFF PASS, project clock check failed one figure, commit 2f3e422
    * - ``ssb_tracker_1g25_eco1``
      - 0.8 ns
      - ``ssb_tracker_1g25`` with ECO 1 in metal (``build/flow_1g25_eco1``)
      - full-scale flag
-     - SIGNOFF PASS, project checks passed, commit 112e420
+     - SIGNOFF PASS, project checks passed, commit 1cc5327
 
 Each level is signed off in a clean checkout by its own make target (``make
 signoff``, ``make GRADE=1g25 signoff``, ``make ECO=eco1 signoff`` and ``make
@@ -57,15 +57,20 @@ digest. Every figure on this page comes from one of these runs, named by its
 level and commit, for example "release 1.2 sign-off of
 ``ssb_tracker_1g25_eco1``".
 
-The bases were signed off at commit 197961d and the ECO levels at commit
-112e420. Every sign-off ended SIGNOFF PASS. The project's checks passed in
-three levels. In ``ssb_tracker_eco1`` the clock-tree check failed one figure,
-the ``clk`` slew at the clock pins at FF (section Clocks), and every other
-project check of that run passed. The release runs of sign-off
-(``--release``) on the same four layouts also ended SIGNOFF PASS, with
-nothing open. Figures
-of release 1.1 and of the run records are not repeated here, because they
-belong to other layouts.
+``ssb_tracker``, ``ssb_tracker_1g25`` and ``ssb_tracker_eco1`` were signed off
+at commit 2f3e422 and ``ssb_tracker_1g25_eco1`` at commit 1cc5327. The 1.0 GHz
+layouts at 2f3e422 have the same final DEFs as in the first release 1.2 runs
+(the base at commit 197961d, the ECO level at commit 112e420). Every sign-off
+ended SIGNOFF PASS. The project's checks passed in three levels. In
+``ssb_tracker_eco1`` the clock-tree check failed one figure, the ``clk`` slew
+at the clock pins at FF (section Clocks), and every other project check of that
+run passed. The release runs of sign-off (``--release``) on
+``ssb_tracker_1g25`` and ``ssb_tracker_eco1`` at commit 2f3e422 ended SIGNOFF
+PASS, with nothing open. For ``ssb_tracker`` and ``ssb_tracker_1g25_eco1`` the
+release runs named here are those of the first release 1.2 runs, at commits
+197961d and 112e420 (the grade's ECO level then had its earlier layout), which
+also ended SIGNOFF PASS with nothing open. Figures of release 1.1 and of the
+run records are not repeated here, because they belong to other layouts.
 
 ECO 1 at the ports and registers
 --------------------------------
@@ -99,10 +104,14 @@ ECO 1 is wired from the spare cells of the base layout. No cell is added,
 removed, moved or resized, and the clock trees, the pins, the outline and the
 supply grid's wires and vias on V7 to M9 stay as they are on the base.
 Sign-off's ``frozen`` check compares each ECO layout with its base's final DEF.
-In the release 1.2 sign-off of ``ssb_tracker_eco1`` and of
-``ssb_tracker_1g25_eco1`` (commit 112e420) it found no cell added, removed,
-resized or moved, 90 nets rerouted, and no change to the base layers, ports,
-pins, pin order, outline, clock tree or the layers V7 to M9.
+In the release 1.2 sign-off of ``ssb_tracker_eco1`` (commit 2f3e422) and of
+``ssb_tracker_1g25_eco1`` (commit 1cc5327) it found no cell added, removed,
+resized or moved, and no change to the base layers, ports, pins, pin order,
+outline, clock tree or the layers V7 to M9. It found 90 nets rerouted in
+``ssb_tracker_eco1`` and 102 in ``ssb_tracker_1g25_eco1``. The grade's count
+includes 13 nets that ECO 1 does not change. The ECO's first route left
+violations beside them, so they were unwired and routed again with ECO 1's
+nets.
 
 Spare cells
 -----------
@@ -112,14 +121,14 @@ as ECO 1 can be made in metal. Each island holds four NAND2, six NOR2, two INV
 and one each of AOI22, OAI22, XOR2 and BUF as logic spares, and one scan
 flip-flop (SDFHx1), behind a tie cell that holds every input low, with the
 outputs left open. Their instance names start with ``spare_``. The final DEFs
-of both bases in the release 1.2 runs (commit 197961d) hold 95 islands, 1,710
+of both bases in the release 1.2 runs (commit 2f3e422) hold 95 islands, 1,710
 spare and tie cells, in the 1.0 GHz base and 104 islands, 1,872 cells, in the
 grade.
 
 Nothing changes at the pins. The spares stand among the block's own cells,
 under the abstract's obstructions, and the outline, pins, layers and shapes are
 those of release 1.1. The pin map below matches the final DEF of
-release 1.1 and the final DEFs of both bases in the release 1.2 runs
+release 1.1 and the final DEFs of all four levels in the release 1.2 runs
 (``doc/gen_pinmap.py --check``). What the spares change for you:
 
 - The spare flip-flops are clocked by ``clk`` and stand on scan chains 0 to
@@ -335,33 +344,34 @@ constraints' 5% derates, in the functional mode:
      - 62.9 ps
    * - ``ssb_tracker_1g25``
      - ``clk``
-     - 217.9 ps
-     - 165.2 ps
-     - 137.0 ps
+     - 213.5 ps
+     - 161.8 ps
+     - 134.3 ps
    * - ``ssb_tracker_1g25``
      - ``cfg_clk``
-     - 106.4 ps
-     - 78.1 ps
-     - 63.1 ps
+     - 106.2 ps
+     - 78.0 ps
+     - 63.0 ps
    * - ``ssb_tracker_1g25_eco1``
      - ``clk``
-     - 218.2 ps
-     - 165.4 ps
-     - 137.2 ps
+     - 213.7 ps
+     - 162.0 ps
+     - 134.4 ps
    * - ``ssb_tracker_1g25_eco1``
      - ``cfg_clk``
-     - 106.4 ps
+     - 106.3 ps
      - 78.1 ps
      - 63.1 ps
 
 The rows are from the project's clock-tree check in the release 1.2 sign-off of
-each level, the bases at commit 197961d and the ECO levels at commit 112e420.
+each level, ``ssb_tracker_1g25_eco1`` at commit 1cc5327 and the other levels at
+commit 2f3e422.
 The shift mode gives the same means within 0.1 ps.
 
 Every mean lies inside its window. The 1.0 GHz levels come closest to a window
-edge with ``cfg_clk`` at FF, 8.0 ps inside. The 1.25 GHz levels' ``clk`` mean
-at SS lies 2.8 ps (``ssb_tracker_1g25``) and 2.5 ps (``ssb_tracker_1g25_eco1``)
-inside the upper edge of its window.
+edge with ``cfg_clk`` at FF, 8.0 ps inside. The 1.25 GHz levels come closest
+with ``clk`` at SS, 7.2 ps (``ssb_tracker_1g25``) and 7.0 ps
+(``ssb_tracker_1g25_eco1``) inside the upper edge of its window.
 
 Sign-off's ``clocks`` check takes its mean over every flip-flop of the clock,
 which lies a few picoseconds from the port registers' mean, and bounds how far
@@ -397,24 +407,24 @@ each port register stands from it (the offset):
      - 63.0 / 3.6 ps
    * - ``ssb_tracker_1g25``
      - ``clk``
-     - 214.7 / 12.4 ps
-     - 162.8 / 6.9 ps
-     - 135.1 / 5.6 ps
+     - 214.9 / 11.5 ps
+     - 162.9 / 7.9 ps
+     - 135.2 / 8.1 ps
    * - ``ssb_tracker_1g25``
      - ``cfg_clk``
-     - 106.4 / 2.4 ps
-     - 78.3 / 4.4 ps
-     - 63.3 / 5.0 ps
+     - 106.2 / 1.8 ps
+     - 78.2 / 3.9 ps
+     - 63.2 / 4.6 ps
    * - ``ssb_tracker_1g25_eco1``
      - ``clk``
-     - 215.0 / 12.7 ps
-     - 163.0 / 7.1 ps
-     - 135.2 / 5.5 ps
+     - 215.0 / 11.7 ps
+     - 163.1 / 8.1 ps
+     - 135.4 / 7.6 ps
    * - ``ssb_tracker_1g25_eco1``
      - ``cfg_clk``
-     - 106.4 / 2.7 ps
-     - 78.3 / 4.6 ps
-     - 63.3 / 5.2 ps
+     - 106.3 / 2.1 ps
+     - 78.2 / 4.1 ps
+     - 63.2 / 4.7 ps
 
 The figures are those of the functional mode, and the shift mode gives the same
 means. The offset limit of ``clk`` is 50 ps at 1.0 GHz and 40 ps in the grade,
@@ -434,33 +444,33 @@ the specification's section Clock trees does, without derates:
    * - ``clk`` insertion delay, latest clock pin
      - 242.7 / 157.4
      - 242.8 / 157.4
-     - 235.3 / 151.9
-     - 236.0 / 152.1
+     - 235.8 / 153.1
+     - 236.4 / 153.1
    * - ``clk`` flip-flop skew
      - 24.9 / 18.4
      - 23.9 / 18.3
-     - 27.6 / 14.2
-     - 27.8 / 14.5
+     - 26.0 / 14.9
+     - 26.3 / 14.1
    * - ``clk`` tree slew
      - 54.4 / 40.0
      - 54.4 / 41.8
-     - 51.8 / 38.1
-     - 51.9 / 38.5
+     - 52.3 / 37.9
+     - 52.4 / 38.2
    * - ``clk`` slew at the clock pins
      - 48.4 / 38.7
      - 49.8 / 41.2
-     - 50.2 / 36.8
-     - 50.3 / 36.9
+     - 51.3 / 36.6
+     - 51.3 / 36.7
    * - ``cfg_clk`` insertion delay, latest clock pin
      - 112.7 / 67.7
      - 112.7 / 67.9
-     - 112.6 / 69.9
-     - 112.6 / 70.0
+     - 112.4 / 69.3
+     - 112.5 / 69.5
    * - ``cfg_clk`` flip-flop skew
      - 4.2 / 3.3
      - 3.9 / 3.5
-     - 1.8 / 5.3
-     - 1.8 / 5.5
+     - 2.0 / 4.8
+     - 1.8 / 5.0
    * - ``cfg_clk`` tree slew
      - 43.1 / 21.4
      - 43.1 / 21.4
@@ -469,16 +479,17 @@ the specification's section Clock trees does, without derates:
    * - ``cfg_clk`` slew at the clock pins
      - 26.9 / 19.0
      - 26.9 / 19.0
-     - 18.1 / 14.6
-     - 18.1 / 14.6
+     - 18.0 / 14.5
+     - 18.0 / 14.5
 
 Every figure is within the limits of the specification in both modes, at SS, TT
 and FF, but one. In ``ssb_tracker_eco1`` the ``clk`` slew at the clock pins at
 FF is 41.2 ps against the limit of 40 ps, in both modes, at
-``u_power.u_part_gate.u_cell/CLK`` (38.7 ps in the base). ECO 1's rerouted
-wires run beside the clock leaf net there and add coupling. The project's clock
-check failed on this figure, and it stands as a pending item of the design.
-Sign-off itself passed on that layout.
+``u_power.u_part_gate.u_cell/CLK`` (38.7 ps in the base). The leaf net that
+feeds the pin is wired as in the base, but its extracted capacitance is 1.0 fF
+higher, because a rerouted net left the M7 track beside it (run record *ECO 1*,
+section Clock trees). The project's clock check failed on this figure, and it
+stands as a pending item of the design. Sign-off itself passed on that layout.
 
 Each SRAM is clocked through its own buffer ahead of its registers
 (*SSB sync tracker specification*, section Clock trees), so the SRAM clock
@@ -593,39 +604,40 @@ of each level, with the block's internal paths among them:
      - ``u_report.m_axis_tdata[32]`` to ``m_axis_tdata[32]``
    * - ``ssb_tracker_1g25``
      - setup, SS
-     - +18.3 ps
-     - ``m_axis_tready`` to ``u_report.reserved[1]``
+     - +16.8 ps
+     - ``u_derot.product_negate_sine`` to ``u_derot.i0[10]``
    * - ``ssb_tracker_1g25``
      - output setup, SS
-     - +73.5 ps
+     - +63.0 ps
      - ``u_core_reset.reset_q`` to ``m_axis_tvalid``
    * - ``ssb_tracker_1g25``
      - hold, FF
-     - +7.0 ps
-     - ``u_capture.access_address[0]`` to ``u_capture.u_bank3.u_sram/addr_in[0]``
+     - +5.6 ps
+     - ``u_capture.access_address[0]`` to ``u_capture.u_bank0.u_sram/addr_in[0]``
    * - ``ssb_tracker_1g25``
      - output hold, FF
-     - +50.2 ps
-     - ``u_port.cfg_rdata[29]`` to ``cfg_rdata[29]``
+     - +47.6 ps
+     - ``u_report.m_axis_tdata[59]`` to ``m_axis_tdata[59]``
    * - ``ssb_tracker_1g25_eco1``
      - setup, SS
-     - +18.8 ps
-     - ``u_map.word_fresh`` to ``u_map.write_word[31]``
+     - +16.8 ps
+     - ``u_derot.product_negate_sine`` to ``u_derot.i0[10]``
    * - ``ssb_tracker_1g25_eco1``
      - output setup, SS
-     - +65.9 ps
+     - +61.4 ps
      - ``u_core_reset.reset_q`` to ``m_axis_tvalid``
    * - ``ssb_tracker_1g25_eco1``
      - hold, FF
-     - +7.2 ps
-     - ``u_capture.access_address[0]`` to ``u_capture.u_bank3.u_sram/addr_in[0]``
+     - +5.8 ps
+     - ``u_capture.access_address[0]`` to ``u_capture.u_bank0.u_sram/addr_in[0]``
    * - ``ssb_tracker_1g25_eco1``
      - output hold, FF
-     - +50.1 ps
-     - ``u_port.cfg_rdata[29]`` to ``cfg_rdata[29]``
+     - +47.6 ps
+     - ``u_report.m_axis_tdata[59]`` to ``m_axis_tdata[59]``
 
-The paths are from the release 1.2 sign-off of each level, the bases at commit
-197961d and the ECO levels at commit 112e420.
+The paths are from the release 1.2 sign-off of each level,
+``ssb_tracker_1g25_eco1`` at commit 1cc5327 and the other levels at commit
+2f3e422.
 
 Resets
 ------
@@ -658,8 +670,8 @@ lengths. The project's reset check requires ``s_axis_tready``,
 ``m_axis_tvalid``, ``dfe_valid`` and ``cfg_ack`` to be low from the third
 rising edge of their clock after the reset pin falls, and every control output
 to be known once the reset ends. It passed on the final netlist of
-every level in its release 1.2 sign-off, the bases at commit 197961d and the
-ECO levels at commit 112e420.
+every level in its release 1.2 sign-off, ``ssb_tracker_1g25_eco1`` at commit
+1cc5327 and the other levels at commit 2f3e422.
 
 What each reset alone does at the ports:
 
@@ -730,9 +742,10 @@ directly. Chains 0 to 14 hold ``clk`` flip-flops and shift on ``clk``. Chain
 crosses a clock.
 
 The project's scan check traced and shifted the chains of the final netlist in
-the release 1.2 sign-off of each level, the bases at commit 197961d and the ECO
-levels at commit 112e420, and passed on every chain. ECO 1 leaves the chains of
-each base as they are. The 1.0 GHz levels have these chains:
+the release 1.2 sign-off of each level, ``ssb_tracker_1g25_eco1`` at commit
+1cc5327 and the other levels at commit 2f3e422, and passed on every chain.
+ECO 1 leaves the chains of each base as they are. The 1.0 GHz levels have these
+chains:
 
 .. list-table::
    :header-rows: 1
@@ -846,11 +859,12 @@ is 2.5% less the block's own drop on each rail.
      - 9.7 mV (1.55%)
      - 9.7 mV (1.55%)
 
-The figures come from the release 1.2 sign-off of each level, the bases at
-commit 197961d and the ECO levels at commit 112e420. The ECO levels' power
-lies within 0.01 mW of their base's. At this power the 1.0 GHz levels leave
-your grid 1.22% on VDD and 1.26% on VSS, and the 1.25 GHz levels 0.90% and
-0.95%, every drop worst at ``u_capture.u_bank2.u_sram``.
+The figures come from the release 1.2 sign-off of each level,
+``ssb_tracker_1g25_eco1`` at commit 1cc5327 and the other levels at commit
+2f3e422. The ECO levels' power lies within 0.01 mW of their base's. At this
+power the 1.0 GHz levels leave your grid 1.22% on VDD and 1.26% on VSS, and the
+1.25 GHz levels 0.90% and 0.95%, every drop worst at
+``u_capture.u_bank2.u_sram``.
 
 SRAM views and estimates
 ------------------------
@@ -890,9 +904,10 @@ picoseconds, so less of each period is left inside the block:
      - 500 ps
      - 300 ps
 
-Sign-off gives ``ssb_tracker_1g25`` a setup slack of +18.3 ps and a hold slack
-of +7.0 ps, and ``ssb_tracker_1g25_eco1`` +18.8 ps and +7.2 ps. The grade's
-figures are given beside the 1.0 GHz ones in the sections above.
+Sign-off gives ``ssb_tracker_1g25`` a setup slack of +16.8 ps and a hold slack
+of +5.6 ps (commit 2f3e422), and ``ssb_tracker_1g25_eco1`` +16.8 ps and +5.8 ps
+(commit 1cc5327). The grade's figures are given beside the 1.0 GHz ones in the
+sections above.
 
 Hand-off views
 --------------
@@ -920,13 +935,15 @@ from the model with every input check raised to the block's own timing wherever
 the model falls short. These are the setup arcs of ``m_axis_tready`` (run
 record *Hand-off views*, section Views of the 1.25 GHz grade). On the release
 1.2 layouts the raised checks are small. In the views of ``ssb_tracker_eco1``
-the writer raised 2 or 3 of 474 port checks per corner, the setup of ``rst_n``
+the writer raised 2 to 4 of 474 port checks per corner, the setup of ``rst_n``
 by up to 0.18 ps and of ``scan_in[14]`` by 0.05 ps. In the views of
-``ssb_tracker_1g25_eco1`` it raised 3 or 4 of 474, the setup of
+``ssb_tracker_1g25_eco1`` it raised 2 to 4 of 474, the setup of
 ``m_axis_tready`` by up to 0.08 ps and of ``scan_in[15]`` by 0.06 ps. Time
 ``m_axis_tready`` with the views as they are, and add no margin.
 
-Both hand-off runs were made at commit 112e420 and passed:
+The hand-off run of ``ssb_tracker_eco1`` was made at commit 112e420, on the
+same final DEF as at commit 2f3e422, and that of ``ssb_tracker_1g25_eco1`` at
+commit 1cc5327. Both passed:
 
 .. list-table::
    :header-rows: 1
@@ -940,7 +957,7 @@ Both hand-off runs were made at commit 112e420 and passed:
      - 7,572
      - equals release 1.1's
    * - ``ssb_tracker_1g25_eco1``
-     - +0.91 ps, ``scan_out[11]`` clock to output, ``func`` SS
+     - +0.92 ps, ``scan_out[11]`` clock to output, ``func`` SS
      - 7,572
      - equals release 1.1's
 
@@ -978,8 +995,8 @@ These were not checked, or were checked only in part:
 - Sign-off's comparison of the RTL with the netlist rests some compare points
   of the derotator's registers (such as ``u_derot.i0``) on 20,000 random
   cycles rather than on a proof. They are 545 of 25,778 in ``ssb_tracker``,
-  547 of 25,782 in ``ssb_tracker_eco1``, 546 of 25,780 in
-  ``ssb_tracker_1g25`` and 546 of 25,785 in ``ssb_tracker_1g25_eco1``.
+  547 of 25,782 in ``ssb_tracker_eco1``, 545 of 25,780 in
+  ``ssb_tracker_1g25`` and 547 of 25,785 in ``ssb_tracker_1g25_eco1``.
 - The crossings check does not search the shift mode, and the bypass of the
   reset synchronizers in test mode is listed with its reason but not
   verified.
