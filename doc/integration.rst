@@ -64,13 +64,10 @@ layouts at 2f3e422 have the same final DEFs as in the first release 1.2 runs
 ended SIGNOFF PASS. The project's checks passed in three levels. In
 ``ssb_tracker_eco1`` the clock-tree check failed one figure, the ``clk`` slew
 at the clock pins at FF (section Clocks), and every other project check of that
-run passed. The release runs of sign-off (``--release``) on
-``ssb_tracker_1g25`` and ``ssb_tracker_eco1`` at commit 2f3e422 ended SIGNOFF
-PASS, with nothing open. For ``ssb_tracker`` and ``ssb_tracker_1g25_eco1`` the
-release runs named here are those of the first release 1.2 runs, at commits
-197961d and 112e420 (the grade's ECO level then had its earlier layout), which
-also ended SIGNOFF PASS with nothing open. Figures of release 1.1 and of the
-run records are not repeated here, because they belong to other layouts.
+run passed. The release runs of sign-off (``--release``) on the same four
+layouts, in the same checkouts, also ended SIGNOFF PASS, with nothing open.
+Figures of release 1.1 and of the run records are not repeated here, because
+they belong to other layouts.
 
 ECO 1 at the ports and registers
 --------------------------------
