@@ -296,8 +296,11 @@ the clock table of each grade and sign-off's checks.
      - medium
      - ``make ECO=eco1 eco-drc-windows`` lists the windows that hold
        rerouted nets, and further draws with ``--seed`` are run until each
-       of them has been checked.
-     - the ECO record lists those windows and the draw that covered each
+       of them has been checked. A window that no draw chooses, such as one
+       of mostly fillers, gets the project's own window DRC against the base
+       (``make ECO=eco1 eco-window-drc``).
+     - the ECO record lists those windows and the draw or own check that
+       covered each
    * - E4
      - Sign-off's ``frozen`` check compares the ECO layout with the base DEF
        that the same run rebuilt. A flow change that moves the rebuilt base

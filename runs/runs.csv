@@ -50,3 +50,7 @@ release-1.2-1g25,runs/release-1.2.rst,"sign-off of the 1.25 GHz base from a clea
 release-1.2-eco1,runs/eco1.rst,"sign-off of ECO 1 on the 1.0 GHz base, clean clone at 112e420",32,47745,0.0376,0,0.0048,0,0,22671.8,13181,58.1,10.19
 release-1.2-1g25-eco1,runs/eco1.rst,"sign-off of ECO 1 on the 1.25 GHz base, clean clone at 112e420",32,52178,0.0188,0,0.0072,0,0,22671.8,13569,59.9,16.00
 clock-arrival-1g25-leaves,runs/clock-arrival.rst,"sign-off's slack, clocks and electrical on the 1.25 GHz layout rebuilt from the clock tree stage with the port-register leaves raised (23ca151)",32,52510,0.0168,0,0.0056,0,,22671.8,13688,60,14.8
+release-1.2-1g25-leaves,runs/release-1.2.rst,"sign-off of the 1.25 GHz base with raised port-register leaves, clean clone at 2f3e422",32,52510,0.0168,0,0.0056,0,0,22671.8,13688,60.0,14.82
+release-1.2-1g25-eco1-attempt,runs/release-1.2.rst,"sign-off of ECO 1 on that base, clean clone at 2f3e422: routing failed, 16 M2 end-of-line violations at spare island 39",32,52510,0.0168,0,0.0058,,16,22671.8,,,
+release-1.2-1g25-eco1-freed,runs/eco1.rst,"sign-off of ECO 1 on that base with 13 nets freed and rerouted, clean clone at 1cc5327",32,52510,0.0168,0,0.0058,0,0,22671.8,13688,60.0,14.82
+release-1.2-1g0-2f3e422,runs/release-1.2.rst,"sign-off of the 1.0 GHz base and of its ECO 1, clean clones at 2f3e422, layouts equal to the first release 1.2 runs",32,47745,0.0377,0,0.0048,0,0,22671.8,13181,58.1,10.19

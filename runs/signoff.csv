@@ -17,20 +17,20 @@ ssb_tracker,update_cycles_over_bound,0.965845
 ssb_tracker,wire_length_um,286870
 ssb_tracker_1g25,bench_lanes,32
 ssb_tracker_1g25,bench_update_cycles,118683
-ssb_tracker_1g25,cell_area_um2,7775.34
+ssb_tracker_1g25,cell_area_um2,7797.56
 ssb_tracker_1g25,core_area_um2,22671.8
 ssb_tracker_1g25,die_area_um2,23996.9
 ssb_tracker_1g25,excepted_endpoints,5050
 ssb_tracker_1g25,exceptions,11
-ssb_tracker_1g25,hold_slack_ns,0.00702
+ssb_tracker_1g25,hold_slack_ns,0.005593
 ssb_tracker_1g25,max_delays_ns,30.6
 ssb_tracker_1g25,period_ns,0.8
-ssb_tracker_1g25,power_mw,80.6209
-ssb_tracker_1g25,setup_slack_ns,0.018339
+ssb_tracker_1g25,power_mw,80.5688
+ssb_tracker_1g25,setup_slack_ns,0.016825
 ssb_tracker_1g25,synth_cells,43921
 ssb_tracker_1g25,timed_endpoints,35129
 ssb_tracker_1g25,update_cycles_over_bound,0.965845
-ssb_tracker_1g25,wire_length_um,305076
+ssb_tracker_1g25,wire_length_um,306086
 ssb_tracker_eco1,bench_lanes,32
 ssb_tracker_eco1,bench_update_cycles,118683
 ssb_tracker_eco1,cell_area_um2,7387.77
@@ -49,17 +49,17 @@ ssb_tracker_eco1,update_cycles_over_bound,0.965845
 ssb_tracker_eco1,wire_length_um,287595
 ssb_tracker_1g25_eco1,bench_lanes,32
 ssb_tracker_1g25_eco1,bench_update_cycles,118683
-ssb_tracker_1g25_eco1,cell_area_um2,7775.34
+ssb_tracker_1g25_eco1,cell_area_um2,7797.56
 ssb_tracker_1g25_eco1,core_area_um2,22671.8
 ssb_tracker_1g25_eco1,die_area_um2,23996.9
 ssb_tracker_1g25_eco1,excepted_endpoints,5054
 ssb_tracker_1g25_eco1,exceptions,11
-ssb_tracker_1g25_eco1,hold_slack_ns,0.007223
+ssb_tracker_1g25_eco1,hold_slack_ns,0.005837
 ssb_tracker_1g25_eco1,max_delays_ns,30.6
 ssb_tracker_1g25_eco1,period_ns,0.8
-ssb_tracker_1g25_eco1,power_mw,80.6232
-ssb_tracker_1g25_eco1,setup_slack_ns,0.018839
+ssb_tracker_1g25_eco1,power_mw,80.5717
+ssb_tracker_1g25_eco1,setup_slack_ns,0.016825
 ssb_tracker_1g25_eco1,synth_cells,44002
 ssb_tracker_1g25_eco1,timed_endpoints,35133
 ssb_tracker_1g25_eco1,update_cycles_over_bound,0.965845
-ssb_tracker_1g25_eco1,wire_length_um,305864
+ssb_tracker_1g25_eco1,wire_length_um,306872

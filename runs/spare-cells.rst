@@ -155,25 +155,27 @@ front-end layers and V0.
 Release layouts
 ---------------
 
-The release 1.2 bases were rebuilt in clean clones at commit 197961d, which
-adds two fixes of the scan chains to the flow above (run record *Release
-1.2*), and signed off whole with ``make signoff SIGNOFF_ARGS=--record`` and
-``make GRADE=1g25 signoff SIGNOFF_ARGS=--record``. Their cost against
-release 1.1's sign-off:
+The release 1.2 bases were rebuilt in clean clones and signed off whole with
+``make signoff SIGNOFF_ARGS=--record`` and ``make GRADE=1g25 signoff
+SIGNOFF_ARGS=--record`` at commit 2f3e422. That commit adds to the flow above
+two fixes of the scan chains (run record *Release 1.2*) and, in the grade
+alone, the raised clock leaves of the port registers (run record *Clock arrival
+at the port registers*); the 1.0 GHz base is the one first signed off at
+197961d, with the same final DEF. Their cost against release 1.1's sign-off:
 
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 1.0 GHz      1.0 GHz      1.25 GHz     1.25 GHz
                                        release 1.1  release 1.2  release 1.1  release 1.2
 =====================================  ===========  ===========  ===========  ===========
-Standard cells, final                  45,690       47,745       52,104       52,178
+Standard cells, final                  45,690       47,745       52,104       52,510
 Spare cells (islands)                  none         1,710 (95)   none         1,872 (104)
-Standard cell area (sign-off)          7,183.8 um2  7,387.8 um2  7,757.2 um2  7,775.3 um2
+Standard cell area (sign-off)          7,183.8 um2  7,387.8 um2  7,757.2 um2  7,797.6 um2
 Starting utilization, spares included  55.65%       56.48%       56.34%       57.25%
-Final utilization                      57.24%       58.14%       59.77%       59.85%
-Setup, SS                              +24.4 ps     +37.7 ps     +19.5 ps     +18.3 ps
-Hold, FF                               +6.2 ps      +4.8 ps      +4.2 ps      +7.0 ps
-Power at the workload                  63.92 mW     64.15 mW     80.98 mW     80.62 mW
-SLVT share                             10.60%       10.19%       20.58%       16.00%
+Final utilization                      57.24%       58.14%       59.77%       59.95%
+Setup, SS                              +24.4 ps     +37.7 ps     +19.5 ps     +16.8 ps
+Hold, FF                               +6.2 ps      +4.8 ps      +4.2 ps      +5.6 ps
+Power at the workload                  63.92 mW     64.15 mW     80.98 mW     80.57 mW
+SLVT share                             10.60%       10.19%       20.58%       14.82%
 =====================================  ===========  ===========  ===========  ===========
 
 Both runs ended SIGNOFF PASS, and the project's checks passed. The
@@ -181,19 +183,19 @@ floorplan check gives the spares 3.75% and 3.88% of the placed standard
 cells, and every island clear of halos, pin channels and gaps.
 
 The mean clock arrivals at the port registers, from the project's clock check
-on sign-off's parasitics, with the distance to the nearer edge of each
-window (release 1.0's figure within 10 ps) in brackets:
+on sign-off's parasitics in those runs, with the distance to the nearer edge
+of each window (release 1.0's figure within 10 ps) in brackets:
 
 ==============  ===============  ==============  ==============
 Clock, grade    SS               TT              FF
 ==============  ===============  ==============  ==============
 clk, 1.0        209.5 (8.8) ps   159.4 (8.9) ps  132.9 (8.9) ps
 cfg_clk, 1.0    106.0 (8.9) ps   77.8 (8.9) ps   62.9 (8.0) ps
-clk, 1.25       217.9 (2.8) ps   165.2 (5.3) ps  137.0 (7.0) ps
-cfg_clk, 1.25   106.4 (9.3) ps   78.1 (8.6) ps   63.1 (7.8) ps
+clk, 1.25       213.5 (7.2) ps   161.8 (8.7) ps  134.3 (9.7) ps
+cfg_clk, 1.25   106.2 (9.1) ps   78.0 (8.7) ps   63.0 (7.9) ps
 ==============  ===============  ==============  ==============
 
-``cfg_clk`` now lies near the middle of its windows (run record *Clock arrival
-at the port registers*). The 1.25 GHz grade's ``clk`` at SS is 2.8 ps inside
-its window, short of the 3 ps margin that the base revision aimed at, because
-the spare flip-flops deepened the grade's tree; it stands in the pending list.
+Every mean lies at least 7.2 ps inside its window, against the 3 ps that the
+base revision aimed at. The grade's first release 1.2 base, at commit 197961d,
+had ``clk`` at 217.9 ps at SS, 2.8 ps inside, because the spare flip-flops
+deepened its tree; the raised leaves won that margin back.
