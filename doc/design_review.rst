@@ -324,7 +324,8 @@ the clock table of each grade and sign-off's checks.
        3.6% of the standard cells instead of the planned 2%, as the run
        record *Spare cells*, section Sizing, explains.
 
-One point stays open. On the layout with spares, the 1.25 GHz grade's ``clk``
-mean arrival at SS lies 2.8 ps inside its window, short of the 3 ps that the
-plan asked for (run record *Clock arrival at the port registers*, section Open
-and not checked).
+On the first layout with spares, the 1.25 GHz grade's ``clk`` mean arrival at
+SS lay 2.8 ps inside its window, short of the 3 ps that the plan asked for.
+The grade's clock tree stage now raises the clock leaves of the port
+registers, and the mean lies 7.2 ps inside (run record *Clock arrival at the
+port registers*, section Port-register leaves in the 1.25 GHz grade).

@@ -157,8 +157,8 @@ The tables in this section are generated from the final DEF by
 The script replaces the generated part of this page. With ``--check`` it only
 reports whether the page still matches the DEF, and with ``--csv`` it prints
 every signal pin with its edge, layer and position instead. The tables below
-were made from the final DEF of release 1.1. Check them against the DEF of the
-level that you integrate once its release 1.2 sign-off has passed. A bus is one
+were made from the final DEF of release 1.1, and ``--check`` finds them equal to
+the final DEFs of all four release 1.2 levels. A bus is one
 row, with the span of its pins along the edge, and the bits of neighbouring
 buses can interleave within their spans.
 

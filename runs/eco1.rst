@@ -5,18 +5,22 @@ ECO 1 adds the full-scale flag, STATUS[7] (``FULL``) and bit 36 of report
 beat 0, to the base layout of each grade by wiring free spare cells. No cell
 is added, moved, resized or removed, and no filler changes. The levels are
 ``ssb_tracker_eco1`` and ``ssb_tracker_1g25_eco1``. The figures below come
-from the release 1.2 runs: ``make ECO=eco1 signoff SIGNOFF_ARGS=--record`` and
-``make GRADE=1g25 ECO=eco1 signoff SIGNOFF_ARGS=--record``, each in a clean
-clone at commit 112e420, which rebuilt the base from nothing, found it equal
-to its recorded digest, applied the ECO and signed it off. The bases are those
-of the base sign-offs at commit 197961d (run record *Release 1.2*).
+from the release 1.2 runs: ``make ECO=eco1 signoff SIGNOFF_ARGS=--record`` in
+a clean clone at commit 2f3e422 and ``make GRADE=1g25 ECO=eco1 signoff
+SIGNOFF_ARGS=--record`` in one at commit 1cc5327. Each rebuilt the base from
+nothing, found it equal to its recorded digest, applied the ECO and signed it
+off. The bases are those of the base sign-offs at commit 2f3e422 (run record
+*Release 1.2*). The 1.0 GHz ECO layout is the same as in the first release 1.2
+runs at commit 112e420; the grade's base changed with its raised clock leaves,
+and its ECO with it.
 
 .. image:: eco1-nets.png
    :width: 400
 
 The picture shows the 90 rerouted nets of the 1.0 GHz ECO layout in green over
 the dimmed layout, drawn by ``make ECO=eco1 eco-picture`` from the release
-layout; ``eco1-nets-1g25.png`` shows the grade's. The power unit's site lies
+layout; ``eco1-nets-1g25.png`` shows the grade's 102, drawn from a copy of
+its release layout (equal final DEF and GDS). The power unit's site lies
 north of the reference banks, the register file and the report at the
 north-east corner.
 
@@ -82,7 +86,13 @@ On a trial layout a plain incremental route moved the wire of three other
 nets, one of them the clock net ``clknet_leaf_23_clk``. The flow therefore
 routes in a session of its own from the DEF, with every untouched net held as
 special wiring, and splices the touched nets' new wiring back into the edited
-DEF. ``flow/eco_compare.py`` then holds the result to the base, and ``make
+DEF. On the grade's base with the raised clock leaves, that route left 12 M2
+end-of-line violations where four pairs of the ECO's nets meet at the pins of
+spare island 39. Where the route leaves violations, the flow now frees the
+untouched signal nets with wire within 0.5 um of one, never a clock net,
+unwires them and routes again; in the grade one round freed 13 nets and
+routed clean, and the final stage now stops on any violation that its rule
+check finds. ``flow/eco_compare.py`` then holds the result to the base, and ``make
 ECO=eco1 eco-compare-fails`` shows it rejecting a moved cell and a moved clock
 wire. From ``reports/metal_only.rpt`` and sign-off's ``frozen`` check:
 
@@ -90,12 +100,13 @@ wire. From ``reports/metal_only.rpt`` and sign-off's ``frozen`` check:
 Figure                                 1.0 GHz        1.25 GHz
 =====================================  =============  =============
 Cells added, removed, resized, moved   0, 0, 0, 0     0, 0, 0, 0
-Nets rerouted (sign-off ``frozen``)    90             90
+Nets rerouted (sign-off ``frozen``)    90             102, 13 of them
+                                                      freed
 New nets                               44             44
 Other nets and clock nets changed      0, 0           0, 0
-Wire of the rerouted nets, M2 and M3   328 to 68 um   262 to 72 um
-Wire of the rerouted nets, M4 to M7    566 to         436 to
-                                       1,551 um       1,414 um
+Wire of the rerouted nets, M2 and M3   328 to 68 um   395 to 73 um
+Wire of the rerouted nets, M4 to M7    566 to         826 to
+                                       1,551 um       1,935 um
 V7, M8, V8 and M9                      unchanged      unchanged
 =====================================  =============  =============
 
@@ -105,27 +116,28 @@ M4 to M6. The layers that changed are M2 to M7 and the vias V1 to V6.
 Timing and power
 ----------------
 
-Sign-off of each base (commit 197961d) and of its ECO layout (commit 112e420),
-with sign-off's own parasitics:
+Sign-off of each base (commit 2f3e422) and of its ECO layout (commit 2f3e422
+at 1.0 GHz, 1cc5327 in the grade), with sign-off's own parasitics:
 
 ============  ============  ============  =============  =============
 Figure        1.0 GHz base  1.0 GHz       1.25 GHz base  1.25 GHz
                             ECO 1                        ECO 1
 ============  ============  ============  =============  =============
-Setup, SS     +37.7 ps      +37.6 ps      +18.3 ps       +18.8 ps
-Hold, FF      +4.8 ps       +4.8 ps       +7.0 ps        +7.2 ps
-Power         64.15 mW      64.15 mW      80.62 mW       80.62 mW
+Setup, SS     +37.7 ps      +37.6 ps      +16.8 ps       +16.8 ps
+Hold, FF      +4.8 ps       +4.8 ps       +5.6 ps        +5.8 ps
+Power         64.15 mW      64.15 mW      80.57 mW       80.57 mW
 Static drop   1.28%         1.28%         1.60%          1.60%
 ============  ============  ============  =============  =============
 
 The worst paths through the new logic, from the ECO's own timing report on
 its own extraction (``reports/eco_timing_func.rpt``), end at
-``u_regs.access_read_data[7]``: +90.7 ps at SS at 1.0 GHz, and -3.5 ps at SS
-in the grade, where that extraction reads the ECO's long nets slower than
-sign-off does. Sign-off's timing of the same layout finds no path in the
-grade below +18.8 ps, so that report is pessimistic by at least 22 ps on this
-path. The next worst ends at ``u_report.m_axis_tdata[36]`` (+239.9 and
-+77.0 ps). Hold on the new paths is +33 ps or more at FF in both grades.
+``u_regs.access_read_data[7]``: +90.7 ps at SS at 1.0 GHz and +28.8 ps in the
+grade. The next worst ends at a spare flip-flop of the patch in the grade
+(``spare_38_flop0``, +96.3 ps) and at ``u_report.m_axis_tdata[36]`` at
+1.0 GHz (+239.9 ps). Hold on the new paths is +33 ps or more at FF at
+1.0 GHz and +45.5 ps or more in the grade. On the grade's first ECO layout
+(commit 112e420) the same report read -3.5 ps on the first path, where
+sign-off found nothing below +18.8 ps; that layout is no longer released.
 
 Function and proofs
 -------------------
@@ -140,11 +152,77 @@ full-scale power in the last cycle of an update is not caught by any run; no
 run produces a full-scale power in that cycle, because an update ends after
 its last map write.
 
+DRC windows
+-----------
+
+A draw of sign-off's deck checks 51 of the die's 255 windows. The windows
+that hold wire of the rerouted nets (``make ECO=eco1 eco-drc-windows``) were
+compared with the windows that each draw checked: the default draw of the
+release sign-off, ``--seed`` 1 to 4, and further seeds, each run with
+``signoff run ... --only drc --seed N`` in its own ``--out`` on the release ECO
+layout. A further seed was kept only when the window list that it writes in
+its first two minutes held a window not yet checked, and stopped otherwise.
+Every kept draw passed with no judged marker. The 1.0 GHz draws ran on the
+first release 1.2 ECO layout and the grade's on a copy of its release layout;
+the final DEF and the GDS of each equal those of the release sign-off (the GDS
+compared shape by shape).
+
+========  =======  ======================  =========================  ==========
+Grade     Windows  Draws kept              Draws stopped              Unchecked
+========  =======  ======================  =========================  ==========
+1.0 GHz   35       default, 1 to 6, 10,    7 to 9, 11, 13 to 17,      (10, 13)
+                   12, 18                  19 to 40
+1.25 GHz  34       default, 1 to 4, 6,     5, 7 to 9, 11, 13 to 40    (10, 13),
+                   10, 12                                             (16, 14)
+========  =======  ======================  =========================  ==========
+
+The draws that checked each window of the 1.0 GHz ECO layout, by column and
+row of the 17 by 15 grid from the south-west corner:
+(7, 10) 2, 3, 5, 12; (15, 10) 1, 4, 5, 12; (7, 11) 5; (9, 11) 2, 4, 6, 12;
+(10, 11) 2; (11, 11) 2, 5, 6; (12, 11) 6; (13, 11) 4, 5; (14, 11) default, 2,
+4, 5; (15, 11) default, 2, 4, 10, 12, 18; (16, 11) 12, 18; (7, 12) 3, 4, 5;
+(8, 12) 4; (9, 12) 1, 2; (10, 12) 6, 12; (11, 12) 1, 3, 4, 6, 12; (12, 12)
+default, 1, 3, 4, 10, 18; (13, 12) default, 18; (14, 12) default, 2, 3, 10,
+12, 18; (15, 12) 1, 3, 6, 18; (16, 12) 1, 2, 12; (7, 13) 3, 6, 10, 12; (8, 13)
+2, 4, 6; (9, 13) 3, 4, 5, 18; (11, 13) default, 3, 4, 5, 10, 12, 18; (12, 13)
+1, 4, 5; (13, 13) default, 2, 3, 4, 5, 6, 12; (14, 13) default, 10; (15, 13)
+default, 1, 2, 5, 10; (7, 14) 3; (8, 14) 5; (9, 14) 18; (14, 14) 10; (15, 14)
+2, 4.
+
+The draws that checked each window of the 1.25 GHz ECO layout: (9, 8) 2;
+(10, 8) default, 2, 3, 6, 12; (9, 9) default, 4, 10, 12; (9, 10) 1, 6; (9, 11)
+2, 6, 12; (10, 11) 2; (11, 11) 2; (12, 11) 6; (13, 11) 4; (14, 11) default, 2,
+4; (15, 11) default, 1, 2, 4, 10, 12; (16, 11) 12; (7, 12) 3, 4; (8, 12) 4;
+(9, 12) 2; (10, 12) 3, 6, 12; (11, 12) 1, 3, 4, 6, 12; (12, 12) default, 1, 3,
+4, 10; (13, 12) default; (14, 12) default, 2, 3, 10, 12; (15, 12) 1, 3, 6;
+(16, 12) 1, 2, 12; (8, 13) 2, 4, 6; (9, 13) 3, 4; (10, 13) none; (11, 13)
+default, 3, 4, 10, 12; (12, 13) 1, 4; (13, 13) default, 2, 3, 4, 6, 12;
+(14, 13) default, 10; (15, 13) default, 1, 2, 6, 10; (16, 13) 1, 6; (14, 14)
+10; (15, 14) 2, 4; (16, 14) none.
+
+No draw of the 41 tried in each grade chose window (10, 13), nor, in the
+grade, window (16, 14) at the north-east corner. At 1.0 GHz the first holds
+3,051 cells, 2,995 of them fillers; in the grade the second holds 1,641
+fillers among 1,738 cells. Across the kept draws the windows never chosen are
+those over the SRAMs and those of mostly fillers, so the draws appear to pass
+over windows with little logic. The project's own window DRC stands in there
+(``make ECO=eco1 eco-window-drc ECO_DRC_WINDOWS=10,13`` and ``make GRADE=1g25
+ECO=eco1 eco-window-drc ECO_DRC_WINDOWS="10,13 16,14"``):
+it clips the window with a 1 um border out of the ECO's GDS and the base's,
+runs the kit's deck on both, and fails on a marker inside the window that the
+base lacks. On the 1.0 GHz ECO layout both clips of window (10, 13) held the
+same 1,105 markers. In the grade the base's clips held 1,419 and 570 markers
+and the ECO's 1,413 and 570. No marker was new in any window. On the 1.0 GHz
+layout, ``make ECO=eco1 eco-window-drc-fails`` plants a 20 nm square of M4 in
+the window, and the check then fails with three new markers (M4.W.1 and
+M4.W.5). The router's own rule check of each whole ECO layout
+(``reports/eco_final_drc.rpt``) found no violation.
+
 Clock trees
 -----------
 
-The project's clock check on sign-off's parasitics passes on the 1.25 GHz ECO
-layout. On the 1.0 GHz ECO layout it fails one figure: the clk slew at a
+On the 1.0 GHz ECO layout the project's clock check on sign-off's parasitics
+fails one figure: the clk slew at a
 clock pin at FF is 41.2 ps against 40 ps, at ``u_power.u_part_gate.u_cell/CLK``,
 where the base reads 38.7 ps. That pin hangs on the leaf net
 ``clknet_leaf_14_clk``, whose wiring is the same in the base and the ECO
@@ -175,6 +253,7 @@ so no metal-only remedy was found. The item stands in the pending list. Why the
 extraction adds the net's self-capacitance where the neighbour left was not
 traced further.
 
-The mean clock arrivals at the port registers move by 1 ps or less against the
-bases. The grade's figures at the release commit are in the run record
-*Release 1.2*.
+The project's clock check passes on the 1.25 GHz ECO layout at every corner in
+both modes. The mean clock arrivals at the port registers move by 1 ps or
+less against the bases; the grade's ``clk`` mean at SS is 213.7 ps, 7.0 ps
+inside its window.

@@ -3,87 +3,90 @@ Release 1.2
 
 Release 1.2 holds four layouts: the base layouts of both grades, which carry
 spare cells in their base layers, and ECO 1's metal-only layouts on those
-bases. The base commit is 197961d, whose flow builds both bases, and commit
-112e420 records their digests in ``runs/``. Every run below was made in a
-clean clone of its commit, with an empty home folder, and the lock beside it.
-The release commit, dbcfdfa, and the commits between it and 112e420 add only
-records, documents, the pending list and the figures that these runs wrote
-to ``runs/signoff.csv``.
+bases. Every run below was made in a clean clone of its commit, with an empty
+home folder and the lock beside it.
+
+The release was first signed off with the bases at commit 197961d and the ECO
+levels at commit 112e420 (section First runs). Two items were left short
+there: the 1.25 GHz grade's ``clk`` mean arrival at the port registers lay
+2.8 ps inside its window at SS, and sign-off's DRC draws left windows with
+ECO 1's wire unchecked. The flow then changed twice:
+
+- commit 23ca151 raises the clock leaf buffers of the grade's port registers
+  (run record *Clock arrival at the port registers*), and commit 2f3e422
+  records the grade's new base digest;
+- commit 1cc5327 frees and reroutes the untouched nets next to a violation
+  that the ECO's route leaves, and stops an ECO whose final rule check finds
+  one, after the grade's ECO at 2f3e422 failed sign-off's ``routing``.
+
+Neither change touches the 1.0 GHz layouts: their final DEFs at 2f3e422 and
+1cc5327 equal those of the first runs.
 
 Runs
 ----
 
-==  ===========================================================  ======================================
-#   Command, commit                                              Verdict
-==  ===========================================================  ======================================
-1   ``make signoff SIGNOFF_ARGS=--record``, 197961d              SIGNOFF PASS, 28 passed, and the project's checks passed
-2   ``make GRADE=1g25 signoff SIGNOFF_ARGS=--record``, 197961d   SIGNOFF PASS, 28 passed, and the project's checks passed
-3   ``make ECO=eco1 signoff SIGNOFF_ARGS=--record``, 112e420     SIGNOFF PASS, 29 passed; the project's clock check failed one figure (pending)
-4   ``make GRADE=1g25 ECO=eco1 signoff                           SIGNOFF PASS, 29 passed, and the project's checks passed
-    SIGNOFF_ARGS=--record``, 112e420
-5   ``signoff run signoff/ssb_tracker.toml --release``, layout   SIGNOFF PASS, 29 passed, nothing open
+==  ============================================================  ======================================
+#   Command, commit                                               Verdict
+==  ============================================================  ======================================
+1   ``make signoff SIGNOFF_ARGS=--record``, 2f3e422               SIGNOFF PASS, 28 passed, and the project's checks passed
+2   ``make GRADE=1g25 signoff SIGNOFF_ARGS=--record``, 2f3e422    SIGNOFF PASS, 28 passed, and the project's checks passed
+3   ``make ECO=eco1 signoff SIGNOFF_ARGS=--record``, 2f3e422      SIGNOFF PASS, 29 passed; the project's clock check failed one figure (pending)
+4   ``make GRADE=1g25 ECO=eco1 signoff                            SIGNOFF FAIL: ``routing``, 16 M2 end-of-line violations
+    SIGNOFF_ARGS=--record``, 2f3e422                              among the ECO's nets at spare island 39
+5   the same as run 4, 1cc5327                                    SIGNOFF PASS, 29 passed, and the project's checks passed
+6   ``signoff run signoff/ssb_tracker.toml --release``, layout    SIGNOFF PASS, 29 passed, nothing open
     of run 1
-6   ``signoff run signoff/ssb_tracker_1g25.toml --release``,     SIGNOFF PASS, 29 passed, nothing open
+7   ``signoff run signoff/ssb_tracker_1g25.toml --release``,      SIGNOFF PASS, 29 passed, nothing open
     layout of run 2
-7   ``signoff run signoff/ssb_tracker_eco1.toml --release``,     SIGNOFF PASS, 30 passed, nothing open
+8   ``signoff run signoff/ssb_tracker_eco1.toml --release``,      SIGNOFF PASS, 30 passed, nothing open
     layout of run 3
-8   ``signoff run signoff/ssb_tracker_1g25_eco1.toml             SIGNOFF PASS, 30 passed, nothing open
-    --release``, layout of run 4
-9   ``make ECO=eco1 handoff``, ``make GRADE=1g25 ECO=eco1        views built; every arc within 0.99 and 0.91 ps of the flat block (2 ps allowed); each abstract equals release 1.1's
-    handoff``, with ``handoff-dropin`` against release 1.1's
-    abstract, layouts of runs 3 and 4
-10  ``signoff run ... --only drc --seed N``, N = 1 to 4, each    PASS each, no marker judged
-    in its own ``--out``, layouts of runs 3 and 4
-==  ===========================================================  ======================================
+9   ``signoff run signoff/ssb_tracker_1g25_eco1.toml              SIGNOFF PASS, 30 passed, nothing open
+    --release``, layout of run 5
+10  ``make GRADE=1g25 ECO=eco1 handoff``, with                    views built; every arc within 0.92 ps of the flat block (2 ps allowed); the abstract equals release 1.1's
+    ``handoff-dropin`` against release 1.1's abstract, layout
+    of run 5
+11  ``signoff run ... --only drc --seed N``, each in its own      PASS each, no marker judged
+    ``--out``, on the ECO layouts (section DRC draws)
+==  ============================================================  ======================================
 
-Runs 3 and 4 rebuilt each base from an empty build folder, and the digest
-check found both equal to the digests that runs 1 and 2's clones had written::
+Runs 3 to 5 rebuilt each base from an empty build folder, and the digest check
+found it equal to the recorded digest::
 
-    base_digest: the base matches runs/base_digest_ssb_tracker.txt, 3314 lines
-    base_digest: the base matches runs/base_digest_ssb_tracker_1g25.txt, 3280 lines
+    base_digest: the base matches runs/base_digest_ssb_tracker.txt, 3313 lines
+    base_digest: the base matches runs/base_digest_ssb_tracker_1g25.txt, 3266 lines
 
-Failed attempts
----------------
+Run 4 failed on the grade's new base. The ECO's route around the held wiring
+left 12 violations of M2's end-of-line rules where four pairs of ECO nets meet
+at the pins of spare island 39, after 40 rounds of the router's repair, and
+the ECO's final stage wrote its rule check's report without stopping.
+Sign-off's ``routing`` then read::
 
-Three earlier attempts at this release failed, and each led to a fix in the
-flow:
+    fail rules/Lef58EolKeepOut/M2: 12 ... _001186_ and eco1_pair_full[6] at 97.578 120.060 um ...
 
-- ``--record`` and ``--release`` cannot be given together (``SIGNOFF ERROR:
-  CI and releases compare figures with the record; write it in a run of your
-  own``), so every level is run twice.
-- At commit 38d1ff0 the 1.0 GHz base and its ECO failed ``crossings``: scan
-  chain 15 ended on ``u_port.u_ack_sync.stage``, the first stage of a
-  synchronizer, which then fed ``scan_out[15]`` as well. The scan restitch of
-  the clock tree stage found no synchronizer pair, because after the first
-  stitch the first stage's output also drives its follower's scan input.
-  Commit 9ba0b62 finds the follower by its D alone.
-- At commit 9ba0b62 the same two levels failed hold at FF by 2.4 ps, from
-  ``scan_in[0]`` to the head of chain 0 beside its pin
-  (``u_lanes.drain_imag0[5]``), which the flow's own extraction had read at
-  +4.0 ps. The port's delay counts from a register near the mean clock
-  arrival, which sign-off's parasitics move by several ps. Commit 197961d
-  repairs the scan inputs of clk in the routed ECO to 8 ps more hold than the
-  constraints ask; the 1.0 GHz base gets 18 hold cells and reads +4.8 ps, and
-  the grade's layout does not change.
-- Four sign-offs started together ran the machine out of memory, and two were
-  killed; the runs above were started at least four minutes apart, three at a
-  time.
+At commit 1cc5327 the final stage fails on that layout (``eco_final: 12 rule
+violations``), and the route frees the 13 untouched signal nets with wire within
+0.5 um of a violation and routes again. One round routed clean, with 102 nets
+rerouted instead of 89. The 1.0 GHz ECO's route has no violation, frees
+nothing, and gives the same layout as before.
+
+The 1.0 GHz hand-off views were not built again, because that ECO layout is
+the one whose views run 9 of the first runs built and checked.
 
 Figures
 -------
 
-Sign-off's figures of the four levels, with ``--record`` (runs 1 to 4); the
-release runs 5 to 8 compared theirs with these and found them within 2%:
+Sign-off's figures of the four levels, with ``--record`` (runs 1, 2, 3 and 5):
 
 ====================  ===========  ===========  =============  =============
 Figure                ssb_tracker  ssb_tracker  ssb_tracker    ssb_tracker
                                    _1g25        _eco1          _1g25_eco1
 ====================  ===========  ===========  =============  =============
-Setup, SS             +37.7 ps     +18.3 ps     +37.6 ps       +18.8 ps
-Hold, FF              +4.8 ps      +7.0 ps      +4.8 ps        +7.2 ps
-Power                 64.15 mW     80.62 mW     64.15 mW       80.62 mW
+Setup, SS             +37.7 ps     +16.8 ps     +37.6 ps       +16.8 ps
+Hold, FF              +4.8 ps      +5.6 ps      +4.8 ps        +5.8 ps
+Power                 64.15 mW     80.57 mW     64.15 mW       80.57 mW
 Static drop           1.28%        1.60%        1.28%          1.60%
-Standard cells        47,745       52,178       47,745         52,178
+Standard cells        47,745       52,510       47,745         52,510
+Nets rerouted         base         base         90             102
 Update, cycles        118,683      118,683      118,683        118,683
 Mutants, all and      29/30,       29/30,       29/30,         29/30,
 control               17/20        17/20        17/20          17/20
@@ -100,23 +103,63 @@ The release runs end::
 
 The project's clock check on sign-off's parasitics gave the means at the port
 registers and their distance to the window's nearer edge in *Spare cells*
-(bases) and *ECO 1*. The hand-off views of the ECO layouts raised 2 to 4 of
-474 port checks a view, each by 0.18 ps or less, where the timer's figure was
-above the written model.
+(bases) and *ECO 1*.
+
+DRC draws
+---------
+
+Sign-off's deck checks 51 of the die's 255 windows in a draw. Each ECO layout
+had the sign-off's default draw and ``--seed`` 1 to 4, and further seeds were
+started until every window with ECO 1's wire had been checked or the seeds ran
+out. A further seed was kept only if its list of windows, written in its first
+two minutes, held a window not yet checked; the others were stopped there.
+*ECO 1*, section DRC windows, lists which draw checked each window. Window
+(10, 13) of both ECO layouts and window (16, 14) of the grade's, which hold
+mostly fillers, were never drawn in 41 draws, and the project's own window DRC
+stands in for them.
+
+First runs
+----------
+
+The first runs of release 1.2 signed off both bases at 197961d and both ECO
+levels at 112e420 with ``--record``, each SIGNOFF PASS, and ran ``--release``
+on each with nothing open (29, 29, 30 and 30 passed). The 1.0 GHz figures
+above equal theirs, and so do those of the release runs. The grade had setup
++18.3 ps, hold +7.0 ps, 80.62 mW and
+52,178 cells, and its ECO 90 nets rerouted. Three attempts before those runs
+failed, and each led to a fix in the flow:
+
+- ``--record`` and ``--release`` cannot be given together (``SIGNOFF ERROR:
+  CI and releases compare figures with the record; write it in a run of your
+  own``), so every level is run twice.
+- At commit 38d1ff0 the 1.0 GHz base and its ECO failed ``crossings``: scan
+  chain 15 ended on ``u_port.u_ack_sync.stage``, the first stage of a
+  synchronizer, which then fed ``scan_out[15]`` as well. The scan restitch of
+  the clock tree stage found no synchronizer pair, because after the first
+  stitch the first stage's output also drives its follower's scan input.
+  Commit 9ba0b62 finds the follower by its D alone.
+- At commit 9ba0b62 the same two levels failed hold at FF by 2.4 ps, from
+  ``scan_in[0]`` to the head of chain 0 beside its pin
+  (``u_lanes.drain_imag0[5]``), which the flow's own extraction had read at
+  +4.0 ps. The port's delay counts from a register near the mean clock
+  arrival, which sign-off's parasitics move by several ps. Commit 197961d
+  repairs the scan inputs of clk in the routed ECO to 8 ps more hold than the
+  constraints ask; the 1.0 GHz base gets 18 hold cells and reads +4.8 ps.
+- Four sign-offs started together ran the machine out of memory, and two were
+  killed. Later runs were started at least four minutes apart, at most four at a
+  time; the runs above also overlapped with DRC draws, and each run with
+  ``--record`` took 54 to 72 minutes.
 
 Open items
 ----------
 
 - ``ssb_tracker_eco1``: the project's clock check reads 41.2 ps of slew at
   ``u_power.u_part_gate.u_cell/CLK`` at FF against 40 ps (38.7 ps on the
-  base), because ECO 1's rerouted wires pass beside that leaf net. It stands
-  in ``tb/pending``.
-- ``ssb_tracker_1g25`` and its ECO: ``clk``'s mean arrival at the port
-  registers at SS lies 2.8 and 2.5 ps inside its window, short of the 3 ps
-  margin aimed at. It stands in ``tb/pending``.
-- DRC: the default draw and seeds 1 to 4 checked 27 of the 35 windows
-  that hold ECO 1's rerouted wire at 1.0 GHz and 23 of 27 at 1.25 GHz; the
-  rest were not checked by sign-off's deck (*ECO 1*, section DRC windows).
-  The bases had the default draw only.
-- The CI run at 112e420 passed, in 45 minutes on a machine running four
-  sign-offs at once; its time on an idle machine was not measured.
+  base). The leaf net is unchanged; a rerouted net left the track beside it,
+  and sign-off's extraction then gives the leaf net 1.0 fF more (*ECO 1*,
+  section Clock trees). It stands in ``tb/pending``.
+- DRC: window (10, 13) of both ECO layouts and window (16, 14) of the grade's
+  were never chosen by sign-off's draws, and stand in ``tb/pending`` as a fault
+  of the tool's sampling, with the project's own window DRC in their place.
+- The bases had sign-off's default draw only.
+- The CI run after commit 23bf131 passed in 571 s.
