@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 holds four layouts: the base layouts of both grades, which carry
+Release 1.2 is commit 6c28f6b. It holds four layouts: the base layouts of both grades, which carry
 spare cells in their base layers, and ECO 1's metal-only layouts on those
 bases. Every run below was made in a clean clone of its commit, with an empty
 home folder and the lock beside it.
