@@ -281,8 +281,12 @@ foreach clock [get_clocks *] {
         $name [llength $port_arrivals] $mean [lindex $port_arrivals 0 1] [lindex $port_arrivals 0 0] \
         [lindex $port_arrivals end 1] [lindex $port_arrivals end 0]]
     set centre [limit_of $name arrival]
-    figure ${name}_arrival_${mode}_${corner}_ps $mean %.1f [expr {$centre - $arrival_window}] \
-        [expr {$centre + $arrival_window}]
+    if {$centre eq ""} {
+        figure ${name}_arrival_${mode}_${corner}_ps $mean %.1f
+    } else {
+        figure ${name}_arrival_${mode}_${corner}_ps $mean %.1f [expr {$centre - $arrival_window}] \
+            [expr {$centre + $arrival_window}]
+    }
     set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
     figure ${name}_flop_arrival_${mode}_${corner}_ps $flop_mean %.1f
 }

@@ -145,7 +145,7 @@ def core_box(design):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings, later files overriding")
     parser.add_argument("--outline", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
@@ -157,7 +157,7 @@ def main():
     args = parser.parse_args()
 
     print("check_floorplan: reading settings, LEF and DEF", flush=True)
-    settings = tcl_variables(args.settings, args.outline)
+    settings = tcl_variables(*args.settings, args.outline)
     cells = read_lef(args.lef)
     floorplan = read_def(args.floorplan, False)
     placed = read_def(args.placed, True)
@@ -243,11 +243,17 @@ def main():
         if len(members) != 4:
             faults.append(f"{unit} has {len(members)} banks")
             continue
-        west = min(macros[name]["x"] for name in members)
+        # Each bank stands back to back with one other of its unit, R0 on the west and MY on the east
+        gap = round(float(settings["pair_gap"]) * units) + site_width
         for name in members:
-            expected = "N" if macros[name]["x"] == west else "FN"
+            partners = [other for other in members if other != name and macros[other]["y"] == macros[name]["y"]
+                        and (0 <= boxes[other][0] - boxes[name][2] <= gap or 0 <= boxes[name][0] - boxes[other][2] <= gap)]
+            if len(partners) != 1:
+                faults.append(f"{name} stands back to back with {len(partners)} banks, not one")
+                continue
+            expected = "N" if macros[name]["x"] < macros[partners[0]]["x"] else "FN"
             if macros[name]["orient"] != expected:
-                faults.append(f"{name} is {macros[name]['orient']}, its column wants {expected}")
+                faults.append(f"{name} is {macros[name]['orient']}, its pair wants {expected}")
     if len(groups.get("u_ref", [])) != 2 or any(macros[name]["orient"] != "FN" for name in groups.get("u_ref", [])):
         faults.append("the reference banks are not two, both MY")
     if not faults:
@@ -261,7 +267,8 @@ def main():
         if not all(capture_east < boxes[name][0] < map_west for name in groups["u_ref"]):
             faults.append("the reference banks are not between the pairs")
     report("macro arrangement", not faults, "; ".join(faults) or
-           "capture pair west and map pair east, west columns R0, east columns MY, reference banks MY between")
+           "capture pair west and map pair east, each bank back to back with its partner, R0 west and MY east, "
+           "reference banks MY between")
 
     # Keep-outs: no row within the halo of any SRAM
     halo_x, halo_y = (round(float(value) * units) for value in settings["macro_halo"].split())

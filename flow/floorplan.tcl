@@ -70,12 +70,28 @@ place_macro -macro_name $sram(u_capture,3) -location [list $east_x $upper_y] -or
 set capture_east_edge [expr {$east_x + $big_width}]
 
 # Map pair near the east edge, with logic on both pin sides
-set map_east_x [expr {$core_x0 + [on_sites [expr {$core_width - $map_east - $big_width}]]}]
-set map_west_x [expr {$core_x0 + [on_sites [expr {$core_width - $map_east - 2 * $big_width - $pair_gap}]]}]
-place_macro -macro_name $sram(u_map,0) -location [list $map_west_x $lower_y] -orientation R0 -exact
-place_macro -macro_name $sram(u_map,1) -location [list $map_west_x $upper_y] -orientation R0 -exact
-place_macro -macro_name $sram(u_map,2) -location [list $map_east_x $lower_y] -orientation MY -exact
-place_macro -macro_name $sram(u_map,3) -location [list $map_east_x $upper_y] -orientation MY -exact
+if {$map_arrangement eq "columns"} {
+    set map_east_x [expr {$core_x0 + [on_sites [expr {$core_width - $map_east - $big_width}]]}]
+    set map_west_x [expr {$core_x0 + [on_sites [expr {$core_width - $map_east - 2 * $big_width - $pair_gap}]]}]
+    place_macro -macro_name $sram(u_map,0) -location [list $map_west_x $lower_y] -orientation R0 -exact
+    place_macro -macro_name $sram(u_map,1) -location [list $map_west_x $upper_y] -orientation R0 -exact
+    place_macro -macro_name $sram(u_map,2) -location [list $map_east_x $lower_y] -orientation MY -exact
+    place_macro -macro_name $sram(u_map,3) -location [list $map_east_x $upper_y] -orientation MY -exact
+} elseif {$map_arrangement eq "row"} {
+    # Two back-to-back pairs side by side below the north edge, a pin channel between them
+    set map_y [expr {$core_y0 + [on_macro_rows [expr {$core_height - $map_below_north - $big_height}]]}]
+    set pair_width [expr {2 * $big_width + $pair_gap}]
+    set outer_x [expr {$core_x0 + [on_sites [expr {$core_width - $map_east - $pair_width}]]}]
+    set inner_x [expr {$core_x0 + [on_sites [expr {$core_width - $map_east - 2 * $pair_width - $map_channel}]]}]
+    place_macro -macro_name $sram(u_map,0) -location [list $inner_x $map_y] -orientation R0 -exact
+    place_macro -macro_name $sram(u_map,2) -location [list [expr {$inner_x + [on_sites [expr {$big_width + $pair_gap}]]}] $map_y] \
+        -orientation MY -exact
+    place_macro -macro_name $sram(u_map,1) -location [list $outer_x $map_y] -orientation R0 -exact
+    place_macro -macro_name $sram(u_map,3) -location [list [expr {$outer_x + [on_sites [expr {$big_width + $pair_gap}]]}] $map_y] \
+        -orientation MY -exact
+} else {
+    error "floorplan: map_arrangement is columns or row, not $map_arrangement"
+}
 
 # Reference banks at the head of the lane array, pins facing east
 set ref_x [expr {$core_x0 + [on_sites [expr {$capture_east_edge - $core_x0 + $ref_east_of_capture}]]}]
@@ -94,7 +110,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Pins where release 1.0 placed them, so that each speed grade is a drop-in for the other. They were placed by
 # edge from the pin lists of the settings, with the scan pins in pairs along the south edge.
-source [file join $::env(FLOW_DIR) pins.tcl]
+source [file join $::env(FLOW_DIR) $pin_file]
 if {$frozen_pin_units != [$block getDbUnitsPerMicron]} { error "frozen pins are in other database units" }
 foreach pin $frozen_pins {
     lassign $pin name layer x1 y1 x2 y2 status

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/open.tcl
 
 # Place
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # Spare cells
 source $::env(FLOW_DIR)/spares.tcl

@@ -27,11 +27,15 @@ set ref_east_of_capture 27.0
 set ref_below_north 21.6
 set ref_gap 2.7
 
+# SRAM pairs stand as columns. A derivative may lay the map pair as a row of two pairs below the north edge.
+set map_arrangement columns
+
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Pins, by edge
+# Pins, by edge, in the frozen places of this file
+set pin_file pins.tcl
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set west_pins {s_axis_tdata[*] s_axis_tuser* s_axis_tvalid s_axis_tready dfe_freq[*] dfe_rate[*] dfe_timing[*] dfe_valid}
@@ -76,6 +80,7 @@ set scan_chains 16
 
 # Placement
 set place_density 0.68
+set place_options {}
 
 # Spare cells, placed in islands after global placement. Each island holds the mix below (kind, cell, count),
 # sized with the island pitches from ECO 1's spare demand, in this order behind its tie cell. The flip-flop stands
@@ -114,3 +119,8 @@ set hold_margin 2
 # Slew margin of the routed ECO, in percent. The ECO's own extraction read a hold cell's output 4 ps slower
 # than sign-off's did, so a few percent covers the difference either way.
 set eco_slew_margin 5
+
+# A derivative's own settings, read last so that they override these
+if {[info exists ::env(DERIVATIVE_SETTINGS)] && $::env(DERIVATIVE_SETTINGS) ne ""} {
+    source $::env(DERIVATIVE_SETTINGS)
+}
