@@ -39,7 +39,7 @@ $(BUILD)/logs $(BUILD)/reports:
 	mkdir -p $@
 
 # Synthesis
-$(BUILD)/1_synth.stamp: FORCE | $(BUILD)/logs
+$(BUILD)/1_synth.stamp: $(DERIVATIVE_DESIGN) FORCE | $(BUILD)/logs
 	@$(STAMP) $@ --value "$(TOP) LANES=$(LANES) CLK_PERIOD=$(CLK_PERIOD) $(SYNTH_VERSION) $(THREADS)" $(RTL_FILES) $(SYNTH_INPUTS) \
 		$(SDC_FILES) flow/platform.mk
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
@@ -48,7 +48,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 synth: $(BUILD)/1_synth.v
 
 # Layout stages, each from the checkpoint of the one before
-STAGE_INPUTS := flow/settings.tcl flow/open.tcl flow/spares.tcl $(OUTLINE) $(SDC_FILES) flow/platform.mk
+STAGE_INPUTS := flow/settings.tcl flow/open.tcl flow/spares.tcl $(OUTLINE) $(SDC_FILES) flow/platform.mk $(DERIVATIVE_INPUTS)
 define layout_stage
 $(BUILD)/$(1).stamp: $(2) FORCE | $(BUILD)/logs $(BUILD)/reports
 	@$$(STAMP) $$@ --value "$$(PNR_VERSION) $$(THREADS) CLK_PERIOD=$$(CLK_PERIOD)" flow/$(3).tcl $$(STAGE_INPUTS) $(2)
@@ -85,7 +85,7 @@ equivalence: $(BUILD)/5_scan_stitch.v $(BUILD)/1_synth.v
 # Spare cells' share of the standard cells, in percent. It stands above the 2% first aimed at, since the islands that
 # hold ECO 1's demand and a second change like it within 20 um take 3.7 to 3.9%.
 SPARE_SHARE := 2 4.5
-FLOORPLAN_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl --outline $(OUTLINE) \
+FLOORPLAN_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl $(DERIVATIVE_SETTINGS) --outline $(OUTLINE) \
 	--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --floorplan $(BUILD)/3_scan_swap.def \
 	--utilization $(STARTING_UTILIZATION_MIN) $(STARTING_UTILIZATION_MAX) --spare-share $(SPARE_SHARE)
 check-floorplan: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
@@ -110,6 +110,12 @@ check-floorplan-fails: $(BUILD)/3_scan_swap.def $(BUILD)/5_scan_stitch.def
 	! $(FLOORPLAN_CHECK) --placed $(BUILD)/spare_in_channel.def
 	@echo "The floorplan check rejects a spare moved into the pin channel of a capture bank, as it must"
 
+# Cell density of a derivative's lane region at placement
+.PHONY: region-density
+region-density:
+	test -s $(BUILD)/5_scan_stitch.def || { echo "region-density: no placed layout in $(BUILD)"; exit 1; }
+	python3 flow/region_density.py --def $(BUILD)/5_scan_stitch.def --settings flow/settings.tcl $(DERIVATIVE_SETTINGS) --lef $(CELL_LEFS) $(MACRO_LEFS)
+
 # Constraints and taps of the placed design
 early: $(BUILD)/5_scan_stitch.def $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $<
@@ -117,7 +123,14 @@ early: $(BUILD)/5_scan_stitch.def $(GRADE_DESIGN)
 # Outline from the synthesis, derived once the lane count is chosen and then committed
 outline: $(BUILD)/1_synth.v
 	python3 flow/derive_outline.py --cells $(BUILD)/1_synth/cells.rpt --lanes $(LANES) --unscanned 6 --output $(OUTLINE) \
-		--lef $(CELL_LEFS) $(MACRO_LEFS)
+		--lef $(CELL_LEFS) $(MACRO_LEFS) $(OUTLINE_ARGS)
+
+# Pins of a derivative: the released block's frozen pins scaled to its outline, then committed
+.PHONY: derivative-pins
+derivative-pins:
+	test -n "$(DERIVATIVE)" || { echo "derivative-pins: name the derivative, for example make DERIVATIVE=compact $@"; exit 1; }
+	python3 flow/scale_pins.py --pins flow/pins.tcl --from-outline flow/outline.tcl --to-outline $(OUTLINE) \
+		--output flow/pins_$(DERIVATIVE).tcl
 
 # Failing setup endpoints of a layout at the slow corner, sorted by path class. ENDPOINTS_WIRES is placement,
 # global_routing or the sign-off's SPEF of a routed layout; a placed layout is timed with ideal clocks.
@@ -147,12 +160,17 @@ placed-checks: $(BUILD)/5_scan_stitch.v
 
 # What CI runs on every landing
 ci: docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early ci-grade \
-	ci-eco
+	ci-eco ci-compact
 
 # The 1.25 GHz grade in CI: placement with its checks and equivalence, and the early sign-off
 .PHONY: ci-grade
 ci-grade:
 	$(MAKE) GRADE=1g25 place equivalence check-floorplan early
+
+# The compact derivative in CI: placement with its floorplan check and equivalence, and the early sign-off
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) DERIVATIVE=compact place equivalence check-floorplan early
 
 # ECO 1 in CI: the patched copy, its model tests and cases, and the sign-off's description and testbench checks
 # on both ECO levels

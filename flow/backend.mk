@@ -10,7 +10,8 @@ export FF_LIBS ECO_SPEF_DIR
 .PHONY: cts global-route detail-route eco fill final gds signoff routed-picture
 
 # Layout stages on both corners, each from the checkpoint of the one before
-BACKEND_INPUTS := flow/open_corners.tcl flow/settings.tcl flow/netlist.tcl flow/scan_restitch.tcl $(SDC_FILES) flow/platform.mk tools/backend.mk
+BACKEND_INPUTS := flow/open_corners.tcl flow/settings.tcl flow/netlist.tcl flow/scan_restitch.tcl $(SDC_FILES) flow/platform.mk tools/backend.mk \
+	$(DERIVATIVE_INPUTS)
 define backend_stage
 $(BUILD)/$(1).stamp: $(2) FORCE | $(BUILD)/logs $(BUILD)/reports
 	@$$(STAMP) $$@ --value "$$(PNR_VERSION) $$(BACKEND_THREADS) CLK_PERIOD=$$(CLK_PERIOD) $(4)" flow/$(3).tcl $$(BACKEND_INPUTS) $(2)

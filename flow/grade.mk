@@ -30,16 +30,50 @@ else
 $(error GRADE must be empty or 1g25, not $(GRADE))
 endif
 
+# Derivative on a die of its own: empty for the released levels, compact for ssb_tracker_compact, the 1.0 GHz design
+# with ECO 1's function in its netlist on a die a fifth smaller. It is built from ECO 1's patched copy of the design
+# by the same scripts, with the settings that its outline needs in flow/$(DERIVATIVE).tcl.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),)
+DERIVATIVE_SETTINGS :=
+else ifeq ($(DERIVATIVE),compact)
+ifneq ($(GRADE)$(ECO),)
+$(error DERIVATIVE=compact takes neither GRADE nor ECO)
+endif
+LEVEL := ssb_tracker_compact
+GRADE_SUFFIX := _compact
+STARTING_UTILIZATION_MIN := 68
+STARTING_UTILIZATION_MAX := 72
+OUTLINE := flow/outline_compact.tcl
+DERIVATIVE_SETTINGS := flow/compact.tcl
+DERIVATIVE_INPUTS := $(DERIVATIVE_SETTINGS) flow/pins_compact.tcl
+CLOCK_LIMITS := checks/clock_limits_compact.tcl
+# The outline holds the spares at the islands' pitch of the 1.0 GHz base, whose 95 islands took 187.0 um2 of
+# 22,672 um2 of core, so their area follows the core's
+OUTLINE_ARGS := --utilization 0.70 --spare-density 0.00825
+DERIVATIVE_SOURCE := build/eco1
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(DERIVATIVE_SOURCE)/design.json)
+else
+$(error DERIVATIVE must be empty or compact, not $(DERIVATIVE))
+endif
+
 BUILD ?= build/flow$(GRADE_SUFFIX)
 CHECK_DIR ?= build/checks$(GRADE_SUFFIX)
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 
-# The constraints read the core clock period from the environment
-export CLK_PERIOD GRADE PORT_LEAF_BUFFER
+# The constraints read the core clock period from the environment, and every layout stage the derivative's settings
+export CLK_PERIOD GRADE PORT_LEAF_BUFFER DERIVATIVE_SETTINGS
 
 # Design description of the grade: design.json with the core clock period of the grade. Sign-off runs the
 # testbench and the power workload at the period that it names.
-ifeq ($(GRADE),)
+ifneq ($(DERIVATIVE),)
+# The derivative takes ECO 1's patched copy and its description as they are
+GRADE_DESIGN := $(DERIVATIVE_SOURCE)/design.json
+DERIVATIVE_DESIGN := $(GRADE_DESIGN)
+$(GRADE_DESIGN): FORCE
+	$(MAKE) --no-print-directory DERIVATIVE= ECO=eco1 eco-source
+else ifeq ($(GRADE),)
 GRADE_DESIGN :=
 else
 GRADE_DESIGN := build/designs/$(LEVEL).json
