@@ -6,12 +6,12 @@
 source [file join [file dirname [info script]] clock_limits.tcl]
 set clock_margin_pct 5
 set margined {}
-foreach {name figure corner mode value} $clock_limits {
-    if {$figure eq "arrival"} {
-        set value -
-    } elseif {$value ne "-"} {
-        set value [format %g [expr {$value * (100 - $clock_margin_pct) / 100.0}]]
+foreach {limit_clock limit_figure limit_corner limit_mode limit_value} $clock_limits {
+    if {$limit_figure eq "arrival"} {
+        set limit_value -
+    } elseif {$limit_value ne "-"} {
+        set limit_value [format %g [expr {$limit_value * (100 - $clock_margin_pct) / 100.0}]]
     }
-    lappend margined $name $figure $corner $mode $value
+    lappend margined $limit_clock $limit_figure $limit_corner $limit_mode $limit_value
 }
 set clock_limits $margined
