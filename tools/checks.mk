@@ -146,4 +146,18 @@ check-clocks-fails:
 		"200 ps planted in one branch over its insertion and skew limits, and a late root that moves the mean" \
 		"arrival at the port registers out of its window, as it must"
 
+# A derivative's clock check holds its figures 5% inside the specification's limits. It must reject a clock pin read
+# at 38.5 ps at FF, which the specification's 40 ps passes, and the released limits must pass that same figure.
+CLOCK_MARGIN_PIN ?= u_power.u_part_gate.u_cell/CLK
+.PHONY: check-clocks-margin-fails
+check-clocks-margin-fails:
+	mkdir -p $(BAD)
+	printf 'source constraints/func.sdc\nset_assigned_transition 38.5 [get_pins $(CLOCK_MARGIN_PIN)]\n' > $(BAD)/slow_pin.sdc
+	! ( $(call clock_tree,$(CLOCK_DEF),FF,func,$(BAD)/slow_pin.sdc,$(BAD)/slow_pin.log) )
+	grep -q 'clk_sink_slew_func_FF_ps 38.5 max 38 FAIL' $(BAD)/slow_pin.log
+	-( $(call clock_tree,$(CLOCK_DEF),FF,func,$(BAD)/slow_pin.sdc,$(BAD)/slow_pin_released.log,checks/clock_limits.tcl) )
+	grep -q 'clk_sink_slew_func_FF_ps 38.5 max 40 pass' $(BAD)/slow_pin_released.log
+	@echo "check-clocks rejects a clock pin at 38.5 ps at FF under the derivative's 5% margin, which the" \
+		"specification's limit of 40 ps passes, as it must"
+
 checks-fail: check-scan-fails check-reset-fails check-cells-fails check-clocks-fails
