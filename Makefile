@@ -26,6 +26,7 @@ include flow/handoff.mk
 include flow/eco_source.mk
 include flow/eco_layout.mk
 include flow/base.mk
+include flow/layout_digest.mk
 include doc/docs.mk
 
 export TOP THREADS OUTLINE SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS DONT_USE
