@@ -163,3 +163,59 @@ Open items
   of the tool's sampling, with the project's own window DRC in their place.
 - The bases had sign-off's default draw only.
 - The CI run after commit 23bf131 passed in 571 s.
+
+Layout digests
+--------------
+
+The base digests cover the base layers alone, so a change of a shared script
+such as the ECO route could move released metal of an ECO level unseen. Each
+level's final layout therefore has a digest of every layer in
+``runs/layout_digest_<level>.txt``, written by ``runs/layout_digest.py`` from
+the final DEF and GDS. Each line holds a group, its count and the SHA-256 of
+its members' sorted text. The DEF groups are the header, die area, rows,
+tracks, vias, every component with its master, place, orientation and status
+(cells, fill, taps and macros apart), every pin with its layer boxes and
+status, and the special and regular nets' connections and wiring per layer and
+per via. The GDS groups are every layer and datatype, flattened into the top
+cell, so cell order and time stamps do not count.
+
+``make layout-digest`` writes the digest of the level that ``GRADE`` and
+``ECO`` choose, from ``$(BUILD)/14_final`` for a base and
+``$(ECO_BUILD)/14_final`` for an ECO level, and ``make layout-digest-check``
+compares that layout with it. The check names every group that differs, and
+fails on a missing file, an unparsed line or a group of the record that it
+cannot rebuild. The four digests were written from the release 1.2 final
+layouts, made by the release 1.2 sign-off runs in clean clones at 2f3e422 and
+1cc5327 (runs 1, 2, 3 and 5), and each level was then checked against its own
+digest with two worker processes:
+
+=========================  ==========  ==========================  =============
+Level                      Commit      ``layout-digest-check``     Time
+=========================  ==========  ==========================  =============
+``ssb_tracker``            2f3e422     matches, 101 groups         36 s
+``ssb_tracker_1g25``       2f3e422     matches, 101 groups         36 s
+``ssb_tracker_eco1``       2f3e422     matches, 101 groups         36 s
+``ssb_tracker_1g25_eco1``  1cc5327     matches, 101 groups         35 s
+=========================  ==========  ==========================  =============
+
+Writing a digest took 36 to 41 s per level, and two writes of each level gave
+the same file. Each ECO digest differs from its base's in the regular nets'
+connections and wiring, and in the GDS layers M1 to M7 and V1 to V6 alone.
+
+``make ECO=eco1 layout-digest-check-fails`` moves the first M7 segment of a
+signal net in a copy of the ECO layout's DEF one track (64 nm) east, and the
+first M7 shape of a signal net in a copy of its GDS by the same, and checks
+each copy against the recorded digest::
+
+    layout_digest: differs: def nets M7
+    layout_digest: differs: gds M7 (layer 70/0)
+    The layout digest check rejects the DEF with moved NEW M7 ( 139856 136464 ) ( * 136592 )
+    and the GDS with moved path (425280,273984;425280,327744) w=128 bx=64 ex=64 r=false
+    props={1=>_00809_}, as it must
+
+The layouts in the shared build folder were compared as well, and were left as
+they stand. Its 1.0 GHz base and 1.25 GHz grade are rebuilds from an earlier
+commit. Both differ from the release 1.2 digests in 46 groups, among them the
+cells, fill, every signal layer and the GDS front end (324,766 and 311,458
+components against 319,058 and 310,906 in release 1.2). Its ECO 1 folder holds
+no final layout, so that check stopped on the missing DEF and compares nothing.
