@@ -3,6 +3,13 @@
 # Spares of the final layout against the placed ones, and their reach for ECO 1's demand and a second change
 # like it. The demand table gives each site's place in each level.
 SPARE_DEMAND ?= eco/eco1/demand.txt
+ifneq ($(DERIVATIVE),)
+# A derivative's sites lie where its own layout puts the base pins that ECO 1's patch taps
+SPARE_DEMAND := $(BUILD)/spare_demand.txt
+$(SPARE_DEMAND): $(BUILD)/14_final.def eco/eco1/demand.py eco/eco1/patch.v
+	python3 eco/eco1/demand.py --patch eco/eco1/patch.v --layout $(LEVEL) $(BUILD)/14_final.def --output $@
+check-spares check-spares-fails: $(SPARE_DEMAND)
+endif
 SPARE_CHECK = python3 flow/check_spares.py --lef $(CELL_LEFS) --demand $(SPARE_DEMAND) --level $(LEVEL) \
 	--placed $(BUILD)/4_global_place.def
 .PHONY: check-spares check-spares-fails
