@@ -50,6 +50,14 @@ $(BUILD)/routed.png: $(BUILD)/14_final.odb flow/picture.tcl
 		flow/picture.tcl 2>&1 | tee $(BUILD)/logs/routed_picture.log
 routed-picture: $(BUILD)/routed.png
 
+# Congestion map of the global route, drawn by OpenROAD from the DEF after routing it again in the same way
+$(BUILD)/congestion.png: $(BUILD)/10_global_route.odb flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(BUILD)/10_global_route.def STAGE_OUT=$@ openroad -no_init -no_splash -exit \
+		-threads $(THREADS) flow/congestion_picture.tcl 2>&1 | tee $(BUILD)/logs/congestion_picture.log
+	test -s $@
+.PHONY: congestion-picture
+congestion-picture: $(BUILD)/congestion.png
+
 # Whole sign-off, both modes, slow and fast corners with extracted parasitics, then the project's own checks on
 # the sign-off's own parasitics
 # SIGNOFF_ARGS passes more options, such as --record
