@@ -1065,3 +1065,172 @@ You read the flag as ``STATUS[7]`` (``FULL``) at any time, and in bit 36 of
 beat 0 of the report, which carries the flag of the update that the packet
 reports. Every other bit at the ports and registers is the same as in the base
 levels.
+
+Compact derivative
+------------------
+
+``ssb_tracker_compact`` is a cost-reduced derivative of the 1.0 GHz block, the
+same design on a die about a fifth smaller. It is a new tape-out rather than a
+change in metal, so it carries ECO 1's function in its netlist. It is built
+from ECO 1's patched copy of the design (RTL, design description, testbench
+and cases), and you read the full-scale flag in ``STATUS[7]`` and in bit 36 of
+report beat 0 as in ``ssb_tracker_eco1`` (section ECO 1). ``make
+DERIVATIVE=compact`` builds it into ``build/flow_compact`` with the same
+scripts and constraints as the 1.0 GHz block.
+
+Everything else that the modem's top level and its software see is that of
+``ssb_tracker_eco1``. This covers the behaviour at the ports and registers,
+``LANES`` = 32 and the ten SRAMs, the clocks, modes, uncertainties and OCV,
+the port names, edges, layers and order, the port budgets, the supply on M8
+and M9 with its 2.5% static drop, the SRAM power estimates of 3.0 and 1.0 mW,
+the SLVT cap of 35%, full scan on 16 chains and the update bound. The outline,
+the places of the pins and the clock arrivals are the derivative's own, so it
+is not a drop-in for the 1.0 GHz block.
+
+The derivative holds spare cells in its base layers for its own later changes
+in metal. They stand in islands of the same mix as in the release 1.2 bases,
+sized by the same rule, so that ECO 1's demand and a second change of the same
+size each find their spares within about 20 um.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived as in section Floorplan, from the synthesis of ECO 1's
+copy at 32 lanes, but at a starting utilization of 70% instead of 56%. The
+standard cells take 6,222.9 um2, the scan swap adds 604.0 um2 and the SRAMs
+take 5,793.5 um2. The spares keep the share of the core that they have in the
+1.0 GHz base, 187.0 um2 of 22,672 um2 or 0.825%. At 1.2:1 this gives
+(6,222.9 + 604.0 + 5,793.5) / (0.70 - 0.00825) = 18,244 um2, which the
+placement grid rounds to 2,740 sites by 457 rows. The die edge stays 2.16 um
+outside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+     - Aspect
+   * - Core
+     - 147.960 um
+     - 123.390 um
+     - 18,256.8 um2
+     - 1.199
+   * - Die
+     - 152.280 um
+     - 127.710 um
+     - 19,447.7 um2
+     - 1.192
+
+The starting utilization, spares included, is 69.95%, and it must lie between
+68 and 72%. The derivative's locked limits allow a die of at most 20,400 um2,
+which is about 67% starting utilization, with a width over height of 1.15 to
+1.25. The 1.0 GHz block's die is 23,996.9 um2.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data still flows from west to east, with the capture banks ahead of the
+derotator, the reference banks at the head of the lane array and the map banks
+behind the power unit. The released arrangement does not fit the smaller core.
+With both pairs kept as columns at the west and east edges, the space between
+their halos falls from about 53 um to about 36 um, and the lanes alone would
+fill about 86% of its rows. The map pair therefore lies as a row along the
+north edge, which leaves the south-east of the core to the lanes, the
+derotator and the power unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Orientation
+     - Place
+   * - ``u_capture.u_bank0`` to ``u_bank3``
+     - R0 in the west column, MY in the east column
+     - a back-to-back pair of columns, 13.5 um from the core's west edge and
+       16.2 um above its south edge
+   * - ``u_map.u_bank0`` to ``u_bank3``
+     - R0 and MY in each pair
+     - a row of two back-to-back pairs against the north edge at the east end,
+       8.1 um from the core's east edge, with a pin channel of 10.8 um between
+       the pairs (banks 0 and 2 in the western pair, 1 and 3 in the eastern)
+   * - ``u_ref.u_bank0``, ``u_bank1``
+     - MY
+     - 10.8 um east of the capture pair, at mid height of the lane region,
+       crossed by a VDD and VSS pair of the M9 mesh
+
+The lane region lies east of the capture pair's halo and south of the map
+row's, from 50.7 to 147.96 um in x and from 0 to 78.5 um in y from the core's
+lower-left corner. The arrangement was chosen so that the lane array, the
+derotator and the power unit fill at most about 65% of its rows at placement,
+and ``make DERIVATIVE=compact region-density`` reports the density of every
+cell in it. Densities are counted over the rows that can hold cells, without
+the SRAMs, their halos and the taps. Over those rows the cells take about 67%
+of the core at placement. Placement spreads the cells by routing demand at a
+target density of 0.69. The north pins reach down over the map row on M5 and
+M7. The settings are in ``flow/compact.tcl``.
+
+The pins keep the edges, layers and order of the 1.0 GHz block. Their places
+along each edge are scaled with the core and snapped to free tracks of their
+layer by ``flow/scale_pins.py`` (``make DERIVATIVE=compact derivative-pins``).
+
+Clock trees of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the clocks of the 1.0 GHz block, and its trees are built
+by the same scripts. Its arrivals are its own, because the trees span a
+different floorplan, so the windows of release 1.0's mean arrival do not
+apply. The top level balances its neighbours to the derivative's measured
+mean arrivals (*SSB sync tracker integration*, section Compact derivative).
+
+From this derivative on, every new base is built ready for changes in metal.
+Each clock figure that section Clock trees limits must lie at least 5% inside
+its limit at SS, TT and FF in both modes, so that later metal beside a clock
+net cannot push it over the limit. The figures are measured as section Clock
+trees describes, and TT still has no limit. The four released levels keep the
+limits of section Clock trees, because their bases are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock
+     - SS, limit
+     - SS, new base
+     - FF, limit
+     - FF, new base
+   * - Insertion delay
+     - ``clk``, ``cfg_clk``
+     - 300 ps
+     - 285 ps
+     - 180 ps
+     - 171 ps
+   * - Flip-flop skew
+     - ``clk``
+     - 50 ps
+     - 47.5 ps
+     - 30 ps
+     - 28.5 ps
+   * - Flip-flop skew
+     - ``cfg_clk``
+     - 70 ps
+     - 66.5 ps
+     - 30 ps
+     - 28.5 ps
+   * - Slew at the clock pins of flip-flops, SRAMs and clock gates
+     - ``clk``, ``cfg_clk``
+     - 60 ps
+     - 57 ps
+     - 40 ps
+     - 38 ps
+   * - Slew at every other pin of the tree
+     - ``clk``, ``cfg_clk``
+     - 60 ps
+     - 57 ps
+     - 60 ps
+     - 57 ps
+
+The project's clock check holds the derivative to the new-base column
+(``checks/clock_limits_compact.tcl``), and prints its mean arrivals without a
+window.
