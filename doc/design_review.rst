@@ -329,3 +329,92 @@ SS lay 2.8 ps inside its window, short of the 3 ps that the plan asked for.
 The grade's clock tree stage now raises the clock leaves of the port
 registers, and the mean lies 7.2 ps inside (run record *Clock arrival at the
 port registers*, section Port-register leaves in the 1.25 GHz grade).
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 closes the clock slew of the 1.0 GHz ECO level in metal and adds
+``ssb_tracker_compact``, the 1.0 GHz design on a die about a fifth smaller.
+The plan was read against the locked testbench and cases, the release 1.2
+layouts and their figures, and the locked limits of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Built from the frozen RTL and the locked testbench, the derivative
+       reads ``STATUS[7]`` = 0 and sends beat 0 = 0x5B00000200000007 in the
+       locked ``extremes`` case, where ``ssb_tracker_eco1`` reads 1 and
+       sends 0x5B00001200000007. Software that raises ``PSHIFT`` on
+       ``FULL`` would lose it on the cost-reduced part.
+     - high
+     - The derivative is a new tape-out, so it is built from ECO 1's
+       patched copy of the design (RTL, description, testbench and cases)
+       and carries the flag in its netlist. Its spares serve its own later
+       changes.
+     - bench and gate simulation of ``ssb_tracker_compact`` on the patched
+       cases, with the lock check passing (run record *Compact
+       derivative*)
+   * - D2
+     - The base digests cover the base layers only. A slew remedy written
+       into the shared ECO route would reroute the 102 nets of the 1.25 GHz
+       ECO level too, while both base digests still match and its views,
+       arc check and window DRC stay those of the old wire.
+     - high
+     - A digest of every layer of each release 1.2 level's final layout,
+       DEF and GDS, is kept in ``runs/`` (``runs/layout_digest.py``). After
+       each change of a shared script or of ``eco/``, each level still
+       matches it or is signed off, handed off and checked in its DRC
+       windows again. The slew remedy is given to the 1.0 GHz ECO level
+       alone.
+     - ``make layout-digest-check`` on all four levels, and ``make
+       layout-digest-check-fails`` with one M7 wire moved (run record
+       *Release 1.2*, section Layout digests)
+   * - D3
+     - The 1.0 GHz base reads 38.7 ps of clock pin slew at FF. A 5% margin
+       (38 ps) applied to every base would fail ``make signoff`` on a level
+       that must stay unchanged, and a new 1.0 GHz base as the fallback of a
+       failed metal remedy would change released base layers.
+     - medium
+     - The 5% margin holds for the derivative and later new bases only
+       (``checks/clock_limits_compact.tcl``). The released levels keep the
+       specification's limits. After three well-founded metal attempts
+       without a fix, the slew stays in the pending list with its best
+       figure and cause.
+     - the project's clock check on the released levels, and ``make
+       DERIVATIVE=compact check-clocks-margin-fails``, which sets 38.5 ps at
+       a clock pin of the compact layout
+   * - D4
+     - With the capture and map pairs kept as 84 um columns at the west and
+       east edges, the space between their halos falls from about 53 um to
+       about 36 um over a core about 124 um tall. The lanes alone (about
+       3,600 um2 with scan) would fill about 86% of it before the
+       derotator, the power unit and the repair. A final density of 59%
+       counted halos and taps as free.
+     - medium
+     - The macro arrangement is chosen anew from a region budget, with the
+       lane array, the derotator and the power unit at most about 65% of
+       their region at placement, keeping the west-to-east data flow and R0
+       or MY. The derivative has its own placement density, and the final
+       density is stated over the area that can hold cells.
+     - ``make DERIVATIVE=compact region-density`` at global placement, and
+       global route with no overflow and its congestion map (run record
+       *Compact derivative*, trial table)
+   * - D5
+     - The locked cap of 20,400 um2 is about 67% starting utilization, so
+       more than a point of relief below the band breaks it. Signing the
+       derivative off at a larger outline would relax a locked goal, and no
+       pending row was allowed for it.
+     - medium
+     - The derivative's outline stays within the cap. A miss after three
+       well-founded attempts stays as the pending row of the derivative's
+       ``die_area_um2`` goal, with its figure and cause, and the README then
+       says that the derivative is not signed off.
+     - ``signoff lock`` unchanged by the derivative, and the outline of
+       19,448 um2 on the first attempt (run record *Compact derivative*)
