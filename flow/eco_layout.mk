@@ -14,6 +14,11 @@ ECO_SCRIPTS := eco/$(ECO)/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco
 	flow/open_corners.tcl flow/settings.tcl
 ECO_LAYOUT_ENV = FLOW_DIR=flow THREADS=$(BACKEND_THREADS) REPORTS=$(ECO_REPORTS)
 
+# A level's own clearance file names nets to reroute clear of the tracks beside clock nets after the ECO's route
+ECO_CLEARANCE := $(wildcard eco/$(ECO)/clearance_$(ECO_LEVEL).txt)
+ECO_CLEARANCE_INPUTS := $(if $(ECO_CLEARANCE),$(ECO_CLEARANCE) flow/eco_unwire.tcl flow/eco_clear_route.tcl)
+clearance_nets = $(if $(ECO_CLEARANCE),$(shell sed -n 's/^$(1) //p' $(ECO_CLEARANCE)))
+
 ifneq ($(ECO),)
 
 $(ECO_WORK) $(ECO_REPORTS) $(ECO_LOGS):
@@ -38,7 +43,7 @@ ECO_ROUTE_ROUNDS ?= 2
 ECO_RELEASE_MARGIN ?= 0.5
 $(ECO_BUILD)/14_final.stamp: $(BUILD)/14_final.odb $(BUILD)/14_final.gds FORCE | $(ECO_LOGS)
 	@$(STAMP) $@ --value "$(PNR_VERSION) $(BACKEND_THREADS) CLK_PERIOD=$(CLK_PERIOD) $(BUILD) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_MARGIN)" \
-		$(ECO_PATCH) $(ECO_SCRIPTS) $(BUILD)/14_final.odb $(BUILD)/14_final.def
+		$(ECO_PATCH) $(ECO_SCRIPTS) $(ECO_CLEARANCE_INPUTS) $(BUILD)/14_final.odb $(BUILD)/14_final.def
 # The base's digest is checked first. Until that check exists the ECO stops rather than run on an unchecked base.
 $(ECO_BUILD)/14_final.odb: $(ECO_BUILD)/14_final.stamp | $(ECO_WORK) $(ECO_REPORTS)
 	@$(MAKE) --no-print-directory -q base-digest-check > /dev/null 2>&1; \
@@ -70,6 +75,20 @@ $(ECO_BUILD)/14_final.odb: $(ECO_BUILD)/14_final.stamp | $(ECO_WORK) $(ECO_REPOR
 	cp $(ECO_WORK)/edit_$$round.def $(ECO_WORK)/edit.def; cp $(ECO_WORK)/touched_$$round.txt $(ECO_WORK)/touched_nets.txt
 	python3 flow/eco_splice.py splice --edit $(ECO_WORK)/edit.def --routed $(ECO_WORK)/routed.def \
 		--touched $(ECO_WORK)/touched_nets.txt --output $(ECO_WORK)/spliced.def 2>&1 | tee $(ECO_LOGS)/eco_splice.log
+	set -o pipefail; if [ -n "$(ECO_CLEARANCE)" ]; then \
+		printf '%s\n' $(call clearance_nets,reroute) > $(ECO_WORK)/clear_nets.txt; \
+		$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_WORK)/spliced.def STAGE_OUT=$(ECO_WORK)/clear_edit.def \
+			ECO_UNWIRE_NETS="$(call clearance_nets,reroute)" $(PNR) flow/eco_unwire.tcl 2>&1 \
+			| tee $(ECO_LOGS)/eco_unwire.log && \
+		python3 flow/eco_splice.py hold --edit $(ECO_WORK)/clear_edit.def --touched $(ECO_WORK)/clear_nets.txt \
+			--tech-lef $(TECH_LEF) --output $(ECO_WORK)/clear_held.def 2>&1 | tee $(ECO_LOGS)/eco_clear_hold.log && \
+		$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_WORK)/clear_held.def STAGE_OUT=$(ECO_WORK)/clear_routed.def \
+			ECO_CLEAR_NETS="$(call clearance_nets,clear)" ECO_CLEAR_TRACKS="$(call clearance_nets,tracks)" $(PNR) flow/eco_clear_route.tcl 2>&1 \
+			| tee $(ECO_LOGS)/eco_clear_route.log && \
+		python3 flow/eco_splice.py splice --edit $(ECO_WORK)/clear_edit.def --routed $(ECO_WORK)/clear_routed.def \
+			--touched $(ECO_WORK)/clear_nets.txt --output $(ECO_WORK)/spliced.def 2>&1 \
+			| tee $(ECO_LOGS)/eco_clear_splice.log; \
+	fi
 	$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_WORK)/spliced.def STAGE_OUT=$(ECO_BUILD)/14_final $(PNR) flow/eco_final.tcl \
 		2>&1 | tee $(ECO_LOGS)/eco_final.log
 	python3 flow/eco_compare.py --base $(BUILD)/14_final.def --eco $(ECO_BUILD)/14_final.def \
