@@ -54,3 +54,9 @@ release-1.2-1g25-leaves,runs/release-1.2.rst,"sign-off of the 1.25 GHz base with
 release-1.2-1g25-eco1-attempt,runs/release-1.2.rst,"sign-off of ECO 1 on that base, clean clone at 2f3e422: routing failed, 16 M2 end-of-line violations at spare island 39",32,52510,0.0168,0,0.0058,,16,22671.8,,,
 release-1.2-1g25-eco1-freed,runs/eco1.rst,"sign-off of ECO 1 on that base with 13 nets freed and rerouted, clean clone at 1cc5327",32,52510,0.0168,0,0.0058,0,0,22671.8,13688,60.0,14.82
 release-1.2-1g0-2f3e422,runs/release-1.2.rst,"sign-off of the 1.0 GHz base and of its ECO 1, clean clones at 2f3e422, layouts equal to the first release 1.2 runs",32,47745,0.0377,0,0.0048,0,0,22671.8,13181,58.1,10.19
+compact-trial-1,runs/compact-derivative.rst,"global route, trial 1: map pair as a row 10.8 um below the north edge, density 0.72; 5 edges over capacity after repair",32,,0.0109,0,,5 edges,not routed,18256.8,,,
+compact-trial-2a,runs/compact-derivative.rst,"global route, trial 2a: map row flush with the north edge, capture 13.5 um and map 8.1 um from their edges; 2 edges over capacity after repair",32,,0.0215,0,,2 edges,not routed,18256.8,,,
+compact-trial-2b,runs/compact-derivative.rst,"global route, trial 2b: 2a spread by routing demand",32,,0.0202,0,,0,not routed,18256.8,,,
+compact-trial-3a,runs/compact-derivative.rst,"global route, trial 3a: 2b at density 0.69, chosen",32,,0.0193,0,,0,not routed,18256.8,,,
+compact-trial-3b,runs/compact-derivative.rst,"global route, trial 3b: 2a at density 0.69",32,,0.0139,0,,0,not routed,18256.8,,,
+compact-signoff-256ea54,runs/compact-derivative.rst,"sign-off of ssb_tracker_compact at commit 256ea54: 28 checks passed, record failed for want of its row",32,47168,0.0363,0,0.0062,0,0,18256.8,13133.6,71.9,10.76
