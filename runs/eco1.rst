@@ -221,39 +221,109 @@ M4.W.5). The router's own rule check of each whole ECO layout
 Clock trees
 -----------
 
-On the 1.0 GHz ECO layout the project's clock check on sign-off's parasitics
-fails one figure: the clk slew at a
-clock pin at FF is 41.2 ps against 40 ps, at ``u_power.u_part_gate.u_cell/CLK``,
-where the base reads 38.7 ps. That pin hangs on the leaf net
-``clknet_leaf_14_clk``, whose wiring is the same in the base and the ECO
-layout (a comparison of its DEF record). Sign-off's FF parasitics of the two
-layouts, read net by net, give the cause:
-
-=========================================  =========  =========
-Capacitance of ``clknet_leaf_14_clk``, fF  Base       ECO 1
-=========================================  =========  =========
-Total                                      17.73      18.77
-To ground                                  14.92      14.69
-Between nodes of the net itself            0.94       2.47
-To ``net2692``                             0.15       none
-To ``clknet_leaf_39_clk``                  0.37       0.21
-To the rerouted nets                       none       0.07
-=========================================  =========  =========
-
-``net2692`` is one of the rerouted nets. In the base it ran for 3.5 um in the
-M7 track beside the leaf net's M7 wire, 96 nm away; the ECO took it
-elsewhere. With that track empty, the extraction lists 1.5 fF more between
-nodes of the leaf net itself, which the timer counts as load. The rerouted
-nets' own coupling to the leaf net is 0.07 fF. So the slew comes from a wire
-that left, not from wires that came, and a reroute that keeps the ECO's wires
-a spacing away from clock wires would not mend it; the first reading of this
-item, which blamed the new wires, was wrong. The ECO must destroy and reroute
-every touched net's wire, and the base leaves that pin 1.3 ps below its limit,
-so no metal-only remedy was found. The item stands in the pending list. Why the
-extraction adds the net's self-capacitance where the neighbour left was not
-traced further.
-
 The project's clock check passes on the 1.25 GHz ECO layout at every corner in
 both modes. The mean clock arrivals at the port registers move by 1 ps or
 less against the bases; the grade's ``clk`` mean at SS is 213.7 ps, 7.0 ps
 inside its window.
+
+On the 1.0 GHz ECO layout of release 1.2 the check failed one figure: the
+``clk`` slew at a clock pin at FF, 41.2 ps against 40 ps, at
+``u_power.u_part_gate.u_cell/CLK``, where the base reads 38.7 ps. Release
+1.3 closes it in metal (section Clock pin slew).
+
+Clock pin slew
+--------------
+
+Reading of the parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's FF parasitics of the base and of the release 1.2 ECO layout were
+written by ``signoff run ... --only parasitics``, each in its own ``--out``,
+on layouts rebuilt at commit 256ea54 and equal to their release digests, and
+read net by net. The pin does not hang on ``clknet_leaf_14_clk``, as the
+release 1.2 record had it, but on ``clknet_leaf_0_clk``. That net is driven
+by ``clkbuf_leaf_0_clk`` and also feeds the inputs of the leaf buffers 11 to
+14, three other clock gates and an SRAM clock buffer. Its wiring is the same
+in both layouts, and it runs as a 42 um M6 trunk at y = 122.192 um from
+x = 70.16 um to 112.34 um.
+
+===========================================  =========  =========
+Capacitance of ``clknet_leaf_0_clk``, fF     Base       ECO 1
+===========================================  =========  =========
+Total                                        18.23      19.98
+To ground                                    11.64      11.97
+To other nets                                6.59       8.01
+To ``_01183_``                               1.11       none
+To ``_01184_``                               0.14       0.74
+To ``_01185_``                               none       2.02
+===========================================  =========  =========
+
+All three are nets that the ECO reroutes. In the base ``_01183_`` ran in the
+second M6 track above the trunk for 24 um. In the ECO ``_01185_`` runs in the
+track next to it (y = 122.256 um) for 17 um and ``_01184_`` in the second
+track for 16 um. The added capacitance therefore joins nodes 28 and 30 of the
+leaf net, on its trunk, to node 22 of ``_01185_`` and node 78 of ``_01184_``.
+It comes from wires that came, so the remedy is to keep those two nets off
+the tracks beside the trunk. ``net2692`` has no coupling to
+``clknet_leaf_0_clk`` in either layout, so the remedies that the plan drew
+from the release 1.2 reading (``net2692`` keeping its base track, another
+touched net or a supply shield taking that track) cannot move this pin, and
+they were not tried.
+
+The release 1.2 reading of ``clknet_leaf_14_clk`` also counted a coupling
+as capacitance between the net's own nodes. Read again, that net gains
+1.71 fF to node 72 of the rerouted ``_01186_``, whose new M6 wire runs for
+14.4 um in the track next to the leaf net's M6 wire at y = 120.400 um. Its
+clock pins read up to 39.7 ps at FF in the ECO layout
+(``u_ref.gen_read[1].u_read_gate.u_cell/CLK``, 38.1 ps in the base).
+
+Attempts
+~~~~~~~~
+
+Each attempt is a metal change after the ECO's route: a level's clearance
+file (``eco/eco1/clearance_ssb_tracker_eco1.txt``) names nets to unwire and
+route again around the held wiring, with routing blockages over the tracks
+beside the named clock net's wires from M4 up (``flow/eco_clear_route.tcl``).
+The blockages exist only in that route, and the final rule check of the whole
+layout runs without them. Each layout was judged with ``signoff run ...
+--only parasitics,slack,clocks,electrical,routing,frozen,lvs`` in its own
+``--out`` and the project's clock check on those parasitics.
+
+=======  ==================================  ==================  ==========  ==========  ==========
+Attempt  Change                              Net's load at FF    Pin slew,   Worst clk   Result
+                                                                  ``part``    pin slew,
+                                                                  gate, FF    FF
+=======  ==================================  ==================  ==========  ==========  ==========
+Base     release layout                      18.23 fF            38.67 ps    38.7 ps     pass
+ECO 1    release 1.2 ECO layout              19.98 fF            41.16 ps    41.2 ps     fail
+1        ``_01186_`` rerouted, one track     leaf 14: 17.87 fF   41.16 ps    41.2 ps     fail
+         blocked each side of                (18.77 before)
+         ``clknet_leaf_14_clk``
+2        ``_01184_`` and ``_01185_``         18.48 fF            38.69 ps    39.6 ps     pass
+         rerouted, two tracks blocked each
+         side of ``clknet_leaf_0_clk``
+=======  ==================================  ==================  ==========  ==========  ==========
+
+Attempt 1 followed the release 1.2 reading. It took 0.9 fF off
+``clknet_leaf_14_clk`` and brought that net's worst pin from 39.7 to 38.3 ps,
+but the failing pin did not move, which showed that it hangs on another net.
+Attempt 2 followed the reading above. ``_01185_`` now runs eight tracks and
+``_01184_`` four tracks above the trunk, the leaf net carries 18.48 fF, and
+the failing pin reads 38.69 ps, as in the base. The worst clock pin is then
+``u_ref.gen_read[1].u_read_gate.u_cell/CLK`` on ``clknet_leaf_14_clk`` at
+39.63 ps, 0.4 ps inside the limit, in both modes. At SS the worst clock pin
+reads 49.7 ps against 60 ps. Attempt 2 is kept, and attempt 1's change is
+not, because the check passes without it.
+
+The remedy reroutes two of the 90 nets that the ECO already reroutes, so the
+metal-only check still finds no cell added, removed, moved or resized, 90
+nets rerouted and no clock net changed, and sign-off's ``frozen``,
+``routing``, ``lvs``, ``slack`` (+37.6 ps setup, +4.8 ps hold), ``clocks``
+and ``electrical`` passed on it. The 1.25 GHz ECO level has no clearance
+file and runs the commands of release 1.2. The 1.0 GHz ECO layout's digest
+differs from its release 1.2 digest in 21 groups: the DEF's regular nets on
+M2 to M6 and their vias VIA12 to VIA56, and the GDS's M1 to M6 and V1 to
+V5. M7 and everything above it, the cells, the pins and the supply wiring
+are unchanged. The digest was recorded again from this layout, so the level
+is signed off, handed off and checked in its DRC windows again for release
+1.3 (run record *Release 1.3*).
