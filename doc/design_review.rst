@@ -374,8 +374,8 @@ layouts and their figures, and the locked limits of the derivative.
        windows again. The slew remedy is given to the 1.0 GHz ECO level
        alone.
      - ``make layout-digest-check`` on all four levels, and ``make
-       layout-digest-check-fails`` with one M7 wire moved (run record
-       *Release 1.2*, section Layout digests)
+       layout-digest-check-fails`` with one M7 wire moved (run records
+       *Release 1.2* and *Release 1.3*, sections Layout digests)
    * - D3
      - The 1.0 GHz base reads 38.7 ps of clock pin slew at FF. A 5% margin
        (38 ps) applied to every base would fail ``make signoff`` on a level
@@ -387,7 +387,8 @@ layouts and their figures, and the locked limits of the derivative.
        specification's limits. After three well-founded metal attempts
        without a fix, the slew stays in the pending list with its best
        figure and cause.
-     - the project's clock check on the released levels, and ``make
+     - the project's clock check on the released levels (the 1.0 GHz base
+       at 38.7 ps in the release 1.3 sign-off), and ``make
        DERIVATIVE=compact check-clocks-margin-fails``, which sets 38.5 ps at
        a clock pin of the compact layout
    * - D4

@@ -11,12 +11,13 @@ interface*, and the formats and rules in *SSB sync tracker specification*.
 Levels
 ------
 
-Release 1.2 delivers four layouts of one design. The base layouts of both
-grades now hold spare cells in their base layers, and ECO 1 adds the
-full-scale flag to each base by wiring some of those spares in metal. The
-ECO 1 levels ship to the top level, and you integrate their views (section
-Hand-off views). The base levels stay the starting point of any later change
-in metal.
+Release 1.3 delivers five layouts of one design. The base layouts of both
+grades hold spare cells in their base layers, and ECO 1 adds the full-scale
+flag to each base by wiring some of those spares in metal. The ECO 1 levels
+ship to the top level, and you integrate their views (section Hand-off
+views). The base levels stay the starting point of any later change in metal.
+The compact derivative carries ECO 1's function in its netlist on a smaller
+die, and is a block of its own (section Compact derivative).
 
 .. list-table::
    :header-rows: 1
@@ -25,47 +26,51 @@ in metal.
      - ``clk`` in ``func``
      - Layout
      - ``STATUS[7]``, beat 0 bit 36
-     - Release 1.2 sign-off
+     - Release 1.3 sign-off
    * - ``ssb_tracker``
      - 1.0 ns
      - base, with spare cells (``build/flow``)
      - read 0
-     - SIGNOFF PASS, project checks passed, commit 2f3e422
+     - SIGNOFF PASS, project checks passed
    * - ``ssb_tracker_1g25``
      - 0.8 ns
      - base, with spare cells (``build/flow_1g25``)
      - read 0
-     - SIGNOFF PASS, project checks passed, commit 2f3e422
+     - SIGNOFF PASS, project checks passed
    * - ``ssb_tracker_eco1``
      - 1.0 ns
      - ``ssb_tracker`` with ECO 1 in metal (``build/flow_eco1``)
      - full-scale flag
-     - SIGNOFF PASS, project clock check failed one figure, commit 2f3e422
+     - SIGNOFF PASS, project checks passed
    * - ``ssb_tracker_1g25_eco1``
      - 0.8 ns
      - ``ssb_tracker_1g25`` with ECO 1 in metal (``build/flow_1g25_eco1``)
      - full-scale flag
-     - SIGNOFF PASS, project checks passed, commit 1cc5327
+     - SIGNOFF PASS, project checks passed
+   * - ``ssb_tracker_compact``
+     - 1.0 ns
+     - derivative on a smaller die (``build/flow_compact``)
+     - full-scale flag
+     - SIGNOFF PASS, project checks passed
 
 Each level is signed off in a clean checkout by its own make target (``make
-signoff``, ``make GRADE=1g25 signoff``, ``make ECO=eco1 signoff`` and ``make
-GRADE=1g25 ECO=eco1 signoff``, each run with ``SIGNOFF_ARGS=--record``). The
-target runs the sign-off command on the final layout and then the project's
-checks with the parasitics that sign-off extracted. The ECO levels rebuild
-their base in their own checkout and stop unless it matches the recorded base
-digest. Every figure on this page comes from one of these runs, named by its
-level and commit, for example "release 1.2 sign-off of
-``ssb_tracker_1g25_eco1``".
+signoff``, ``make GRADE=1g25 signoff``, ``make ECO=eco1 signoff``, ``make
+GRADE=1g25 ECO=eco1 signoff`` and ``make DERIVATIVE=compact signoff``, each
+run with ``SIGNOFF_ARGS=--record``). The target runs the sign-off command on
+the final layout and then the project's checks with the parasitics that
+sign-off extracted. The ECO levels rebuild their base in their own checkout
+and stop unless it matches the recorded base digest. Every figure on this page
+comes from one of these runs, named by its level and commit, for example
+"release 1.2 sign-off of ``ssb_tracker_1g25_eco1``".
 
-``ssb_tracker``, ``ssb_tracker_1g25`` and ``ssb_tracker_eco1`` were signed off
-at commit 2f3e422 and ``ssb_tracker_1g25_eco1`` at commit 1cc5327. The 1.0 GHz
-layouts at 2f3e422 have the same final DEFs as in the first release 1.2 runs
-(the base at commit 197961d, the ECO level at commit 112e420). Every sign-off
-ended SIGNOFF PASS. The project's checks passed in three levels. In
-``ssb_tracker_eco1`` the clock-tree check failed one figure, the ``clk`` slew
-at the clock pins at FF (section Clocks), and every other project check of that
-run passed. The release runs of sign-off (``--release``) on the same four
-layouts, in the same checkouts, also ended SIGNOFF PASS, with nothing open.
+Release 1.3 signed off every level at commit 2cc6c14, and the release runs of
+sign-off (``--release``) on the same layouts ended SIGNOFF PASS with nothing
+open. The final layouts of ``ssb_tracker``, ``ssb_tracker_1g25`` and
+``ssb_tracker_1g25_eco1`` equal those of release 1.2 in every layer (run
+record *Release 1.3*), so the release 1.2 figures that this page gives for
+them still hold. ``ssb_tracker_eco1`` changed on M1 to M6, where the ECO now
+routes two nets clear of a clock trunk, and its figures on this page come
+from its release 1.3 sign-off.
 Figures of release 1.1 and of the run records are not repeated here, because
 they belong to other layouts.
 
@@ -101,8 +106,8 @@ ECO 1 is wired from the spare cells of the base layout. No cell is added,
 removed, moved or resized, and the clock trees, the pins, the outline and the
 supply grid's wires and vias on V7 to M9 stay as they are on the base.
 Sign-off's ``frozen`` check compares each ECO layout with its base's final DEF.
-In the release 1.2 sign-off of ``ssb_tracker_eco1`` (commit 2f3e422) and of
-``ssb_tracker_1g25_eco1`` (commit 1cc5327) it found no cell added, removed,
+In the release 1.2 and 1.3 sign-offs of ``ssb_tracker_eco1`` and
+``ssb_tracker_1g25_eco1`` it found no cell added, removed,
 resized or moved, and no change to the base layers, ports, pins, pin order,
 outline, clock tree or the layers V7 to M9. It found 90 nets rerouted in
 ``ssb_tracker_eco1`` and 102 in ``ssb_tracker_1g25_eco1``. The grade's count
@@ -331,9 +336,9 @@ constraints' 5% derates, in the functional mode:
      - 62.9 ps
    * - ``ssb_tracker_eco1``
      - ``clk``
-     - 210.2 ps
-     - 159.8 ps
-     - 133.3 ps
+     - 209.8 ps
+     - 159.6 ps
+     - 133.1 ps
    * - ``ssb_tracker_eco1``
      - ``cfg_clk``
      - 106.0 ps
@@ -360,9 +365,8 @@ constraints' 5% derates, in the functional mode:
      - 78.1 ps
      - 63.1 ps
 
-The rows are from the project's clock-tree check in the release 1.2 sign-off of
-each level, ``ssb_tracker_1g25_eco1`` at commit 1cc5327 and the other levels at
-commit 2f3e422.
+The rows are from the project's clock-tree check in the release 1.3 sign-off of
+each level at commit 2cc6c14.
 The shift mode gives the same means within 0.1 ps.
 
 Every mean lies inside its window. The 1.0 GHz levels come closest to a window
@@ -394,9 +398,9 @@ each port register stands from it (the offset):
      - 63.0 / 3.5 ps
    * - ``ssb_tracker_eco1``
      - ``clk``
-     - 209.7 / 8.2 ps
-     - 159.4 / 8.0 ps
-     - 132.9 / 7.6 ps
+     - 209.5 / 8.5 ps
+     - 159.3 / 8.1 ps
+     - 132.7 / 7.7 ps
    * - ``ssb_tracker_eco1``
      - ``cfg_clk``
      - 106.0 / 1.0 ps
@@ -445,17 +449,17 @@ the specification's section Clock trees does, without derates:
      - 236.4 / 153.1
    * - ``clk`` flip-flop skew
      - 24.9 / 18.4
-     - 23.9 / 18.3
+     - 24.6 / 18.5
      - 26.0 / 14.9
      - 26.3 / 14.1
    * - ``clk`` tree slew
      - 54.4 / 40.0
-     - 54.4 / 41.8
+     - 54.4 / 40.0
      - 52.3 / 37.9
      - 52.4 / 38.2
    * - ``clk`` slew at the clock pins
      - 48.4 / 38.7
-     - 49.8 / 41.2
+     - 49.7 / 39.6
      - 51.3 / 36.6
      - 51.3 / 36.7
    * - ``cfg_clk`` insertion delay, latest clock pin
@@ -480,13 +484,11 @@ the specification's section Clock trees does, without derates:
      - 18.0 / 14.5
 
 Every figure is within the limits of the specification in both modes, at SS, TT
-and FF, but one. In ``ssb_tracker_eco1`` the ``clk`` slew at the clock pins at
-FF is 41.2 ps against the limit of 40 ps, in both modes, at
-``u_power.u_part_gate.u_cell/CLK`` (38.7 ps in the base). The leaf net that
-feeds the pin is wired as in the base, but its extracted capacitance is 1.0 fF
-higher, because a rerouted net left the M7 track beside it (run record *ECO 1*,
-section Clock trees). The project's clock check failed on this figure, and it
-stands as a pending item of the design. Sign-off itself passed on that layout.
+and FF. In ``ssb_tracker_eco1`` the ``clk`` slew at the clock pins at FF comes
+closest, 39.6 ps against 40 ps at ``u_ref.gen_read[1].u_read_gate.u_cell/CLK``.
+In release 1.2 it read 41.2 ps at ``u_power.u_part_gate.u_cell/CLK``, because
+two rerouted nets ran beside the trunk of that pin's leaf net, and the ECO now
+routes them clear of it (run record *ECO 1*, section Clock pin slew).
 
 Each SRAM is clocked through its own buffer ahead of its registers
 (*SSB sync tracker specification*, section Clock trees), so the SRAM clock
@@ -1122,9 +1124,10 @@ by up to 0.18 ps and of ``scan_in[14]`` by 0.05 ps. In the views of
 ``m_axis_tready`` by up to 0.08 ps and of ``scan_in[15]`` by 0.06 ps. Time
 ``m_axis_tready`` with the views as they are, and add no margin.
 
-The hand-off run of ``ssb_tracker_eco1`` was made at commit 112e420, on the
-same final DEF as at commit 2f3e422, and that of ``ssb_tracker_1g25_eco1`` at
-commit 1cc5327. Both passed:
+The hand-off run of ``ssb_tracker_eco1`` was made again at commit 2cc6c14, on
+the release 1.3 layout with the clock clearance, and that of
+``ssb_tracker_1g25_eco1`` at commit 1cc5327, on a layout equal to release
+1.3's. Both passed:
 
 .. list-table::
    :header-rows: 1
@@ -1134,9 +1137,10 @@ commit 1cc5327. Both passed:
      - Arcs
      - Abstract
    * - ``ssb_tracker_eco1``
-     - +0.99 ps, ``dfe_timing[4]`` clock to output, ``func`` SS
+     - +1.00 ps, ``dfe_timing[4]`` clock to output, ``func`` SS
      - 7,572
-     - equals release 1.1's
+     - equals the 1.0 GHz base's of release 1.3 (``make ECO=eco1
+       handoff-dropin``)
    * - ``ssb_tracker_1g25_eco1``
      - +0.92 ps, ``scan_out[11]`` clock to output, ``func`` SS
      - 7,572
@@ -1155,9 +1159,6 @@ Not checked
 
 These were not checked, or were checked only in part:
 
-- The ``clk`` slew at the clock pins of ``ssb_tracker_eco1`` at FF, 41.2 ps
-  against 40 ps, failed the project's clock check and is pending (section
-  Clocks).
 - Sign-off's DRC runs on 51 of the die's 255 windows in one draw, and windows
   outside its draws are not checked. In the ECO levels the rerouted nets reach
   windows that one draw can miss, and ``make ECO=eco1 eco-drc-windows`` lists

@@ -60,3 +60,11 @@ compact-trial-2b,runs/compact-derivative.rst,"global route, trial 2b: 2a spread 
 compact-trial-3a,runs/compact-derivative.rst,"global route, trial 3a: 2b at density 0.69, chosen",32,,0.0193,0,,0,not routed,18256.8,,,
 compact-trial-3b,runs/compact-derivative.rst,"global route, trial 3b: 2a at density 0.69",32,,0.0139,0,,0,not routed,18256.8,,,
 compact-signoff-256ea54,runs/compact-derivative.rst,"sign-off of ssb_tracker_compact at commit 256ea54: 28 checks passed, record failed for want of its row",32,47168,0.0363,0,0.0062,0,0,18256.8,13133.6,71.9,10.76
+eco1-slew-attempt-1,runs/eco1.rst,"1.0 GHz ECO with _01186_ rerouted clear of clknet_leaf_14_clk: worst clock pin slew 41.2 ps at FF, not kept",32,47745,0.0376,0,0.0048,0,0,22671.8,,,
+eco1-slew-attempt-2,runs/eco1.rst,"1.0 GHz ECO with _01184_ and _01185_ rerouted two tracks clear of clknet_leaf_0_clk: worst clock pin slew 39.6 ps at FF, kept",32,47745,0.0376,0,0.0048,0,0,22671.8,13181.3,58.1,10.19
+release-1.3-1g0,runs/release-1.3.rst,"sign-off of the 1.0 GHz base, clean clone at 2cc6c14, layout equal to release 1.2",32,47745,0.0377,0,0.0048,0,0,22671.8,13181.3,58.1,10.19
+release-1.3-1g25,runs/release-1.3.rst,"sign-off of the 1.25 GHz base, clean clone at 2cc6c14, layout equal to release 1.2",32,52510,0.0168,0,0.0056,0,0,22671.8,13688,60.0,14.82
+release-1.3-1g0-eco1,runs/release-1.3.rst,"sign-off of ECO 1 on the 1.0 GHz base with the clock clearance, clean clone at 2cc6c14",32,47745,0.0376,0,0.0048,0,0,22671.8,13181.3,58.1,10.19
+release-1.3-1g25-eco1-oom,runs/release-1.3.rst,"sign-off of ECO 1 on the 1.25 GHz base, clean clone at 2cc6c14: routing check's router killed for want of memory",32,52510,,,,,,22671.8,,,
+release-1.3-1g25-eco1,runs/release-1.3.rst,"the same sign-off made again, layout equal to release 1.2",32,52510,0.0168,0,0.0058,0,0,22671.8,13688,60.0,14.82
+release-1.3-compact,runs/release-1.3.rst,"sign-off of ssb_tracker_compact, clean clone at 2cc6c14",32,47168,0.0363,0,0.0062,0,0,18256.8,13133.6,71.9,10.76
