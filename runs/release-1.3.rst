@@ -31,14 +31,11 @@ Runs
 5   the same as run 4                                             SIGNOFF PASS, 29 passed, and the project's checks passed
 6   ``make DERIVATIVE=compact signoff SIGNOFF_ARGS=--record``     SIGNOFF PASS, 28 passed, and the project's checks passed
 7   ``signoff run signoff/NAME.toml --release`` on each of the    SIGNOFF PASS on all five, nothing open (29, 29, 30, 30
-                                                                  and 29 passed)
-    five levels, on the layouts of runs 1, 2, 3, 5 and 6
+    five levels, on the layouts of runs 1, 2, 3, 5 and 6          and 29 passed)
 8   ``make layout-digest-check`` with each release 1.2 level's    every release 1.2 level matches; ``ssb_tracker_eco1``
-                                                                  matches its new digest (section Layout digests)
-    ``GRADE`` and ``ECO``, in the clones of runs 3 and 5
+    ``GRADE`` and ``ECO``, in the clones of runs 3 and 5          matches its new digest (section Layout digests)
 9   ``make ECO=eco1 handoff`` and ``make DERIVATIVE=compact       views built; every arc within 1.00 ps (ECO) and 0.86 ps
-                                                                  (derivative) of the flat block, 2 ps allowed
-    handoff``
+    handoff``                                                     (derivative) of the flat block, 2 ps allowed
 10  ``signoff run ... --only drc --seed N``, each in its own      PASS each, no marker judged (section DRC draws)
     ``--out``, on the new ECO layout and the derivative
 ==  ============================================================  ======================================
