@@ -79,14 +79,26 @@ figure = "update_cycles_over_bound"
 value = "bench_update_cycles * bench_lanes / 3932160"
 max = 1.0
 
-# Die of the compact derivative, at 70% starting utilization (band 68 to 72%) and about 1.2:1: at most 20,400 um2,
-# against 23,997 um2 for the 1.0 GHz block at 56%. The exact outline is added here once it is fixed.
+# Die of the compact derivative, at 70% starting utilization (band 68 to 72%) and about 1.2:1, at most 20,400 um2
+# against 23,997 um2 for the 1.0 GHz block at 56%. Outline fixed at release 1.3: die 152.280 x 127.710 um (core
+# 147.960 x 123.390 um, 69.97% starting utilization with spares), held by its area, width and height
 [[goal]]
 figure = "die_area_um2"
-max = 20400
+min = 19440
+max = 19450
 
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.15
 max = 1.25
+
+[[goal]]
+figure = "die_width_um"
+min = 152.27
+max = 152.29
+
+[[goal]]
+figure = "die_height_um"
+min = 127.70
+max = 127.72
