@@ -24,6 +24,7 @@ include tools/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/eco_source.mk
+include flow/lp_source.mk
 include flow/eco_layout.mk
 include flow/base.mk
 include flow/layout_digest.mk

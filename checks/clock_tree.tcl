@@ -227,6 +227,27 @@ foreach clock [get_clocks *] {
         foreach sram [lsearch -all -inline -index 2 $arrivals 1] {
             puts "SRAM [lindex $sram 1] at [format %.1f [lindex $sram 0]] ps"
         }
+
+        # Read each SRAM's lead over the nearest flip-flop of its clock, early arrivals both
+        set leads {}
+        foreach sram $srams {
+            set box [[[sta::sta_to_db_inst [get_cells -of_objects $sram]] findITerm clk] getBBox]
+            set nearest ""
+            foreach sink $sinks {
+                lassign [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getLocation] x y
+                set far [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+                if {$nearest eq "" || $far < $nearest_far} {
+                    set nearest $sink
+                    set nearest_far $far
+                }
+            }
+            set lead [expr {[get_property $nearest arrival_min_rise] - [get_property $sram arrival_min_rise]}]
+            puts [format "SRAM %s leads %s by %.1f ps" [get_full_name $sram] [get_full_name $nearest] $lead]
+            lappend leads $lead
+        }
+        if {[llength $leads]} {
+            figure ${name}_sram_lead_${mode}_${corner}_ps [tcl::mathfunc::min {*}$leads] %.1f
+        }
         figure ${name}_insertion_${mode}_${corner}_ps [lindex $latest 0] %.1f "" [limit_of $name insertion]
         figure ${name}_skew_${mode}_${corner}_ps [expr {[lindex $flops end 0] - [lindex $flops 0 0]}] %.1f "" \
             [limit_of $name skew]

@@ -1,26 +1,28 @@
 # Clock tree
 
-# Slowest edge at SS, in ps, that a clock gate may drive before it gets a buffer of its own, and that buffer
-set gate_slew_limit 60
-set gate_buffer BUFx6f_ASAP7_75t_SL
-
 source $::env(FLOW_DIR)/open_corners.tcl
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off the clock net, and note the flip-flops that share that net
-set srams {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    set flops {}
-    foreach iterm [$net getITerms] {
-        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { lappend flops [$iterm getInst] }
+# Take the SRAM clock pins off the clock net, and note the flip-flops that share that net. A derivative whose
+# SRAMs have clock gates of their own takes the gates off instead, by its own step.
+if {$sram_tree_step ne ""} {
+    source $::env(FLOW_DIR)/$sram_tree_step
+    set srams [take_off_gated_srams $block]
+} else {
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        set flops {}
+        foreach iterm [$net getITerms] {
+            if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { lappend flops [$iterm getInst] }
+        }
+        if {![llength $flops]} { error "cts: no flip-flop shares the clock of [$inst getName]" }
+        $pin disconnect
+        lappend srams [list $inst $flops]
     }
-    if {![llength $flops]} { error "cts: no flip-flop shares the clock of [$inst getName]" }
-    $pin disconnect
-    lappend srams [list $inst $flops]
 }
 puts "SRAM clock pins taken off: [llength $srams]"
 
@@ -30,7 +32,7 @@ create_ndr -name clock_trunk -spacing *2
 # Build both trees from SLVT buffers
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root BUFx16f_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -apply_ndr none {*}$::env(CTS_ARGS)
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -apply_ndr none {*}$::env(CTS_ARGS) {*}$cts_options
 report_cts
 
 # Move each clock's root buffer beside its port. The tree builder places the root of a small tree amid its
@@ -154,83 +156,87 @@ set sram_stub 30
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_index 0
 set sram_taps {}
-foreach entry $srams {
-    lassign $entry inst flops
-    set pin [$inst findITerm clk]
-    set box [$pin getBBox]
-    set best ""
-    foreach flop $flops {
-        lassign [$flop getLocation] x y
-        set far [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$best eq "" || $far < $best_far} {
-            set best $flop
-            set best_far $far
+if {$sram_tree_step ne ""} {
+    set sram_taps [hang_gated_srams $block $srams]
+} else {
+    foreach entry $srams {
+        lassign $entry inst flops
+        set pin [$inst findITerm clk]
+        set box [$pin getBBox]
+        set best ""
+        foreach flop $flops {
+            lassign [$flop getLocation] x y
+            set far [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$best eq "" || $far < $best_far} {
+                set best $flop
+                set best_far $far
+            }
         }
-    }
-    set target [expr {[get_property [get_pins [$best getName]/CLK] arrival_min_rise] - $sram_advance}]
+        set target [expr {[get_property [get_pins [$best getName]/CLK] arrival_min_rise] - $sram_advance}]
 
-    # Collect the nets above the flip-flop's leaf that a tree buffer drives, below the root's own net and the
-    # nets that it drives, whose loads span the die
-    set branch {}
-    set net [[$best findITerm CLK] getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
-        set parent_driver [$net getFirstOutput]
-        if {$parent_driver eq "NULL" || ![regexp {^BUF} [[[$parent_driver getInst] getMaster] getName]]} break
-        set grand_driver [[[[$parent_driver getInst] findITerm A] getNet] getFirstOutput]
-        if {$grand_driver eq "NULL"} break
-        # Keep off the nets that the root's net drives too. Each spans half the die, and four or five SRAM
-        # buffers hung on one of them slowed its far end to 64 ps at SS.
-        set grand [$grand_driver getInst]
-        if {[regexp {^BUF} [[$grand getMaster] getName]] && [[[$grand findITerm A] getNet] getFirstOutput] eq "NULL"} break
-        lappend branch $net
-    }
-    if {![llength $branch]} { error "cts: the clock of [$inst getName] has no tree above [$best getName]" }
-
-    # Place the SRAM's buffer beside its clock pin, and climb until the SRAM is early enough
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$sram_index"]
-    set net [odb::dbNet_create $block "sram_clock_$sram_index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    set macro [$inst getBBox]
-    if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
-        $buffer setLocation [expr {[$macro xMin] - 2160}] [$box yMin]
-    } else {
-        $buffer setLocation [expr {[$macro xMax] + 1080}] [$box yMin]
-    }
-    $buffer setPlacementStatus PLACED
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set level 0
-    set chosen ""
-    foreach parent $branch {
-        set stub ""
-        foreach iterm [$parent getITerms] {
-            if {[$iterm getInst] eq $buffer} continue
-            lassign [[$iterm getInst] getLocation] x y
-            set far [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-            if {$stub eq "" || $far < $stub} { set stub $far }
+        # Collect the nets above the flip-flop's leaf that a tree buffer drives, below the root's own net and the
+        # nets that it drives, whose loads span the die
+        set branch {}
+        set net [[$best findITerm CLK] getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            set parent_driver [$net getFirstOutput]
+            if {$parent_driver eq "NULL" || ![regexp {^BUF} [[[$parent_driver getInst] getMaster] getName]]} break
+            set grand_driver [[[[$parent_driver getInst] findITerm A] getNet] getFirstOutput]
+            if {$grand_driver eq "NULL"} break
+            # Keep off the nets that the root's net drives too. Each spans half the die, and four or five SRAM
+            # buffers hung on one of them slowed its far end to 64 ps at SS.
+            set grand [$grand_driver getInst]
+            if {[regexp {^BUF} [[$grand getMaster] getName]] && [[[$grand findITerm A] getNet] getFirstOutput] eq "NULL"} break
+            lappend branch $net
         }
-        if {$chosen ne "" && $stub > $sram_stub * 1000} break
-        [$buffer findITerm A] connect $parent
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
-        set chosen $parent
-        incr level
-        if {$arrival <= $target} break
-        [$buffer findITerm A] disconnect
+        if {![llength $branch]} { error "cts: the clock of [$inst getName] has no tree above [$best getName]" }
+
+        # Place the SRAM's buffer beside its clock pin, and climb until the SRAM is early enough
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$sram_index"]
+        set net [odb::dbNet_create $block "sram_clock_$sram_index"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        set macro [$inst getBBox]
+        if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+            $buffer setLocation [expr {[$macro xMin] - 2160}] [$box yMin]
+        } else {
+            $buffer setLocation [expr {[$macro xMax] + 1080}] [$box yMin]
+        }
+        $buffer setPlacementStatus PLACED
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set level 0
+        set chosen ""
+        foreach parent $branch {
+            set stub ""
+            foreach iterm [$parent getITerms] {
+                if {[$iterm getInst] eq $buffer} continue
+                lassign [[$iterm getInst] getLocation] x y
+                set far [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+                if {$stub eq "" || $far < $stub} { set stub $far }
+            }
+            if {$chosen ne "" && $stub > $sram_stub * 1000} break
+            [$buffer findITerm A] connect $parent
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+            set chosen $parent
+            incr level
+            if {$arrival <= $target} break
+            [$buffer findITerm A] disconnect
+        }
+        if {[[$buffer findITerm A] getNet] eq "NULL"} {
+            [$buffer findITerm A] connect $chosen
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+        }
+        puts [format "SRAM %s clocked %d levels above the leaf of %s: %.1f ps, %.1f ps ahead of it at FF" \
+            [$inst getName] $level [$best getName] $arrival [expr {$target + $sram_advance - $arrival}]]
+        dict set sram_taps [[$buffer findITerm A] getNet] 1
+        incr sram_index
     }
-    if {[[$buffer findITerm A] getNet] eq "NULL"} {
-        [$buffer findITerm A] connect $chosen
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
-    }
-    puts [format "SRAM %s clocked %d levels above the leaf of %s: %.1f ps, %.1f ps ahead of it at FF" \
-        [$inst getName] $level [$best getName] $arrival [expr {$target + $sram_advance - $arrival}]]
-    dict set sram_taps [[$buffer findITerm A] getNet] 1
-    incr sram_index
 }
 
 # Give each tree buffer that now drives an SRAM's way too the strongest size, to keep the edges below it sharp

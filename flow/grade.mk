@@ -30,9 +30,10 @@ else
 $(error GRADE must be empty or 1g25, not $(GRADE))
 endif
 
-# Derivative on a die of its own: empty for the released levels, compact for ssb_tracker_compact, the 1.0 GHz design
-# with ECO 1's function in its netlist on a die a fifth smaller. It is built from ECO 1's patched copy of the design
-# by the same scripts, with the settings that its outline needs in flow/$(DERIVATIVE).tcl.
+# Derivative, a new tape-out of ECO 1's function: empty for the released levels, compact for ssb_tracker_compact,
+# the 1.0 GHz design on a die a fifth smaller, and lp for ssb_tracker_lp, the 1.0 GHz block's drop-in with its SRAM
+# clocks gated. Each is built from a patched copy of the design by the same scripts, with its own settings in
+# flow/$(DERIVATIVE).tcl.
 DERIVATIVE ?=
 ifeq ($(DERIVATIVE),)
 DERIVATIVE_SETTINGS :=
@@ -54,8 +55,20 @@ OUTLINE_ARGS := --utilization 0.70 --spare-density 0.00825
 DERIVATIVE_SOURCE := build/eco1
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(DERIVATIVE_SOURCE)/design.json)
+else ifeq ($(DERIVATIVE),lp)
+ifneq ($(GRADE)$(ECO),)
+$(error DERIVATIVE=lp takes neither GRADE nor ECO)
+endif
+LEVEL := ssb_tracker_lp
+GRADE_SUFFIX := _lp
+DERIVATIVE_SETTINGS := flow/lp.tcl
+DERIVATIVE_INPUTS := $(DERIVATIVE_SETTINGS) flow/cts_gated_srams.tcl
+CLOCK_LIMITS := checks/clock_limits_lp.tcl
+DERIVATIVE_SOURCE := build/lp
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(DERIVATIVE_SOURCE)/design.json)
 else
-$(error DERIVATIVE must be empty or compact, not $(DERIVATIVE))
+$(error DERIVATIVE must be empty, compact or lp, not $(DERIVATIVE))
 endif
 
 BUILD ?= build/flow$(GRADE_SUFFIX)
@@ -68,11 +81,14 @@ export CLK_PERIOD GRADE PORT_LEAF_BUFFER DERIVATIVE_SETTINGS
 # Design description of the grade: design.json with the core clock period of the grade. Sign-off runs the
 # testbench and the power workload at the period that it names.
 ifneq ($(DERIVATIVE),)
-# The derivative takes ECO 1's patched copy and its description as they are
+# The compact takes ECO 1's patched copy and its description as they are, and the low-power drop-in its own
+# copy, which flow/lp_source.mk writes
 GRADE_DESIGN := $(DERIVATIVE_SOURCE)/design.json
 DERIVATIVE_DESIGN := $(GRADE_DESIGN)
+ifeq ($(DERIVATIVE),compact)
 $(GRADE_DESIGN): FORCE
 	$(MAKE) --no-print-directory DERIVATIVE= ECO=eco1 eco-source
+endif
 else ifeq ($(GRADE),)
 GRADE_DESIGN :=
 else

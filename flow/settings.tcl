@@ -108,6 +108,15 @@ set spare_dense_margin 0
 # Islands stay this far beyond the halo on each SRAM's pin face, in um, to leave the hold buffers their place
 set spare_channel 1.08
 
+# Clock tree
+# Options added to the tree builder's own, for a derivative's tree
+set cts_options {}
+# Slowest edge at SS, in ps, that a clock gate may drive before it gets a buffer of its own, and that buffer
+set gate_slew_limit 60
+set gate_buffer BUFx6f_ASAP7_75t_SL
+# Step of a derivative's own that hangs SRAMs behind clock gates on the tree, empty for the released levels
+set sram_tree_step {}
+
 # Repair
 set setup_margin 0
 # Hold repair may use the kit's delay cells, which the platform bars from synthesis and setup repair,
