@@ -5,9 +5,19 @@
 # Clock tree
 # Each SRAM's own clock gate takes the place of the released levels' SRAM buffer beside the macro.
 set sram_tree_step cts_gated_srams.tcl
-# The gate drives the macro's 25 fF clock pin through this buffer
-set sram_gate_buffer BUFx8_ASAP7_75t_SL
+# Gate cell, and the buffer after it that drives the macro's 25 fF clock pin
+set sram_gate_cell ICGx2_ASAP7_75t_SL
+set sram_gate_buffer BUFx12f_ASAP7_75t_SL
+# Distance in um that a gate may slide along its macro's pin face to reach a higher net of the tree within the
+# stub length. Four banks stopped one level up, 30.2 to 45.7 um from the next net, and lacked 56 ps of lead.
+set sram_gate_reach 15
+# Slowest edges at SS, in ps on the placement estimate, that a tap may give the pins of its net and that the gate
+# may give the macro pin. Gates at the far ends of long nets read 60 ps at SS and FF alike once extracted.
+set sram_tap_slew 40
+set sram_pin_slew 50
+# Size to which a tap's buffer is raised
+set sram_tap_buffer BUFx12f_ASAP7_75t_SL
 # The tree is aimed at 57 ps at SS and 38 ps at FF at the clock pins, 5% inside the limits, on sign-off's
 # parasitics. The 1.0 GHz block's tree, built at 60 ps, read 38.7 ps at FF.
-set cts_options {-max_sink_slew 52}
+set cts_options {}
 set gate_slew_limit 52

@@ -102,7 +102,10 @@ ROWS = [
     ("si_port", "Scan input, from a ``scan_in`` port"),
     ("sram_wd_in", "SRAM write data (``wd_in``)"),
     ("sram_addr_in", "SRAM address (``addr_in``)"),
-    ("sram_enable", "SRAM chip and write enables"),
+    ("sram_enable", "SRAM chip and write enables, and the enables of SRAM clock gates"),
+    ("gate_enable", "Enables of other clock gates"),
+    ("spare", "Tied inputs of spare flip-flops"),
+    ("SE", "Scan and test enables of flip-flops and clock gates"),
     ("d_port", "Flip-flop D, from an input port"),
     ("d_logic", "Flip-flop D, from a flip-flop or logic"),
     ("d_and_si", "Both a flip-flop D and a scan input"),
@@ -190,8 +193,15 @@ def main():
                 cell, pin = cell_of(load[0]), base(load[1])
                 if cell.startswith("fakeram") and pin in ("wd_in", "addr_in", "ce_in", "we_in"):
                     timed.append(("sram_enable" if pin in ("ce_in", "we_in") else "sram_" + pin, load))
+                elif pin == "SE" and cell.startswith(("SDF", "ICG")):
+                    timed.append(("SE", load))
+                elif load[0].startswith("spare_"):
+                    timed.append(("spare", load))
                 elif cell.startswith(("SDF", "DFF")) and pin in ("D", "SI"):
                     timed.append((pin, load))
+                elif cell.startswith("ICG") and pin == "ENA":
+                    # An SRAM's gate shares its enable net with the macro's chip enable
+                    timed.append(("sram_enable" if ".u_clock_gate." in load[0] else "gate_enable", load))
                 else:
                     sys.exit(f"hold_causes: {name} ends at {load[0]}/{load[1]} ({cell}), which has no row")
         kinds = {kind for kind, _ in timed}
