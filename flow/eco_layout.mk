@@ -1,7 +1,7 @@
 # Metal-only change of function on the base layout
 
 .PHONY: eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows \
-	eco-compare-fails eco-picture eco-window-drc eco-window-drc-fails
+	eco-compare-fails eco-picture eco-window-drc eco-window-drc-fails eco-clear-route-fails
 
 ECO_PATCH := eco/$(ECO)/patch.v
 ECO_WORK := $(ECO_BUILD)/work
@@ -199,8 +199,26 @@ eco-compare-fails: $(ECO_BUILD)/14_final.odb
 	grep -q 'METAL-ONLY FAIL' $(ECO_BAD)/moved.rpt
 	@echo "The metal-only check rejects a moved cell and a moved clock wire, as it must"
 
+# The clearance route's count must fail on a copy of its held layout in which the first rerouted net's longest
+# wire, as the route left it, is moved one track onto a held net and fixed, so that the router keeps it there. The
+# ECO layout is read where it stands and never rebuilt.
+CLEAR_SHIFTED_NET = $(firstword $(call clearance_nets,reroute))
+eco-clear-route-fails:
+	test -n "$(ECO_CLEARANCE)" || { echo "eco-clear-route-fails: $(ECO_LEVEL) reroutes no nets for clearance"; exit 1; }
+	test -s $(ECO_WORK)/clear_held.def && test -s $(ECO_WORK)/clear_routed.def \
+		|| { echo "eco-clear-route-fails: no clearance route in $(ECO_WORK)"; exit 1; }
+	mkdir -p $(ECO_BAD)
+	python3 flow/eco_shifted_wire.py --held $(ECO_WORK)/clear_held.def --routed $(ECO_WORK)/clear_routed.def \
+		--net $(CLEAR_SHIFTED_NET) --output $(ECO_BAD)/clear_shifted.def
+	! FLOW_DIR=flow THREADS=$(BACKEND_THREADS) REPORTS=$(ECO_BAD) STAGE_IN=$(ECO_BAD)/clear_shifted.def \
+		STAGE_OUT=$(ECO_BAD)/clear_shifted_routed.def ECO_CLEAR_NETS="$(call clearance_nets,clear)" \
+		ECO_CLEAR_TRACKS="$(call clearance_nets,tracks)" $(PNR) flow/eco_clear_route.tcl 2>&1 | tee $(ECO_BAD)/eco_clear_route.log
+	grep -Eq 'srcs:(.* )?net:$(CLEAR_SHIFTED_NET)( |$$)' $(ECO_BAD)/eco_clear_route_drc.rpt
+	grep -Eq 'eco_clear_route: [1-9][0-9]* violations on the rerouted nets' $(ECO_BAD)/eco_clear_route.log
+	@echo "The clearance route's count fails on $(CLEAR_SHIFTED_NET) shifted onto a held net, as it must"
+
 else
 eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows eco-compare-fails \
-	eco-picture:
+	eco-picture eco-clear-route-fails:
 	@echo "$@: name the change with ECO, for example make ECO=eco1 $@"; exit 1
 endif

@@ -19,7 +19,9 @@ write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(TOP) $::env
 
 # Measure every input's setup and hold with the timer, as the model times them, at each port slew in
 # VIEW_SLEWS. The model writer leaves out the longest input paths that pass a full adder's arc from CON to
-# SN, so its setup checks can fall short of the timer's, and raise_checks.py lifts them to these figures.
+# SN, and it times each input's wire at zero slew, where the timer's late wire delay grows by about 0.3 of
+# the wire's Elmore delay at a ramp. So its setup checks can fall short of the timer's, by up to 0.65 ps on
+# the compact derivative's longest input wires, and raise_checks.py lifts them to these figures.
 unset_path_exceptions -setup -from [all_inputs]
 unset_path_exceptions -setup -from [all_clocks]
 source $::env(FLOW_DIR)/handoff_arcs.tcl

@@ -171,8 +171,9 @@ def main():
     parser.add_argument("--model", required=True, help="Liberty written by the timer")
     parser.add_argument("--checks", nargs="+", required=True, help="SLEW=TABLE, the timer's port checks")
     parser.add_argument("--resolution", type=float, default=0.01, help="step of the written values, in ps")
-    # The model's setup checks read up to 0.04 ps below the timer at raised slews on every port, from its own
-    # interpolation, so shortfalls up to this many ps are left
+    # The model keeps the delay of each input's wire to its port buffer at zero slew, about ln 2 of its Elmore
+    # delay, while the timer's late delay grows to the whole Elmore delay at a ramp. On wires of 3 um or less
+    # that leaves setup up to 0.04 ps short at raised slews, so shortfalls up to this many ps are left.
     parser.add_argument("--noise", type=float, default=0.05, help="shortfall left as it is, in ps")
     parser.add_argument("--output", required=True)
     return raise_checks(parser.parse_args())
