@@ -148,6 +148,17 @@ endpoints:
 		ENDPOINTS_OUT=$(ENDPOINTS_OUT) $(PNR) flow/endpoints.tcl 2>&1 | tee $(basename $(ENDPOINTS_OUT)).log
 	python3 runs/path_classes.py $(ENDPOINTS_OUT) | tee $(basename $(ENDPOINTS_OUT)).txt
 
+# Worst setup of the map's read and write-back and the hold of every SRAM input, at placement with ideal clocks or
+# after the tree with propagated ones
+SRAM_PATHS_STAGE ?= 9_cts
+SRAM_PATHS_CLOCKS ?= propagated
+.PHONY: sram-paths
+sram-paths:
+	test -s $(BUILD)/$(SRAM_PATHS_STAGE).odb || { echo "sram-paths: no $(SRAM_PATHS_STAGE) layout in $(BUILD)"; exit 1; }
+	STAGE_IN=$(BUILD)/$(SRAM_PATHS_STAGE).odb SRAM_PATHS_CLOCKS=$(SRAM_PATHS_CLOCKS) $(PNR) flow/sram_paths.tcl 2>&1 \
+		| tee $(BUILD)/reports/sram_paths_$(SRAM_PATHS_STAGE).log | grep '^SRAM PATH'
+	test $$(grep -c '^SRAM PATH' $(BUILD)/reports/sram_paths_$(SRAM_PATHS_STAGE).log) -eq 5
+
 # Model self-tests
 model-test:
 	python3 -m pytest -q model

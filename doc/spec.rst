@@ -1234,3 +1234,88 @@ limits of section Clock trees, because their bases are fixed.
 The project's clock check holds the derivative to the new-base column
 (``checks/clock_limits_compact.tcl``), and prints its mean arrivals without a
 window.
+
+Low-power drop-in
+-----------------
+
+``ssb_tracker_lp`` is a drop-in replacement for ``ssb_tracker_eco1`` with
+every SRAM's clock gated. In the released levels each SRAM wrapper ties the
+macro's clock pin to ``clk``, and the macro's view charges 1.345 pJ on every
+edge of that clock whatever its chip enable holds, although an SRAM is enabled
+in only a small share of the cycles. The level is a new tape-out of ECO 1's
+function, built from ECO 1's patched copy of the design with a second set of
+patches in ``eco/lp/``. ``make DERIVATIVE=lp`` builds it into
+``build/flow_lp``.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each of the ten SRAM wrappers holds a ``clock_gate`` named ``u_clock_gate``
+beside its macro, so the gates are ``u_capture.u_bank0.u_clock_gate.u_cell``
+to ``u_bank3``, ``u_map.u_bank0.u_clock_gate.u_cell`` to ``u_bank3`` and
+``u_ref.u_bank0.u_clock_gate.u_cell`` and ``u_bank1``. The gate's functional
+enable is the macro's registered chip enable itself, the net on the macro's
+``ce_in``, and its test enable is ``scan_en``. The gate latches the enable
+while ``clk`` is low, before the same rising edge at which the macro samples
+``ce_in``, so the macro sees a clock edge in exactly the cycles in which it is
+enabled. The enable comes straight from the ``access_enable`` register of its
+unit, which already gathers every source of an access (replay and capture, the
+map update's read and write-back, the map clear, the register port's ``REF``
+and ``MAP`` accesses and the dump), so no new logic is needed and the gate's
+enable check has nearly the whole cycle.
+
+The enable must not be taken from the register's next value. That opens the
+gate one cycle early, and a lone access (a capture write, a reference write, a
+map read or write-back, the last read of a replay run) then finds no edge.
+
+Unlike the other gates of section Clock gating and memory enables, an SRAM
+gate's enable does not include the reset, because no SRAM is reset and its
+chip enable is low throughout the reset. The chip enable itself stays as it
+is, so the macro's function never rests on the gate alone. Gating changes no
+port, register or format.
+
+The testbench of the patched copy expects 112 gates, the 102 of section Clock
+gating and memory enables and these ten. The SRAM models count the clock
+edges that a macro takes with ``ce_in`` not high once the core reset is
+released. Every run prints the count as ``FIGURE sram_idle_edges`` and fails
+when it is not zero.
+
+Drop-in promise
+~~~~~~~~~~~~~~~
+
+The level keeps everything that the modem's top level sees of
+``ssb_tracker_eco1``: the behaviour at the ports and registers, the die of
+169.29 x 141.75 um, the pins with their places, layers and order, the
+abstract's obstructions, the port budgets, the supply on M8 and M9, and the
+clock arrivals. The mean clock arrival at the port registers of each clock
+must lie at least 3 ps inside the drop-in window of section Speed grade
+1.25 GHz, 10 ps either side of release 1.0's mean, at SS, TT and FF. The
+floorplan, the pin places, the supply grid and the spare islands are those of
+the 1.0 GHz block.
+
+The level is a new base, so every clock figure that section Clock trees
+limits must lie 5% inside its limit, as for the compact derivative (the
+new-base column of section Clock trees of the derivative). The 5% margin does
+not apply to the mean arrivals, since it would leave no window at all.
+
+The power at the workload, as sign-off computes it at SS with the SRAM
+estimates of section Memories, must be 45 mW or less.
+
+Clock tree of the drop-in
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM rule of section Clock trees stands, measured now at the macro pin
+after its gate: each SRAM is clocked up to 50 ps ahead of its nearest
+flip-flop at FF, with its tap taken from that flip-flop's branch and no higher
+than a net that has a load within 30 um. The gate takes the place of the
+released levels' SRAM buffer. The flow sizes it up to ``ICGx2_ASAP7_75t_SL``
+and drives the macro's 25 fF clock pin from a ``BUFx12f_ASAP7_75t_SL`` just
+outside the macro's halo, because no gate cell both drives that pin within the
+slew limit and keeps its own clock pin light. The gate may stand up to 15 um
+along the macro's pin face from the buffer to reach a higher net within the
+30 um, and it climbs no higher than a net whose pins it would slow beyond 40
+ps at SS on the placement estimate. These settings are in ``flow/lp.tcl``,
+and the step that hangs the gates is ``flow/cts_gated_srams.tcl``, which only
+this level uses. The project's clock check reads each SRAM's lead over its
+nearest flip-flop (``clk_sram_lead``) and holds the level to the new-base
+column and the windows above (``checks/clock_limits_lp.tcl``).

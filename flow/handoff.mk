@@ -10,8 +10,9 @@ HANDOFF_MODES := func shift
 # Largest difference allowed between an arc of a view and the flat block's own timing, in ps. Derating the
 # views' output delays at the top, as the timer does, leaves up to about 1 ps.
 HANDOFF_TOLERANCE ?= 2
-# Abstract of the 1.0 GHz block, which the grade's abstract must equal
-HANDOFF_REFERENCE ?= build/flow/handoff/$(TOP).lef
+# Abstract that a drop-in's must equal: the 1.0 GHz block's for the grade, and its ECO level's for the low-power
+# drop-in, which replaces it
+HANDOFF_REFERENCE ?= $(if $(filter lp,$(DERIVATIVE)),build/flow_eco1,build/flow)/handoff/$(TOP).lef
 
 TT_LIBS := $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt),TT)) $(MACRO_LIBS)
 HANDOFF_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -32,9 +33,9 @@ HANDOFF_FILES := $(H).gds $(H).odb $(H).def $(H).lef $(H).v $(H)_physical.v $(HA
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fails handoff-dropin handoff-dropin-fails handoff-repro handoff-raise-fails
 
-# Compare a grade's abstract with the 1.0 GHz block's once its own check has passed
+# Compare a drop-in's abstract with its reference once its own check has passed
 handoff: handoff-views handoff-check
-ifneq ($(GRADE),)
+ifneq ($(GRADE)$(filter lp,$(DERIVATIVE)),)
 	$(handoff_dropin)
 endif
 handoff-views: $(HANDOFF_FILES)

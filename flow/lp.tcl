@@ -17,7 +17,6 @@ set sram_tap_slew 40
 set sram_pin_slew 50
 # Size to which a tap's buffer is raised
 set sram_tap_buffer BUFx12f_ASAP7_75t_SL
-# The tree is aimed at 57 ps at SS and 38 ps at FF at the clock pins, 5% inside the limits, on sign-off's
-# parasitics. The 1.0 GHz block's tree, built at 60 ps, read 38.7 ps at FF.
-set cts_options {}
+# Clock gates of the register tree get a buffer of their own above 52 ps at SS on the placement estimate, where
+# the released levels allow 60 ps, since the level's clock pins must read 57 ps or less at SS once extracted
 set gate_slew_limit 52
