@@ -174,7 +174,7 @@ placed-checks: $(BUILD)/5_scan_stitch.v
 
 # What CI runs on every landing
 ci: docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early ci-grade \
-	ci-eco ci-compact
+	ci-eco ci-compact ci-lp
 
 # The 1.25 GHz grade in CI: placement with its checks and equivalence, and the early sign-off
 .PHONY: ci-grade
@@ -185,6 +185,14 @@ ci-grade:
 .PHONY: ci-compact
 ci-compact:
 	$(MAKE) DERIVATIVE=compact place equivalence check-floorplan early
+
+# The low-power drop-in in CI: its patched copy, the sign-off's description and testbench checks, the failing
+# copies, placement with its floorplan check and equivalence, and the early sign-off
+.PHONY: ci-lp
+ci-lp:
+	$(MAKE) DERIVATIVE=lp lp-source
+	signoff run signoff/ssb_tracker_lp.toml -j $(THREADS) --out build/signoff_ci_lp --only lock,design,bench
+	$(MAKE) DERIVATIVE=lp lp-bench-fails place equivalence check-floorplan early
 
 # ECO 1 in CI: the patched copy, its model tests and cases, and the sign-off's description and testbench checks
 # on both ECO levels

@@ -419,3 +419,87 @@ layouts and their figures, and the locked limits of the derivative.
        says that the derivative is not signed off.
      - ``signoff lock`` unchanged by the derivative, and the outline of
        19,448 um2 on the first attempt (run record *Compact derivative*)
+
+Review of the release 1.4 plan
+------------------------------
+
+Release 1.4 adds ``ssb_tracker_lp``, a drop-in for ``ssb_tracker_eco1`` with
+every SRAM's clock gated. The plan was read against ECO 1's patched copy, the
+locked limits of the level, the tree script and the release 1.3 layouts and
+their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - With the gate's enable taken from the next value of ``access_enable``,
+       a capture write raised in cycle t opens the gate for the edge that
+       ends cycle t, while ``ce_in`` is still 0, and closes it for the edge
+       that ends t+1, when ``ce_in`` and ``we_in`` are 1. The write is lost,
+       and so is every reference write, map read and write-back and the last
+       read of each replay run.
+     - high
+     - The gate's enable is the registered chip enable itself, the net on
+       ``ce_in``, which the gate latches before the edge at which the macro
+       samples it (specification, section Low-power drop-in).
+     - every bench run of the patched copy on RTL and both netlists
+       (sign-off ``bench`` and ``gatesim``) with ``FIGURE sram_idle_edges
+       0``, and ``make DERIVATIVE=lp lp-bench-fails-early``, whose copy
+       gates the capture banks from the next value and fails the workload
+       with 1,535 idle edges
+   * - L2
+     - Balanced with the flip-flops, the SRAM clocks lose the 50 ps lead
+       that the macros' 50 ps hold needs, and the SRAM inputs took 551 hold
+       cells in the second pass. A gate delays more than a buffer, and the
+       tree script stops on a macro whose clock net is a gate's output.
+     - high
+     - The level's own tree step (``flow/cts_gated_srams.tcl``) hangs each
+       gate at the SRAM buffer's place and climbs the nearest flip-flop's
+       branch within the 30 um stub rule. The gate is kept light
+       (``ICGx2``) with a ``BUFx12f`` after it, since ``ICGx1`` and
+       ``ICGx5`` were too slow at the 25 fF pin and the larger cells' 5.9 fF
+       clock pins slowed their taps, and it may slide 15 um along the pin
+       face to reach a higher net.
+     - the clock check's ``clk_sram_lead`` figure on sign-off's parasitics,
+       the count of hold cells on the SRAM inputs against
+       ``ssb_tracker_eco1`` (run record *Low-power drop-in*), and the layout
+       digests of the five released levels
+   * - L3
+     - The 1.0 GHz base reads 38.7 ps of clock pin slew at FF and its ECO
+       level 39.6 ps, against the 38 ps of a new base, and the tree script
+       buffers a gate only above 60 ps at SS.
+     - medium
+     - The level buffers a register gate above 52 ps at SS, keeps SRAM gates
+       light and stops a climb that would slow its tap's pins beyond 40 ps
+       at SS (``flow/lp.tcl``).
+     - the project's clock check with the new-base column on the level's
+       sign-off parasitics in both modes at SS, TT and FF, and ``make
+       DERIVATIVE=lp check-clocks-margin-fails``
+   * - L4
+     - The shared block settings name the locked SRAM models, and an
+       included file cannot override another, so sign-off's RTL, gate-level,
+       mutant and power runs would compile models that count nothing.
+     - medium
+     - The level has its own block settings (``signoff/block_lp.toml``) that
+       name the patched copy's models, and every run prints ``FIGURE
+       sram_idle_edges``.
+     - sign-off ``gatesim`` on both netlists with 0 idle edges in every run,
+       and ``make DERIVATIVE=lp lp-goal-fails``, in which the goal
+       ``bench_max_sram_idle_edges`` fails on a copy with reference bank 1's
+       gate held open
+   * - L5
+     - At SS the ``clk`` window is 200.7 to 220.7 ps, and 5% inside both
+       ends would ask for at least 210.7 and at most 209.7 ps.
+     - medium
+     - The 5% margin applies to insertion delay, skew and the slews, and
+       the mean arrivals at the port registers lie at least 3 ps inside the
+       drop-in windows (``checks/clock_limits_lp.tcl``).
+     - the project's clock check on the level, and ``make DERIVATIVE=lp
+       check-clocks-margin-fails``, which sets 38.5 ps at a clock pin, inside
+       the limit and outside the margin
