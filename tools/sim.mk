@@ -52,3 +52,12 @@ bench-random: $(BENCH_BUILD)/poppy/files.f
 		echo "bench-random: $$test $$result, exit $$status"; \
 		[ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Run one bench run of the patched copy in folder $(1) in Poppy, with plusargs $(3), into log $(2). A run that
+# ends in BENCH FAIL still exits 0, so the caller judges the log, and a simulator error is only printed.
+define copy_bench
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json > $(1)/files.f
+printf '%s\n' $(1)/tb/models/*.sv $(1)/tb/tb_ssb_tracker.sv >> $(1)/files.f
+$(SIM) -f $(1)/files.f -I $(1) -I $(1)/tb --top tb_ssb_tracker --timescale 1ns/1ps $(3) > $(2) 2>&1 \
+	|| echo "copy_bench: the simulator exited $$?"
+endef
