@@ -10,11 +10,7 @@ LP_FAILS_SIGNOFF := build/signoff_lp_open
 # Run one bench run of copy $(1) in the simulator, into log $(2). The bench ends with BENCH FAIL and the
 # simulator still exits 0, so the greps after each run judge it.
 define lp_fails_bench
-python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json > $(1)/files.f
-printf '%s\n' $(1)/tb/models/*.sv $(1)/tb/tb_ssb_tracker.sv >> $(1)/files.f
-$(SIM) -f $(1)/files.f -I $(1) -I $(1)/tb --top tb_ssb_tracker --timescale 1ns/1ps \
-	+test=$(LP_FAILS_TEST) +cases=$(1)/tests/cases +period_ns=$(CLK_PERIOD_NS) > $(2) 2>&1 \
-	|| echo "lp-bench-fails: the simulator exited $$?"
+$(call copy_bench,$(1),$(2),+test=$(LP_FAILS_TEST) +cases=$(1)/tests/cases +period_ns=$(CLK_PERIOD_NS))
 grep -m 3 -E '^\[[0-9]+\] ERROR' $(2) || true
 grep -E 'SRAM clock edges with ce_in|^FIGURE sram_idle_edges|^BENCH' $(2)
 endef
