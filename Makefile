@@ -172,27 +172,37 @@ function: $(GRADE_DESIGN)
 placed-checks: $(BUILD)/5_scan_stitch.v
 	$(MAKE) check-scan check-reset CHECK_NETLIST=$(BUILD)/5_scan_stitch.v
 
-# What CI runs on every landing
-ci: docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks early ci-grade \
-	ci-eco ci-compact ci-lp
+# What CI runs on every landing. The four groups build in folders of their own and run side by side, each in
+# order; ECO 1's patched copy is shared by the ECO levels and the compact derivative, so those stay in one group.
+ci:
+	$(MAKE) -j 4 --output-sync=recurse ci-base ci-grade ci-eco-compact ci-lp
+
+# The 1.0 GHz block in CI
+.PHONY: ci-base ci-eco-compact
+ci-base:
+	$(MAKE) -j 1 docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks \
+		early
+
+ci-eco-compact:
+	$(MAKE) -j 1 ci-eco ci-compact
 
 # The 1.25 GHz grade in CI: placement with its checks and equivalence, and the early sign-off
 .PHONY: ci-grade
 ci-grade:
-	$(MAKE) GRADE=1g25 place equivalence check-floorplan early
+	$(MAKE) -j 1 GRADE=1g25 place equivalence check-floorplan early
 
 # The compact derivative in CI: placement with its floorplan check and equivalence, and the early sign-off
 .PHONY: ci-compact
 ci-compact:
-	$(MAKE) DERIVATIVE=compact place equivalence check-floorplan early
+	$(MAKE) -j 1 DERIVATIVE=compact place equivalence check-floorplan early
 
 # The low-power drop-in in CI: its patched copy, the sign-off's description and testbench checks, the failing
 # copies, placement with its floorplan check and equivalence, and the early sign-off
 .PHONY: ci-lp
 ci-lp:
-	$(MAKE) DERIVATIVE=lp lp-source
+	$(MAKE) -j 1 DERIVATIVE=lp lp-source
 	signoff run signoff/ssb_tracker_lp.toml -j $(THREADS) --out build/signoff_ci_lp --only lock,design,bench
-	$(MAKE) DERIVATIVE=lp lp-bench-fails place equivalence check-floorplan early
+	$(MAKE) -j 1 DERIVATIVE=lp lp-bench-fails place equivalence check-floorplan early
 
 # ECO 1 in CI: the patched copy, its model tests and cases, and the sign-off's description and testbench checks
 # on both ECO levels
