@@ -1092,6 +1092,119 @@ at ``dfe_valid`` clock to output, ``func`` SS. The writer raised 109 to 111 of
 474 port checks per view to the timer's figures, by at most 0.65 ps (the
 setup of ``rst_n``).
 
+The raised checks come from the derivative's long input wires, and no setting
+or constraint is missing. The map row stands against the north edge under the
+register port's pins, so the 51 ``cfg_*`` inputs reach their port buffers over
+8.9 to 24.1 um of wire, where the 1.0 GHz block's take 2.5 to 3.0 um, and
+``rst_n`` over 41.7 um. The model writer keeps each such wire's delay as the
+timer gives it at zero port slew, while the timer's late delay of the wire
+grows toward its whole Elmore delay at a port slew of 80 ps or more. Each
+setup check at a raised slew therefore falls short by about 0.3 of the wire's
+Elmore delay. On ``cfg_wdata[28]`` the wire's late delay is 0.93 ps at zero
+slew and 1.34 ps at 80 ps, and its setup check was raised by 0.41 ps. The
+raise lifts these checks to the timer's figures as intended, and the hold
+checks are not changed. The 1.0 GHz block's views raise 2 to 5 checks, by at
+most 0.18 ps, for the same reason on its shorter wires. This was traced on
+the release 1.3 views of both levels. Views written again with the scripts of
+commit 37bf4a3 equal them file for file.
+
+Low-power drop-in
+-----------------
+
+``ssb_tracker_lp`` replaces ``ssb_tracker_eco1`` in the modem. It is the same
+block with a clock gate in front of each SRAM (*SSB sync tracker
+specification*, section Low-power drop-in), and nothing changes at its pins:
+the outline, every pin's name, direction, edge, layer, rectangles and order,
+the abstract's obstructions, the supply straps on M8 and M9, the port budgets
+and the modes are those of ``ssb_tracker_eco1``. Its own views replace the ECO
+level's::
+
+    make ECO=eco1 handoff
+    make DERIVATIVE=lp handoff
+
+The second target writes the views to ``build/flow_lp/handoff`` under the
+file names of the 1.0 GHz block, checks them as it checks the ECO levels'
+views, and then compares the abstract with ``ssb_tracker_eco1``'s, which the
+first target writes (``HANDOFF_REFERENCE``). A missing reference fails the
+comparison.
+
+The views of the level's sign-off layout at commit c7f9025 passed the view
+check: every one of 7,572 arcs lies within 0.67 ps of the flat block (2 ps
+allowed), at ``dfe_rate[3]`` clock to output, ``func`` SS, and the writer
+raised 2 to 4 of 474 port checks per view, by at most 0.10 ps. The abstract
+equals ``ssb_tracker_eco1``'s in outline, class, all 322 pins with their
+shapes, and obstructions.
+
+Clocks of the drop-in
+~~~~~~~~~~~~~~~~~~~~~
+
+The mean arrivals at the port registers lie inside the windows of section
+Clocks, at least 3 ps inside each end, so neighbours balanced to
+``ssb_tracker_eco1`` keep their balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 206.2 ps
+     - 156.4 ps
+     - 130.4 ps
+   * - ``cfg_clk``
+     - 106.0 ps
+     - 78.2 ps
+     - 63.5 ps
+
+The figures come from the project's clock-tree check on sign-off's
+parasitics in the level's sign-off at commit c7f9025, and the shift mode gives
+the same means. ``clk`` arrives 3.6 ps earlier at SS than in
+``ssb_tracker_eco1``.
+
+Power and drop of the drop-in
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off at commit c7f9025 met every port budget in both modes, with a setup
+slack of +26.3 ps at SS and a hold slack of +4.9 ps at FF. The power at the
+workload, at SS, falls from 64.15 mW to 38.59 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``ssb_tracker_eco1``
+     - ``ssb_tracker_lp``
+   * - SRAMs, from their Liberty views
+     - 28.20 mW
+     - 2.66 mW
+   * - SRAMs, estimate added per instance
+     - 26.00 mW
+     - 26.00 mW
+   * - Clock tree
+     - 2.56 mW
+     - 2.47 mW
+   * - Flip-flops
+     - 4.04 mW
+     - 4.04 mW
+   * - Logic
+     - 3.36 mW
+     - 3.42 mW
+   * - Static drop, VDD
+     - 8.1 mV (1.28%)
+     - 5.8 mV (0.92%)
+   * - Static drop, VSS
+     - 7.8 mV (1.24%)
+     - 5.3 mV (0.84%)
+
+Each SRAM now draws in proportion to the share of cycles in which it is
+enabled, 10.3 to 12.7% for the capture banks, 1.6% for the reference banks
+and 0.3% for the map banks in the workload (run record *Low-power drop-in*).
+A workload that captures or replays more often draws more, up to the ECO
+level's 2.82 mW per SRAM when a macro is enabled in every cycle. At this power
+the drop-in leaves your grid 1.58% on VDD and 1.66% on VSS.
+
 Hand-off views
 --------------
 
