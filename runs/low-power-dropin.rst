@@ -67,8 +67,8 @@ and in ``--seed`` 1 to 4, each run with ``--only drc`` in its own ``--out`` on
 the same layout and each checking 51 of the die's 255 windows. The spare check
 (``make DERIVATIVE=lp check-spares``) kept all 1,836 spares as placed and found
 ECO 1's demand within 10.2 um and a second change of its size within 18.0 um.
-The layout digest of the level was recorded from this layout, and a second
-build at commit 3d89488 in another folder matched it.
+The layout digest of the level was recorded from this layout, and the
+trial layout built in the working folder from the same scripts matched it.
 
 The setup slack is 11.3 ps less than the ECO level's because the gated SRAMs
 and their leads moved the tree's balance. Its worst path is the same

@@ -80,3 +80,20 @@ ssb_tracker_eco1,synth_cells,41925
 ssb_tracker_eco1,timed_endpoints,35115
 ssb_tracker_eco1,update_cycles_over_bound,0.965845
 ssb_tracker_eco1,wire_length_um,287595
+ssb_tracker_lp,bench_lanes,32
+ssb_tracker_lp,bench_sram_idle_edges,0
+ssb_tracker_lp,bench_update_cycles,118683
+ssb_tracker_lp,cell_area_um2,7388.62
+ssb_tracker_lp,core_area_um2,22671.8
+ssb_tracker_lp,die_area_um2,23996.9
+ssb_tracker_lp,excepted_endpoints,5054
+ssb_tracker_lp,exceptions,11
+ssb_tracker_lp,hold_slack_ns,0.004926
+ssb_tracker_lp,max_delays_ns,31.4
+ssb_tracker_lp,period_ns,1
+ssb_tracker_lp,power_mw,38.5867
+ssb_tracker_lp,setup_slack_ns,0.02626
+ssb_tracker_lp,synth_cells,41831
+ssb_tracker_lp,timed_endpoints,35153
+ssb_tracker_lp,update_cycles_over_bound,0.965845
+ssb_tracker_lp,wire_length_um,295222
