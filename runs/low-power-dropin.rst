@@ -385,6 +385,22 @@ The picture shows the routed layout from ``make DERIVATIVE=lp
 routed-picture``, drawn from the sign-off layout and reduced by
 ``doc/shrink_picture.py``. The floorplan is the 1.0 GHz block's.
 
+Mutants
+-------
+
+Sign-off's mutants check passed in the level's record and release runs. Its
+draw put no mutant on the gates' own lines, and the mutants on the SRAM pins
+were killed (``ce_in`` of ``u_ref.u_bank0`` inverted) or set aside by the
+sign-off's rule as changes of idle pins. A second draw with ``--seed 1``,
+made on the patched copy before the layout, also passed and killed
+``u_ref.u_bank0``'s gated clock stuck at 0. Three faults planted on the
+gate pins were all caught by the bench: the test enable of ``u_map.u_bank2``'s
+gate tied to 1 (517,643 idle edges), every 256x64 gate's enable tied to 0
+(wrong reports, no idle edge) and every 64x28 gate's enable inverted
+(1,291,450 idle edges). The four survivors of the draw lie in the released
+design (``u_power.u_power_gate``, ``u_loops.u_step_gate``, ``u_seq`` and
+``u_port``), as in the compact derivative's release 1.3 draw.
+
 Not checked
 -----------
 
