@@ -42,6 +42,8 @@ Runs
     in the drop-in's clone                                        2 ps allowed; the abstract equals ``ssb_tracker_eco1``'s
 11  ``signoff run signoff/ssb_tracker_lp.toml --only drc --seed   PASS each, no marker judged
     N``, N from 1 to 4, each in its own ``--out``
+12  ``signoff run signoff/ssb_tracker_1g25_eco1.toml --only drc    PASS, no marker judged; the draw holds window (10, 13)
+    --seed 74`` in its own ``--out``, in the clone of run 4
 ==  ============================================================  ======================================
 
 No more than three of runs 1 to 6 and 9 ran at a time. The make commands of
@@ -89,8 +91,21 @@ Die area, um2                  23,996.9     23,996.9          23,996.9     23,99
 Open
 ----
 
-Nothing of release 1.4 is open. The two ``tool:`` rows of ``tb/pending`` stay
-as in release 1.3: no DRC draw of sign-off chooses window (10, 13), which
-holds ECO 1's wire in both grades, and the project's own window DRC stands in
-for it. The drop-in's power goal of 45 mW is met at the first attempt, so it
-has no pending row.
+Nothing of release 1.4 is open but one ``tool:`` row. The ``tool:`` rows of
+``tb/pending`` were tried again. For each ECO layout, one short draw a seed
+was started with ``--only drc`` and stopped once it had written its window
+clips, and ``runs/eco_drc_windows.py`` read which windows it chose. On the
+1.25 GHz ECO level ``--seed`` 74 chooses window (10, 13), the last window of
+ECO 1's wire that no draw had reached, and the whole draw with that seed
+passed in its own ``--out``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 507 s
+   # drawn_0: build/signoff_drc_seed74 checked 12 of these windows
+   10	13	104.6	127.6	3	yes
+
+That row is gone. On the 1.0 GHz ECO level no seed from 61 to 110 chooses
+window (10, 13), so its row stays, with the project's own window DRC standing
+in. The drop-in's power goal of 45 mW is met at the first attempt, so it has
+no pending row.
