@@ -11,7 +11,7 @@ BENCH_SEED ?= 1
 cases:
 	python3 tests/cases/gen_cases.py
 
-$(BENCH_BUILD)/verilator/tb: $(BENCH_FILES)
+$(BENCH_BUILD)/verilator/tb: $(BENCH_FILES) $(wildcard tb/*.svh)
 	mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 --top tb_ssb_tracker -Itb \
 		$(BENCH_FILES) --Mdir $(BENCH_BUILD)/verilator -o tb > $(BENCH_BUILD)/verilator/build.log
@@ -25,14 +25,14 @@ bench: $(BENCH_BUILD)/verilator/tb
 		[ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
 
-$(BENCH_BUILD)/poppy/files.f: $(BENCH_FILES)
+$(BENCH_BUILD)/poppy/files.f: $(BENCH_FILES) $(wildcard tb/*.svh)
 	mkdir -p $(BENCH_BUILD)/poppy
 	printf '%s\n' $(BENCH_FILES) > $@
 
 # Poppy runs four-state and exits 1 on a failed assertion
 bench-poppy: $(BENCH_BUILD)/poppy/files.f
 	@for test in $(BENCH_TESTS); do \
-		poppy sim -f $(BENCH_BUILD)/poppy/files.f --top tb_ssb_tracker --timescale 1ns/1ps \
+		poppy sim -f $(BENCH_BUILD)/poppy/files.f -I tb --top tb_ssb_tracker --timescale 1ns/1ps \
 			--seed $(BENCH_SEED) --threads 1 +test=$$test +period_ns=1 > $(BENCH_BUILD)/poppy/$$test.log 2>&1; \
 		status=$$?; \
 		result=$$(tail -n 20 $(BENCH_BUILD)/poppy/$$test.log | grep BENCH); \
@@ -44,7 +44,7 @@ bench-poppy: $(BENCH_BUILD)/poppy/files.f
 # a random state may hold the synchronized reset low before the pin has been sampled
 bench-random: $(BENCH_BUILD)/poppy/files.f
 	@for test in $(BENCH_TESTS); do \
-		poppy sim -f $(BENCH_BUILD)/poppy/files.f --top tb_ssb_tracker --timescale 1ns/1ps \
+		poppy sim -f $(BENCH_BUILD)/poppy/files.f -I tb --top tb_ssb_tracker --timescale 1ns/1ps \
 			--seed $(BENCH_SEED) --threads 1 --two-state=random:$(BENCH_SEED) --two-state-module ssb_tracker \
 			--two-state-no-assert +test=$$test +period_ns=1 > $(BENCH_BUILD)/poppy/$$test.random.log 2>&1; \
 		status=$$?; \
