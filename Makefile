@@ -180,7 +180,8 @@ ci:
 # The 1.0 GHz block in CI
 .PHONY: ci-base ci-eco-compact
 ci-base:
-	$(MAKE) -j 1 docs model-test function bench-random place equivalence check-floorplan check-floorplan-fails placed-checks \
+	$(MAKE) -j 1 docs model-test function bench-random bench-misses bench-misses-fails place equivalence check-floorplan \
+		check-floorplan-fails placed-checks \
 		early
 
 ci-eco-compact:

@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=reset_lengths",
       "+test=reset_port",
-      "+test=reset_edges"
+      "+test=reset_edges",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,5 +1,6 @@
 // Sync tracker testbench
 `timescale 1ns/1ps
+`include "tb/models/gate_activity.svh"
 
 // Delays come from the period plusarg, so none is known at compile time
 /* verilator lint_off ZERODLY */
@@ -75,6 +76,9 @@ module tb_ssb_tracker;
   string  test_name = "workload";
 
   bit finished = 1'b0;
+
+  // Set from scan_en high until both resets after it end, while the outputs carry no function
+  bit scan_phase = 1'b0;
 
   // Hold the caller after $finish, since the simulator ends the run only at the end of the time step
   task automatic finish_run();
@@ -174,7 +178,14 @@ module tb_ssb_tracker;
   end
 
   always @(negedge clk) begin
-    activity::port_counting = port_seen && port_sync == 2'b00;
+    activity::port_counting = port_seen && port_sync == 2'b00 && !(test_mode === 1'b1 && !cfg_rst_n);
+  end
+
+  // Stop counting at once when the bypassed port reset opens the gate
+  always @(negedge cfg_rst_n) begin
+    if (test_mode === 1'b1) begin
+      activity::port_counting = 1'b0;
+    end
   end
 
   always @(negedge rst_n) begin
@@ -221,6 +232,23 @@ module tb_ssb_tracker;
     cfg_change_last = $realtime;
   end
 
+  // In test mode a reset pin reaches the outputs directly, so they may also change at its edge. The edges
+  // are named because Verilator folds a block that waits for any change and makes one assignment.
+  realtime core_pin_edge = -1.0;
+  realtime cfg_pin_edge = -1.0;
+
+  always @(posedge rst_n or negedge rst_n) begin
+    core_pin_edge = $realtime;
+  end
+
+  always @(posedge cfg_rst_n or negedge cfg_rst_n) begin
+    cfg_pin_edge = $realtime;
+  end
+
+  function automatic bit at_edge(input realtime change, input realtime clock_edge, input realtime pin_edge);
+    return change == clock_edge || test_mode === 1'b1 && change == pin_edge;
+  endfunction
+
   // Sample stream state
 
   typedef struct {
@@ -263,6 +291,8 @@ module tb_ssb_tracker;
   int          ready_mode = 0;
   int          ready_chance = 256;
   bit          stall_prev = 1'b0;
+  logic [63:0] beat_hold = '0;
+  int          reset_cycles = 0;
   logic [63:0] stall_data;
   logic        stall_last;
   bit          beat_shown = 1'b0;
@@ -315,11 +345,12 @@ module tb_ssb_tracker;
     int          low;
     int          high;
 
-    in_reset = core_sync[1];
+    in_reset = (test_mode === 1'b1) ? !rst_n : core_sync[1];
+    reset_cycles = in_reset ? reset_cycles + 1 : 0;
 
     // Output timing
     if (core_seen && core_change_first >= 0.0) begin
-      if (core_change_first != clk_rise || core_change_last != clk_rise) begin
+      if (!at_edge(core_change_first, clk_rise, core_pin_edge) || !at_edge(core_change_last, clk_rise, core_pin_edge)) begin
         fail($sformatf("a clk-side output changed at %0.3f ns, away from the clock edge at %0.3f ns", core_change_last, clk_rise));
       end
     end
@@ -344,12 +375,15 @@ module tb_ssb_tracker;
         if (core_free >= 2 && s_axis_tready !== 1'b1) begin
           fail("s_axis_tready low outside reset");
         end
+        if (test_mode === 1'b1 && s_axis_tready !== 1'b1) begin
+          fail("s_axis_tready low in test mode while rst_n is high");
+        end
       end
     end
 
     // Corrections
     correction_now = {dfe_freq, dfe_rate, dfe_timing};
-    if (core_seen && !in_reset) begin
+    if (core_seen && !in_reset && !scan_phase) begin
       if (core_free == 1 && core_held >= 4 && correction_now !== '0) begin
         fail($sformatf("dfe outputs %h not zero after a core reset", correction_now));
       end
@@ -383,7 +417,11 @@ module tb_ssb_tracker;
     m_axis_tready = ready_next;
 
     // Report beats
-    if (core_seen && !in_reset) begin
+    if (core_seen && !in_reset && !scan_phase) begin
+      if (m_axis_tvalid !== 1'b1 && (m_axis_tdata !== beat_hold || m_axis_tlast !== 1'b0)) begin
+        fail($sformatf("m_axis_tdata %h last %b while m_axis_tvalid is low, expected %h last 0", m_axis_tdata,
+                       m_axis_tlast, beat_hold));
+      end
       if (stall_prev && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== stall_data || m_axis_tlast !== stall_last)) begin
         fail("report beat changed or withdrawn while m_axis_tready was low");
       end
@@ -432,9 +470,19 @@ module tb_ssb_tracker;
       stall_prev = (m_axis_tvalid === 1'b1) && !ready_next;
       stall_data = m_axis_tdata;
       stall_last = m_axis_tlast;
+      if (m_axis_tvalid === 1'b1) begin
+        beat_hold = m_axis_tdata;
+      end
     end else begin
       stall_prev = 1'b0;
       beat_shown = 1'b0;
+      if (in_reset) begin
+        beat_hold = '0;
+        if (core_seen && reset_cycles >= 2 && (m_axis_tdata !== '0 || m_axis_tlast !== 1'b0)) begin
+          fail($sformatf("m_axis_tdata %h last %b in cycle %0d of a core reset, expected zero", m_axis_tdata,
+                         m_axis_tlast, reset_cycles));
+        end
+      end
     end
 
     // Next sample offer
@@ -600,11 +648,11 @@ module tb_ssb_tracker;
   always @(negedge cfg_clk) begin : port_side
     bit in_reset;
 
-    in_reset = cfg_sync[1];
+    in_reset = (test_mode === 1'b1) ? !cfg_rst_n : cfg_sync[1];
 
     // Output timing
     if (cfg_seen && cfg_change_first >= 0.0) begin
-      if (cfg_change_first != cfg_rise || cfg_change_last != cfg_rise) begin
+      if (!at_edge(cfg_change_first, cfg_rise, cfg_pin_edge) || !at_edge(cfg_change_last, cfg_rise, cfg_pin_edge)) begin
         fail($sformatf("a cfg_clk-side output changed at %0.3f ns, away from the clock edge at %0.3f ns", cfg_change_last, cfg_rise));
       end
     end
@@ -616,7 +664,7 @@ module tb_ssb_tracker;
         if (cfg_ack !== 1'b0) begin
           fail("cfg_ack high while the register port is in reset");
         end
-      end else begin
+      end else if (!scan_phase) begin
         if ($isunknown(cfg_ack)) begin
           fail("cfg_ack unknown out of reset");
         end
@@ -724,7 +772,6 @@ module tb_ssb_tracker;
   // Read STATUS until idle, then hold every port still and expect every clock gate closed and every chip
   // enable low. The clk cycles of the last access are let pass first.
   task automatic check_idle();
-    int tries;
     // Expect every gate and SRAM model to report. A build with another model of the clock gate cell, or
     // with the cells written out as logic, has no gate that reports, so there only the chip enables count.
     if (activity::memories != 10 || !(activity::gates == 102 && activity::port_gates == 1 ||
@@ -736,6 +783,13 @@ module tb_ssb_tracker;
       $display("[%0d] no clock gate instances in this build, so only the SRAM chip enables are checked", cycle);
     end
     filler_period = 0;
+    hold_idle("at the end of the case");
+  endtask
+
+  // Wait for STATUS to read idle and the ports to be still, then hold them for 64 cycles with every gate
+  // closed and every chip enable low
+  task automatic hold_idle(input string where);
+    int tries;
     tries = 0;
     do begin
       queue_access(1'b0, 16'h0003, '0, '0, '0, '0, 0, 0, 0);
@@ -743,7 +797,7 @@ module tb_ssb_tracker;
       tries++;
     end while ((cfg_rdata & 32'h1f) != 32'h10 && tries < 100);
     if ((cfg_rdata & 32'h1f) != 32'h10) begin
-      fail($sformatf("STATUS still %h at the end of the case", cfg_rdata));
+      fail($sformatf("STATUS still %h %0s", cfg_rdata, where));
     end
     while (s_axis_tvalid) begin
       @(posedge clk);
@@ -755,6 +809,167 @@ module tb_ssb_tracker;
     repeat (64) @(negedge clk);
     activity::quiet = 1'b0;
     $display("[%0d] 64 idle cycles checked for open clock gates and high chip enables", cycle);
+  endtask
+
+  // Check idle between windows, with the filler paused and the stream and window starts sent
+  task automatic check_idle_now(input bit cfg_reset);
+    int filler_saved;
+    filler_saved = filler_period;
+    filler_period = 0;
+    while (stream_queue.size() > 0 || flood_on) begin
+      @(posedge clk);
+    end
+    if (cfg_reset) begin
+      idle_reset();
+    end else begin
+      hold_idle("before an idle check");
+    end
+    filler_period = filler_saved;
+  endtask
+
+  // Pulse cfg_rst_n for the minimum time on an idle tracker and expect every gate closed and every chip
+  // enable low from the release of the port's core-side half. The port's cfg_clk gates stay open until the
+  // cfg_clk synchronizer releases, so the check ends before the next cfg_clk edge. In test mode both halves
+  // leave the reset with the pin, and the check runs its full 64 cycles.
+  task automatic idle_reset();
+    realtime next_cfg_edge;
+    int      checked;
+    hold_idle("before a configuration reset");
+    @(posedge cfg_clk);
+    #(0.3);
+    cfg_rst_n = 1'b0;
+    #(8 * cfg_period_ns);
+    cfg_rst_n = 1'b1;
+    next_cfg_edge = $realtime - 0.3 + cfg_period_ns;
+    @(negedge clk);
+    if (test_mode !== 1'b1) begin
+      while (port_sync != 2'b00) begin
+        @(negedge clk);
+      end
+    end
+    activity::quiet = 1'b1;
+    checked = 0;
+    while ((test_mode === 1'b1) ? checked < 64 : $realtime + period_ns < next_cfg_edge) begin
+      @(negedge clk);
+      checked++;
+    end
+    activity::quiet = 1'b0;
+    $display("[%0d] %0d idle cycles checked from the end of a configuration reset", cycle, checked);
+    hold_idle("after a configuration reset");
+  endtask
+
+  // Pulse reset pins in test mode and expect the handshake outputs to follow the pins at once. The pins fall
+  // 0.3 cycles after a clk edge, in the cycle of a dfe_valid pulse, or while cfg_ack is high.
+  task automatic test_reset(input int which, input int core_cycles, input int cfg_cycles, input int moment);
+    realtime start;
+    if (test_mode !== 1'b1) begin
+      fail("a test mode reset with test_mode low");
+    end
+    case (moment)
+      1: begin
+        do begin
+          @(negedge clk);
+        end while (dfe_valid !== 1'b1);
+        #(0.1 * period_ns);
+      end
+      2: begin
+        do begin
+          @(negedge cfg_clk);
+        end while (cfg_ack !== 1'b1);
+        @(posedge clk);
+        #(0.3 * period_ns);
+      end
+      default: begin
+        @(posedge clk);
+        #(0.3 * period_ns);
+      end
+    endcase
+    start = $realtime;
+    $display("[%0d] test mode reset of %0s with s_axis_tready %b, m_axis_tvalid %b, dfe_valid %b, cfg_ack %b", cycle,
+             (which == 3) ? "both pins" : (which == 1) ? "rst_n" : "cfg_rst_n", s_axis_tready, m_axis_tvalid,
+             dfe_valid, cfg_ack);
+    fork
+      begin
+        if ((which & 1) != 0) begin
+          rst_n = 1'b0;
+          stream_flush = 1'b1;
+          #(0.05 * period_ns);
+          if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || dfe_valid !== 1'b0) begin
+            fail($sformatf("s_axis_tready %b, m_axis_tvalid %b, dfe_valid %b just after rst_n fell in test mode",
+                           s_axis_tready, m_axis_tvalid, dfe_valid));
+          end
+          #(core_cycles * period_ns - 0.05 * period_ns);
+          rst_n = 1'b1;
+          #(0.05 * period_ns);
+          if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b0 || dfe_valid !== 1'b0) begin
+            fail($sformatf("s_axis_tready %b, m_axis_tvalid %b, dfe_valid %b just after rst_n rose in test mode",
+                           s_axis_tready, m_axis_tvalid, dfe_valid));
+          end
+        end
+      end
+      begin
+        if ((which & 2) != 0) begin
+          cfg_rst_n = 1'b0;
+          #(0.05 * period_ns);
+          if (cfg_ack !== 1'b0) begin
+            fail("cfg_ack high just after cfg_rst_n fell in test mode");
+          end
+          @(posedge cfg_clk);
+          #(0.05 * period_ns);
+          if (cfg_rdata !== '0) begin
+            fail($sformatf("cfg_rdata %h at the first cfg_clk edge of a test mode reset", cfg_rdata));
+          end
+          #(start + cfg_cycles * cfg_period_ns - $realtime);
+          cfg_rst_n = 1'b1;
+          #(0.05 * period_ns);
+          if (cfg_ack !== 1'b0) begin
+            fail("cfg_ack high just after cfg_rst_n rose in test mode");
+          end
+        end
+      end
+    join
+    if ((which & 1) != 0) begin
+      after_core_reset();
+    end
+  endtask
+
+  // Shift with scan_en and test_mode high and both clocks at 10 ns, and expect every clock gate to open.
+  // A netlist's flip-flops are scrambled and its SRAMs may be written, so no output is judged until both
+  // resets at their minimum lengths have ended.
+  task automatic scan_shift(input int cycles);
+    real period_saved;
+    wait_accesses();
+    @(negedge clk);
+    scan_phase = 1'b1;
+    period_saved = period_ns;
+    period_ns = 10.0;
+    activity::gate_openings.delete();
+    activity::port_openings = 0;
+    activity::watch_openings = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (cycles) @(posedge cfg_clk);
+    @(negedge clk);
+    scan_en = 1'b0;
+    activity::watch_openings = 1'b0;
+    if (activity::gates == 0) begin
+      $display("[%0d] no clock gate instances in this build, so the gates are not checked under scan_en", cycle);
+    end else begin
+      if (activity::gate_openings.num() != activity::gates) begin
+        fail($sformatf("%0d of %0d clock gates opened while scan_en was high", activity::gate_openings.num(),
+                       activity::gates));
+      end
+      if (activity::port_openings == 0) begin
+        fail("u_port.u_access_gate did not open while scan_en was high");
+      end
+      $display("[%0d] %0d clock gates opened while scan_en was high, u_port.u_access_gate %0d times", cycle,
+               activity::gate_openings.num(), activity::port_openings);
+    end
+    activity::port_openings = 0;
+    period_ns = period_saved;
+    test_mode = 1'b0;
+    pulse_resets(3, 8, 8, 0.0, 0.0, 1'b1);
+    scan_phase = 1'b0;
   endtask
 
   // Case operations
@@ -1072,6 +1287,40 @@ module tb_ssb_tracker;
         $display("[%0d] core reset aimed %0d cycles from the expected first report beat", cycle, aim_delta);
         pulse_resets(1, 8, 0, period_ns - 0.1, 0.0, 1'b0);
 
+      end else if (op == "aimlast") begin
+        read_values(1, value);
+        do begin
+          @(posedge clk);
+        end while (!(offer_kind == 1 && offer_taken && stream_queue.size() <= 16));
+        aim_delta = longint'(value[0]) - longint'(4096);
+        // Offset 0 brings the synchronized reset up at the edge that transfers the last sample
+        aim_edge = cycle + 1 + longint'(stream_queue.size()) + aim_delta - 2;
+        while (cycle < aim_edge - 1) begin
+          @(posedge clk);
+        end
+        $display("[%0d] core reset aimed %0d cycles from the cycle after the last sample", cycle, aim_delta);
+        pulse_resets(1, 8, 0, period_ns - 0.1, 0.0, 1'b0);
+
+      end else if (op == "idle") begin
+        check_idle_now(1'b0);
+
+      end else if (op == "idlereset") begin
+        check_idle_now(1'b1);
+
+      end else if (op == "testmode") begin
+        read_values(1, value);
+        @(negedge clk);
+        test_mode = value[0][0];
+        $display("[%0d] test_mode %b", cycle, test_mode);
+
+      end else if (op == "treset") begin
+        read_values(4, value);
+        test_reset(int'(value[0]), int'(value[1]), int'(value[2]), int'(value[3]));
+
+      end else if (op == "scan") begin
+        read_values(1, value);
+        scan_shift(int'(value[0]));
+
       end else if (op == "wdfe") begin
         read_values(1, value);
         while (correction_queue.size() > int'(value[0])) begin
@@ -1165,5 +1414,11 @@ module tb_ssb_tracker;
     after_core_reset();
     run_case();
   end
+
+  // SRAM access checks
+  `include "memory_checks.svh"
+
+  // Clock gate checks
+  `include "gate_checks.svh"
 
 endmodule

@@ -2,12 +2,12 @@ ECO 1 design description: the full_flag bench run
 
 --- a/design.json
 +++ b/design.json
-@@ -73,7 +73,8 @@
-       "+test=resets",
+@@ -74,7 +74,8 @@
        "+test=reset_lengths",
        "+test=reset_port",
--      "+test=reset_edges"
-+      "+test=reset_edges",
+       "+test=reset_edges",
+-      "+test=test_mode"
++      "+test=test_mode",
 +      "+test=full_flag"
      ]
    },

@@ -1,5 +1,6 @@
 // Integrated clock gate model
 `include "tb/models/activity.svh"
+`include "tb/models/gate_activity.svh"
 
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
@@ -21,9 +22,11 @@ module ICGx1_ASAP7_75t_R (
   // Report each opening to the activity checks
   string name;
   bit    port_access;
+  int    index;
 
   initial begin
     name = activity::instance_name($sformatf("%m"));
+    index = gate_activity::add(name);
     port_access = name == "u_port.u_access_gate.u_cell";
     activity::gates++;
     if (port_access) begin
@@ -33,6 +36,9 @@ module ICGx1_ASAP7_75t_R (
 
   always @(posedge GCLK) begin
     activity::gate_opened(name, port_access);
+    if (gate_activity::recording) begin
+      gate_activity::record(index);
+    end
   end
 
 endmodule

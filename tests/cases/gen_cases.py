@@ -29,6 +29,10 @@ CAPTURE = 0x02
 UPDATE = 0x04
 POST = 0x08
 
+# A queued read reaches the registers at a cfg_clk edge 9 to 19 core cycles later, so a STATUS read queued
+# 3 cycles before the passes end lands 6 to 16 cycles into the 22 cycles of the drain that follows them
+DRAIN_AIM = -3
+
 # Register-port bounds in cfg_clk cycles
 HELD_FREE_LATENCY = 40
 
@@ -150,6 +154,8 @@ class Case:
         self.window_open = None
         self.shadow = None
         self.flood_counted = 0
+        # The workload's stimulus gives the power figure, so it stays without the idle checks between windows
+        self.idle_checks = name != "workload"
         self.emit("limit", limit)
         self.note(f"case {name}")
         self.read(sm.STATUS, MAP_CLEAR, 0x7F)
@@ -254,8 +260,10 @@ class Case:
         value = busy | (0x20 if fresh[0] else 0) | (0x40 if fresh[1] else 0)
         self.read(sm.STATUS, value, 0x7F)
 
-    def wait_idle(self, tries=400):
+    def wait_idle(self, tries=400, check=True):
         self.emit("poll", sm.STATUS, IDLE, IDLE_MASK, tries)
+        if check and self.idle_checks and self.window_open is None:
+            self.emit("idle")
 
     def check_registers(self, addresses=None):
         if addresses is None:
@@ -320,7 +328,7 @@ class Case:
         count = length + OFFSETS - 1
         if len(samples) < count:
             raise ValueError(f"{self.name}: window needs {count} samples")
-        self.wait_idle()
+        self.wait_idle(check=False)
         window = Window(samples[:count], period, capture_starts, measure)
         if capture_starts and self.model.registers[sm.CTRL] & ENABLE:
             window.during.extend([("miss",)] * (count - 1))
@@ -436,7 +444,7 @@ def case_workload():
 
 
 def case_requests():
-    case = Case("requests", 2, 130_000)
+    case = Case("requests", 2, 135_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     case.read(sm.ID)
@@ -591,7 +599,21 @@ def case_requests():
     case.read(sm.MISSED)
     case.window(samples(28, 62))
     case.read(sm.MISSED)
+    status_in_drain(case)
     return case
+
+
+def status_in_drain(case):
+    # Aim a STATUS read past the last pass, while the last bins are still written and before UPDATES steps
+    case.note("STATUS reads update after the passes, until UPDATES steps")
+    length = 32
+    count = length + OFFSETS - 1
+    case.configure(span=length, ctrl=ENABLE | TRACK | REPORT)
+    case.open_window(mix(count, noise(case.rng, count, 30)), period=1)
+    case.emit("sjoin")
+    case.emit("wait", update_cycles(length, 2) + DRAIN_AIM)
+    case.status(UPDATE)
+    case.close_window()
 
 
 def snapshot_values(rng, variant):
@@ -741,7 +763,41 @@ def case_backpressure():
     case.emit("inreport")
     case.close_window()
     case.check_results()
+    reference_access_in_report(case)
     return case
+
+
+def reference_access_in_report(case):
+    # Only the update holds a REF access back, so one in the report phase must not wait for m_axis_tready.
+    # Ready on 1 of 256 cycles keeps the report pending while the accesses run.
+    case.note("reference accesses while the report is held are performed at once")
+    case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+    length = case.length()
+    count = length + OFFSETS - 1
+    old_word = case.model.reference[0][1]
+    new_word = case.rng.getrandbits(28)
+    case.ready(1)
+    case.open_window(mix(count, noise(case.rng, count, 300)), period=1)
+    case.close_window(wait=False)
+    case.emit("wvalid")
+    case.status(POST)
+    case.ready(2, 1)
+
+    # Read, write and read back while the report is pending
+    case.read(sm.REF + 1, latency=HELD_FREE_LATENCY)
+    case.write(sm.REF + 1, new_word)
+    case.read(sm.REF + 1, latency=HELD_FREE_LATENCY)
+    case.read(sm.REF + sm.REF_WORDS + 1, latency=HELD_FREE_LATENCY)
+    case.emit("inreport")
+
+    # Drain the report and restore the word
+    case.ready(0)
+    case.emit("wbeats", 0)
+    case.emit("wdfe", 0)
+    case.wait_idle()
+    case.write(sm.REF + 1, old_word)
+    case.read(sm.REF + 1, latency=HELD_FREE_LATENCY)
+    case.check_results()
 
 
 def choose_pshift(case, samples, cell):
@@ -847,11 +903,24 @@ def case_handover():
         if case.model.best()[1:] != (OFFSETS - 1, sm.HYPOTHESES - 1):
             raise ValueError(f"strongest power of cell {serving} not in the last bin: {case.model.best()}")
         case.check_results()
+    skipped_update_longer_span(case)
     return case
 
 
+def skipped_update_longer_span(case):
+    # With no pass to run, the reference feed keeps the last position of the update before, inside the new span
+    case.note("both cells skipped at a span longer than the last update's, then idle")
+    length = 128
+    count = length + OFFSETS - 1
+    case.write(sm.SPAN, length)
+    case.write(sm.CTRL, ENABLE | TRACK | REPORT | LOAD0 | LOAD1)
+    case.window(mix(count, noise(case.rng, count, 25)))
+    case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+    case.status()
+
+
 def case_extremes():
-    case = Case("extremes", 6, 850_000)
+    case = Case("extremes", 6, 870_000)
     rng = case.rng
     zeros = [0] * sm.REF_WORDS
     ones = [0x0FFFFFFF] * sm.REF_WORDS
@@ -958,7 +1027,50 @@ def case_extremes():
     case.window(full)
     case.check_results()
     case.read(sm.MAP + 0)
+    power_at_bit_24(case)
+    single_sample_last_lane(case)
     return case
+
+
+def power_at_bit_24(case):
+    # A constant I = Q = 256 on antenna 0 against all-positive signs gives R0 = 8 x 512 at every offset, so
+    # P = 2^24 exactly. At a shift of 0 only bit 24 is set above bit 15, and p must saturate.
+    case.note("power with bit 24 alone set above bit 15 saturates")
+    length = 8
+    count = length + OFFSETS - 1
+    case.write(sm.REF, 0)
+    case.configure(span=length, gap=0, pshift=0, thresh=0, freq=[0] * 4, rate=[0] * 4,
+                   ctrl=ENABLE | TRACK | REPORT | DUMP)
+    samples = constant_samples(count, 256, 256, 0, 0)
+
+    # Confirm the sum from the model before the window
+    streams = sm.derotate_window(samples, [0] * count)
+    u, v = sm.reference_weights(sm.reference_positions(case.model.reference[0], length, 0, 0))
+    totals = (sm.correlate_offsets(streams, u, v) ** 2).sum(axis=0)
+    if any(int(total) >> 16 != 1 << 8 for total in totals):
+        raise ValueError("the power of cell 0 does not set bit 24 alone above bit 15")
+
+    case.window(samples)
+    if case.model.best()[0] != sm.MASK16:
+        raise ValueError(f"strongest power {case.model.best()} does not saturate")
+    case.check_results()
+    for offset in (0, 64, 127):
+        case.read(sm.MAP + offset)
+
+
+def single_sample_last_lane(case):
+    # One sample of x = 3, y = 0 gives A = B = 3 and so an odd imaginary sum for either reference sign, and
+    # at power shift 0 every bit of the four sums reaches the strongest power
+    case.note("one small sample seen only by offset 127, every bit of its sums in the power")
+    length = 8
+    count = length + OFFSETS - 1
+    samples = [0] * count
+    samples[count - 1] = sm.pack_sample(3, 0, 5, 2)
+    case.configure(span=length, gap=0, pshift=0, thresh=0, freq=[0] * 4, rate=[0] * 4, ctrl=ENABLE | TRACK | REPORT)
+    case.window(samples)
+    if case.model.best() != (76, OFFSETS - 1, 0):
+        raise ValueError(f"strongest power {case.model.best()}, expected 76 at offset 127, hypothesis 0")
+    case.check_results()
 
 
 def case_resets():
@@ -1109,6 +1221,10 @@ def case_resets():
     case.ready(0)
     case.wait_idle()
     case.check_results()
+
+    case.note("configuration reset on an idle tracker, idle from the release of the port's core side")
+    case.emit("idlereset")
+    case.check_results()
     return case
 
 
@@ -1201,7 +1317,7 @@ def case_reset_lengths():
 
 
 def case_reset_port():
-    case = Case("reset_port", 9, 210_000)
+    case = Case("reset_port", 9, 290_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 3)
@@ -1227,6 +1343,7 @@ def case_reset_port():
             case.read(sm.CAPS)
             case.read(sm.SPAN)
         case.join()
+        case.wait_idle()
     case.model.write(sm.SPAN, old)
 
     case.note("core reset at every cycle of a transfer")
@@ -1249,6 +1366,7 @@ def case_reset_port():
         case.read(sm.ID)
         case.write(sm.GAP, gap_word(7, 9))
         case.read(sm.GAP)
+        case.wait_idle()
     case.emit("slow", 1)
     case.model.write(sm.SPAN, 896)
     case.write(sm.SPAN, 896)
@@ -1334,7 +1452,7 @@ def case_reset_port():
 
 
 def case_reset_edges():
-    case = Case("reset_edges", 10, 220_000)
+    case = Case("reset_edges", 10, 240_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 2)
@@ -1393,6 +1511,17 @@ def case_reset_edges():
         case.configure(**config)
         case.write(sm.CTRL, ENABLE | TRACK | REPORT)
 
+    case.note("core reset aimed at each cycle around the end of a capture")
+    for delta in range(-4, 5):
+        case.open_window(samples(10), period=1)
+        case.close_window(wait=False, cut=True)
+        case.emit("aimlast", 0x1000 + delta)
+        case.model.core_reset()
+        case.read(sm.STATUS, MAP_CLEAR, 0x7F)
+        case.wait_idle()
+        case.configure(**config)
+        case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+
     case.note("reset glitches that no edge samples change nothing")
     case.open_window(samples(13), period=1)
     case.emit("sjoin")
@@ -1403,6 +1532,111 @@ def case_reset_edges():
     case.emit("join")
     case.close_window()
     case.check_results()
+    return case
+
+
+def case_test_mode():
+    case = Case("test_mode", 11, 63_000)
+    rng = case.rng
+    references = [random_reference(rng), random_reference(rng)]
+    setup(case, references, 2)
+    freq, rate = standard_hypotheses()
+    length = 16
+    count = length + OFFSETS - 1
+    config = dict(span=length, pshift=24, thresh=1, freq=freq, rate=rate)
+
+    def samples(offset):
+        return mix(count, cell_signal(references[0], length, count, offset, 900, hyp_step(freq[1])),
+                   noise(rng, count, 30))
+
+    def restart():
+        case.model.core_reset()
+        case.read(sm.STATUS, MAP_CLEAR, 0x7F)
+        case.wait_idle()
+        case.status()
+        case.check_registers()
+        case.configure(**config)
+        case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+
+    case.configure(**config)
+    case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+    case.note("a window in func mode, so that the outputs hold a report and corrections")
+    case.window(samples(10))
+    case.check_results()
+
+    case.note("test mode: both pins while a report beat and an acknowledge are held")
+    case.emit("testmode", 1)
+    case.ready(1)
+    case.open_window(samples(11), period=1)
+    case.close_window(wait=False, cut=True)
+    case.emit("wvalid")
+    case.emit("slow", 4)
+    case.emit("rdq", sm.ID, sm.ID_VALUE, FULL, sm.ID_VALUE, 0, 0)
+    case.emit("treset", 3, 8, 8, 2)
+    case.join()
+    case.emit("slow", 1)
+    case.ready(0)
+    restart()
+
+    case.note("test mode: rst_n in the cycle of a dfe_valid pulse")
+    case.open_window(samples(12), period=1)
+    if not case.close_window(wait=False, cut=True).dfe_valid:
+        raise ValueError("test_mode: the window gives no dfe_valid pulse to aim at")
+    case.emit("treset", 1, 8, 0, 1)
+    restart()
+
+    case.note("test mode: cfg_rst_n alone while an acknowledge is held")
+    case.emit("slow", 4)
+    case.emit("rdq", sm.CAPS, case.model.read(sm.CAPS), FULL, case.model.read(sm.CAPS), 0, 0)
+    case.emit("treset", 2, 0, 8, 2)
+    case.join()
+    case.emit("slow", 1)
+    case.read(sm.SPAN)
+    case.wait_idle()
+
+    case.note("test mode: cfg_rst_n on an idle tracker")
+    case.emit("idlereset")
+
+    case.note("test mode: a window against the model")
+    case.window(samples(13))
+    case.check_results()
+
+    case.note("shift: every clock gate opens, then both resets at their minimum lengths in func mode")
+    case.emit("scan", 20)
+    case.model.core_reset()
+    case.read(sm.STATUS, MAP_CLEAR, 0x7F)
+    case.wait_idle()
+    case.status()
+    case.check_registers()
+    case.note("references and configuration loaded again, then a window against the model")
+    for cell in range(2):
+        case.load_reference(cell, references[cell], 2)
+    case.configure(**config)
+    case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+    case.window(samples(14))
+    case.check_results()
+    return case
+
+
+def case_config_reset_at_issue():
+    # A listed miss of the frozen RTL: the register port stops for good when the port's synchronized reset
+    # first rises in the cycle that a REF or MAP access is issued. The run is kept out of the design
+    # description, since a run that fails on the design stops the sign-off's mutant runs.
+    case = Case("config_reset_at_issue", 11, 7_500)
+    rng = case.rng
+    references = [random_reference(rng), random_reference(rng)]
+    setup(case, references, 3)
+
+    # Sweep the reset across the issue of a reference read and a map read, in steps of half a clk cycle
+    case.note("configuration reset at every cycle of a reference read and a map read, the next access completes")
+    for address in (sm.REF + 1, sm.MAP + 1):
+        for delay in range(3000, 9000, 500):
+            case.emit("arm", 2, delay, 0, 8)
+            case.emit("rdq", address, 0, 0, 0, 0, 0)
+            case.emit("wrel")
+            case.join()
+            case.read(sm.ID)
+    case.read(sm.REF + 1, latency=HELD_FREE_LATENCY)
     return case
 
 
@@ -1417,6 +1651,8 @@ CASES = {
     "reset_lengths": case_reset_lengths,
     "reset_port": case_reset_port,
     "reset_edges": case_reset_edges,
+    "test_mode": case_test_mode,
+    "config_reset_at_issue": case_config_reset_at_issue,
 }
 
 
