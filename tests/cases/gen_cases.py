@@ -1511,17 +1511,6 @@ def case_reset_edges():
         case.configure(**config)
         case.write(sm.CTRL, ENABLE | TRACK | REPORT)
 
-    case.note("core reset aimed at each cycle around the end of a capture")
-    for delta in range(-4, 5):
-        case.open_window(samples(10), period=1)
-        case.close_window(wait=False, cut=True)
-        case.emit("aimlast", 0x1000 + delta)
-        case.model.core_reset()
-        case.read(sm.STATUS, MAP_CLEAR, 0x7F)
-        case.wait_idle()
-        case.configure(**config)
-        case.write(sm.CTRL, ENABLE | TRACK | REPORT)
-
     case.note("reset glitches that no edge samples change nothing")
     case.open_window(samples(13), period=1)
     case.emit("sjoin")
@@ -1532,6 +1521,17 @@ def case_reset_edges():
     case.emit("join")
     case.close_window()
     case.check_results()
+
+    case.note("core reset aimed at each cycle around the end of a capture")
+    for delta in range(-4, 5):
+        case.open_window(samples(10), period=1)
+        case.close_window(wait=False, cut=True)
+        case.emit("aimlast", 0x1000 + delta)
+        case.model.core_reset()
+        case.read(sm.STATUS, MAP_CLEAR, 0x7F)
+        case.wait_idle()
+        case.configure(**config)
+        case.write(sm.CTRL, ENABLE | TRACK | REPORT)
     return case
 
 
