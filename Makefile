@@ -20,6 +20,7 @@ include flow/grade.mk
 include flow/platform.mk
 include tools/tools.mk
 include tools/sim.mk
+include tools/hand_mutants.mk
 include tools/checks.mk
 include flow/lp_checks.mk
 include flow/backend.mk
