@@ -218,3 +218,227 @@ of the checks. The simulator runs on the netlists named above covered three
 and two of the ten runs. The equivalence proof was not tried for the new
 draws' survivors, and ``make function`` itself (``-j 8``) was not run; its
 checks ran with ``-j 4`` into ``build/mut_function``.
+
+Release 1.5
+-----------
+
+This round answered every survivor of the earlier draws and of six new ones,
+with the RTL frozen. Each draw ran ``--only lock,design,bench,mutants`` with
+``-j 4`` and its own ``--out``, at most three at a time, first on the
+release 1.4 testbench (``build/mut14_*``) and then on the testbench of this
+release (``build/mut15_*``). The drop-in's draws run on its patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.4 testbench: all, control
+     - Survivors
+     - This release: all, control
+     - Survivors
+     - Verdict
+   * - ``ssb_tracker``, default
+     - 29 of 30, 17 of 20
+     - 14, 98, 100, 108
+     - 29 of 30, 17 of 20
+     - 14, 98, 100, 108
+     - pass
+   * - ``ssb_tracker``, ``--seed 1``
+     - 26 of 30, 18 of 20
+     - 0, 7, 23, 24, 96, 100
+     - 28 of 30, 18 of 20
+     - 7, 23, 96, 100
+     - pass
+   * - ``ssb_tracker``, ``--seed 2``
+     - 28 of 30, 19 of 20
+     - 2, 23, 109
+     - 29 of 30, 20 of 20
+     - 23
+     - pass
+   * - ``ssb_tracker``, ``--seed 3``
+     - 23 of 30, 19 of 20
+     - 1, 9, 12, 18, 24, 28, 29, 108
+     - 24 of 30, 19 of 20
+     - 1, 12, 18, 24, 28, 29, 108
+     - fail, 80% against 85%
+   * - ``ssb_tracker``, ``--seed 4``
+     - 27 of 30, 20 of 20
+     - 4, 6, 24
+     - 29 of 30, 20 of 20
+     - 24
+     - pass
+   * - ``ssb_tracker``, ``--seed 5``
+     - 27 of 30, 14 of 20
+     - 11, 13, 16, 95, 96, 99, 100, 104, 109
+     - 27 of 30, 14 of 20
+     - the same nine
+     - pass
+   * - ``ssb_tracker``, ``--seed 6``
+     - 27 of 30, 20 of 20
+     - 14, 19, 22
+     - 29 of 30, 20 of 20
+     - 22
+     - pass
+   * - ``ssb_tracker_lp``, ``--seed 3``
+     - 23 of 30, 19 of 20
+     - as ``ssb_tracker``, ``--seed 3``
+     - 24 of 30, 19 of 20
+     - as ``ssb_tracker``, ``--seed 3``
+     - fail, 80% against 85%
+   * - ``ssb_tracker_lp``, ``--seed 4``
+     - 27 of 30, 20 of 20
+     - 4, 6, 24
+     - 29 of 30, 20 of 20
+     - 24
+     - pass
+
+Numbers of 95 and above are control mutants. The drop-in's draws chose the
+same changes as the base's draws of the same seed, at line numbers moved by
+the patches, so they share the answers below. Seed 3's mutant 15 (an address
+bit of reference bank 1 inverted at every access), which the command had set
+aside, is now caught by the SRAM access checks.
+
+Each survivor was built by hand into a copy of the RTL and run in Verilator
+and in the simulator against the testbench of this release, which the
+unchanged design passes in all eleven runs. ``make hand-mutants`` repeats
+these runs from the catalogue in ``tests/mutants/``. The sign-off command
+simulates the clock gate cell with its own model, so the gate checks report
+only in ``make bench``, the simulator's runs and ``make hand-mutants``, and a
+mutant that changes nothing but a gate's openings stays a survivor in the
+command's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+     - Caught by
+   * - seed 1, 0
+     - ``m_axis_tdata`` not reset
+     - specification, section Report, now says what ``m_axis_tdata`` holds
+       while ``m_axis_tvalid`` is low and after a core reset; checked at the
+       port in every run
+     - ``resets``, ``reset_edges``; sign-off
+   * - seed 1, 24
+     - bit 1 of the capture bank select inverted
+     - SRAM access checks: sample ``n`` at bank ``n[9:8]``, address
+       ``n[7:0]``
+     - every run with a window; sign-off
+   * - seed 2, 2
+     - ``functional`` of the core reset synchronizer stuck at 1
+     - ``test_mode``: the handshake outputs follow ``rst_n`` at once
+     - ``test_mode``; sign-off
+   * - seed 2, 109
+     - reset value of ``map_port_req`` at a configuration reset inverted
+     - idle check after a configuration reset on an idle tracker, and the
+       SRAM access checks
+     - ``resets``, ``test_mode``; sign-off
+   * - seed 3, 9
+     - pin A of ``u_cfg_reset.u_pin_invert`` stuck at 1
+     - ``test_mode``: ``cfg_ack`` falls with ``cfg_rst_n``
+     - ``test_mode``; sign-off
+   * - seed 4, 4
+     - ``ref_busy`` decodes POST instead of DRAIN
+     - ``backpressure``: ``REF`` accesses while a report is held must
+       complete within 40 ``cfg_clk`` cycles
+     - ``backpressure``; sign-off
+   * - seed 4, 6
+     - bit 24 of the shifted power left out of the saturation
+     - ``extremes``: a power of exactly 2^24 at ``PSHIFT`` 0 must saturate
+     - ``extremes``; sign-off
+   * - seed 6, 14
+     - bit 0 of lane 31's drained imaginary sum lost
+     - ``extremes``: one sample seen only by offset 127, ``PSHIFT`` 0
+     - ``extremes``; sign-off
+   * - seed 6, 19
+     - ``STATUS`` loses the update bit in the drain
+     - ``requests``: a ``STATUS`` read aimed into the drain; the interface
+       now says that the update bit stays set until ``UPDATES`` steps
+     - ``requests``; sign-off
+   * - default 14, 98; seed 1, 23; seed 3, 18 and 108; seed 5, 11, 16, 95,
+       100 and 109; seed 6, 22
+     - a clock gate's test enable or functional enable held open
+     - idle checks after every window and reset, the pass gates closed from
+       a core reset until the first window start; seed 6, 22 also needs the
+       skipped update at a longer span added to ``handover``
+     - ``make bench`` and the simulator in every run; not sign-off
+   * - seed 1, 100; seed 4, 24; seed 5, 13
+     - a lane's ``active`` reset value, or the reset left out of a gate's
+       enable
+     - every gate open in every cycle of its domain's reset, and the pass
+       gates closed until the first window start
+     - ``make bench`` and the simulator in every run; not sign-off
+   * - seed 5, 96
+     - ``step_valid`` stuck at 1 in the derotator's first-stage flag
+     - idle checks (the rate gate opens while idle)
+     - ``make bench`` and the simulator; not sign-off
+   * - default 108
+     - ``u_port.held`` cleared in every cycle
+     - the count of ``u_port.u_access_gate`` openings for one access
+     - ``resets``, ``reset_port`` in ``make bench``; not sign-off
+   * - default 100; seed 5, 99 and 104
+     - reset value of the snapshot's ``DUMP``, ``REPORT`` or ``TRACK``
+     - proved equivalent on the snapshot unit (``make mutant-proofs``)
+     - proof, 71 to 94 s
+   * - seed 3, 24
+     - reset value of ``reference_last`` set
+     - proved equivalent on the reference feed and lanes: its pulse runs
+       down the lanes beside a low ``active``, so no lane finishes
+     - proof, 158 s
+   * - seed 3, 12
+     - reset value of the request address 0x0800
+     - proved equivalent on the register port with its synchronizers, the
+       clocks held to their periods and the reset pins to their minimum
+       lengths; with ``cfg_clk`` free to rise between two ``clk`` edges the
+       checker finds it in 3 s
+     - proof, 84 s
+   * - seed 1, 7
+     - ``step_valid`` loses its reset
+     - proved equivalent on the sequencer and loops with the reset held
+       seven cycles, the shortest the minimum ``rst_n`` gives; with the
+       reset free every cycle the checker finds it at ``track_done``
+     - proof, 13 to 26 s
+   * - seed 1, 96
+     - ``update_start`` loses its reset
+     - no input within the specification shows it (a one-cycle reset
+       does); the proof on the sequencer and power unit with the held reset
+       ended INCONCLUSIVE after 384 to 709 s
+     - survivor
+   * - seed 2, 23
+     - ``dump_sending`` left out of ``load_dump``
+     - no input shows it, because the buffer holds words only while a dump
+       is sent; the proof on the snapshot unit with the map ended
+       INCONCLUSIVE after 820 s
+     - survivor
+   * - seed 3, 29
+     - ``step_first`` set while ``step_valid`` is low
+     - no input shows it, because every pass start reloads what it changes;
+       the proof on the sequencer, derotator, reference feed and lanes ended
+       INCONCLUSIVE after 676 s
+     - survivor
+   * - seed 3, 1
+     - hypothesis 15 left out of the last offer
+     - no input shows it, because the only offset-127 offer of the last cell
+       in the drain is hypothesis 15's; the proof on the update unit ended
+       INCONCLUSIVE after 849 s
+     - survivor
+   * - seed 3, 28
+     - ``access_busy`` cleared one cycle after every issue
+     - none can pass: the only input that tells the mutant apart stops the
+       frozen RTL's register port for good (listed miss
+       ``config_reset_at_issue``)
+     - listed miss
+
+Each proof has a control, a mutant of the same unit that the checker found
+different (``make mutant-proofs-fails``, 3 to 169 s). The tools' page gives
+the units, the settings and every verdict. An undecided proof is not a pass,
+so the four mutants above stay survivors and ``make mutant-proofs-open``
+fails while they do.
+
+Seed 3 of both levels still fails the command's bar, 24 of 30 against 26. Its
+six survivors among the 30 are the listed miss (28), a clock gate mutant that
+only the gate checks see (18), two mutants that the project's proofs show
+equivalent but the command's own proof does not decide within its minute (12,
+24), and two undecided proofs (1, 29). No draw of the sign-off itself
+uses a seed, and the default draw passes with 29 of 30 and 17 of 20.
