@@ -223,10 +223,14 @@ Release 1.5
 -----------
 
 This round answered every survivor of the earlier draws and of six new ones,
-with the RTL frozen. Each draw ran ``--only lock,design,bench,mutants`` with
-``-j 4`` and its own ``--out``, at most three at a time, first on the
-release 1.4 testbench (``build/mut14_*``) and then on the testbench of this
-release (``build/mut15_*``). The drop-in's draws run on its patched copy.
+with the RTL frozen. Each draw ran ``--only lock,design,bench,mutants`` in
+its own ``--out``, first on the release 1.4 testbench with ``-j 4``, at most
+three at a time (``build/mut14_*``), and then on the testbench of this
+release at commit 0dcdd54 with ``-j 3``, one at a time beside the release
+runs (``build/mut16_*``). A round on the testbench of commit 8f6666c, whose
+``reset_edges`` ran its aimed resets before the released glitch scenario,
+gave the same verdicts and survivors in every draw. The drop-in's draws run
+on its patched copy.
 
 .. list-table::
    :header-rows: 1
