@@ -35,6 +35,11 @@ define run_equivalence
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
 endef
 
+# A proof run in folder $(1) that must not pass: its log ends in a difference or in no answer
+define equivalence_not_passed
+	grep -Eq 'Verdict: (NOT EQUIVALENT|INCONCLUSIVE)' $(1)/eqcheck.log
+endef
+
 # Equivalence of a hand-made mutant with the RTL on a unit of the design, both after a reset. The unit holds
 # the modules that the mutant needs with every other input free, so a proof there holds in the whole design.
 # Each proof of mutant-proofs has a control in mutant-proofs-fails, a mutant of the same unit that does change
