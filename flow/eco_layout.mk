@@ -136,7 +136,7 @@ eco-equivalence-fails: $(ECO_BUILD)/14_final.odb $(ECO_BUILD)/1_synth.v
 	! cmp -s $(ECO_BAD)/equivalence.v $(ECO_BAD)/equivalence_cut.v
 	! $(MAKE) --no-print-directory eco-equivalence-run EQUIV_NETLIST=$(ECO_BAD)/equivalence_cut.v \
 		EQUIV_DIR=$(abspath $(ECO_BAD))/equivalence
-	grep -Eq 'Verdict: (NOT EQUIVALENT|INCONCLUSIVE)' $(ECO_BAD)/equivalence/eqcheck.log
+	$(call equivalence_not_passed,$(ECO_BAD)/equivalence)
 	@echo "The equivalence of the ECO netlist fails with the STATUS term cut, as it must"
 
 # DRC windows that hold the rerouted nets, and which of them the ECO's sign-off drew
