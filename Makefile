@@ -21,6 +21,7 @@ include flow/platform.mk
 include tools/tools.mk
 include tools/sim.mk
 include tools/hand_mutants.mk
+include tb/formal/formal.mk
 include tools/checks.mk
 include flow/lp_checks.mk
 include flow/backend.mk
