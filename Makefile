@@ -177,7 +177,12 @@ placed-checks: $(BUILD)/5_scan_stitch.v
 # What CI runs on every landing. The four groups build in folders of their own and run side by side, each in
 # order; ECO 1's patched copy is shared by the ECO levels and the compact derivative, so those stay in one group.
 ci:
-	$(MAKE) -j 4 --output-sync=recurse ci-base ci-grade ci-eco-compact ci-lp
+	$(MAKE) -j 5 --output-sync=recurse ci-base ci-grade ci-eco-compact ci-lp ci-formal
+
+# The proofs of mutants with open tools and their controls
+.PHONY: ci-formal
+ci-formal:
+	$(MAKE) -j 2 formal-proofs formal-proofs-fails
 
 # The 1.0 GHz block in CI
 .PHONY: ci-base ci-eco-compact

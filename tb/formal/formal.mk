@@ -83,4 +83,4 @@ formal-fails-no-answer:
 		--mutate rtl/sequencer.sv --old "    end else if (step_valid) begin" \
 		--new "    end else if (!step_valid) begin\n      step_first <= 1'b1;\n    end else begin" --expect proved \
 		--budget 5
-	grep -q "no answer within 5 s" $(FORMAL_BUILD)/no-answer/abc.log
+	grep -q "no answer within the budget" $(FORMAL_BUILD)/no-answer/abc.log

@@ -147,9 +147,19 @@ def check(folder, name, counts, budget, depth):
     log = f"{folder}/abc.log"
     open(log, "w").close()
 
+    # Look for a shallow bad state first
+    search = min(60, budget // 4)
+    output = abc(folder, f"read_aiger model.aig; fold; orpos; strash; bmc3 -T {search}; write_cex -a difference.aiw",
+                 log, search + 60)
+    reached = re.search(r"Output 0 of miter .* was asserted in frame (\d+)", output)
+    if reached:
+        trace(folder, counts)
+        return "reached", int(reached.group(1))
+
     # Merge registers and nodes proved equal by induction
+    left = budget - (time.monotonic() - started)
     output = abc(folder, "read_aiger model.aig; fold; orpos; strash; scorr -v; print_stats; write_aiger reduced.aig",
-                 log, budget)
+                 log, left)
     stats = re.findall(r"lat = *(\d+) +and = *(\d+)", output)
     if not stats or not os.path.exists(f"{folder}/reduced.aig"):
         return "undecided", None
