@@ -107,8 +107,9 @@ window (16, 14) was checked by ``--seed`` 52 in release 1.3 (run record
 *ECO 1*, section DRC windows, and *Release 1.3*), and its window (10, 13) by
 ``--seed`` 74 in release 1.4 (*Release 1.4*). The other seeds of the five
 released levels were drawn in release 1.3 on the same layouts. No draw up to
-seed 110 chose window (10, 13) of the 1.0 GHz ECO level, and the project's own
-window DRC checked it.
+seed 159 chose window (10, 13) of the 1.0 GHz ECO level, and the project's own
+window DRC checked it until ``--seed`` 160 chose it and passed on the release
+1.5 layout (*Release 1.5*, section Open items tried again).
 
 ``make ECO=eco1 eco-drc-windows`` lists the DRC windows that hold the ECO's
 rerouted wire, and which of them the ECO level's sign-off drew. For a window

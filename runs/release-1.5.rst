@@ -197,3 +197,32 @@ with a failing run added gave ``ERROR mutants ... with no mutant on, run ...
 does not pass``). Sign-off's draw ``--seed 3`` holds the one mutant that would
 tell the difference (28, ``access_busy`` cleared one cycle after every issue),
 and no test can catch it while passing on the frozen RTL.
+
+Open items tried again
+----------------------
+
+After the release, the ``tool:`` row of ``tb/pending`` for DRC window (10, 13)
+of ``ssb_tracker_eco1`` was tried again on a layout rebuilt from commit
+1e0033d (``make ECO=eco1 THREADS=4 BACKEND_THREADS=4``, 5 minutes). Its base
+matched the base digest and the level matched its layout digest
+(``ssb_tracker_eco1 matches runs/layout_digest_ssb_tracker_eco1.txt, 101
+groups``), so the draws ran on the released layout. Seeds 111 to 163 were each
+started with ``--only drc -j 1`` in their own ``--out`` and stopped once the
+deck had written its 51 window clips, about 80 s each, and
+``runs/eco_drc_windows.py`` read which of the 35 windows that hold ECO 1's
+wire each draw chose. Seed 160 is the first that chose window (10, 13). Its
+whole draw, ``signoff run signoff/ssb_tracker_eco1.toml -j 4 --only drc
+--seed 160`` in its own ``--out``, passed in 7 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 439 s
+           note: the deck ran on 51 of the die's 255 windows; --seed draws others
+   # drawn_0: build/drc_try/seed160_full checked 13 of these windows
+   10	13	104.6	127.6	1	yes
+
+Its report holds ``drc_violations`` 0. The row is gone from ``tb/pending``, so
+every window of ECO 1's wire on both ECO levels has now been checked by a
+sign-off draw. The project's own window DRC (``make ECO=eco1 eco-window-drc``)
+stays for a window that no draw reaches. No other sign-off check was run on
+that layout.

@@ -81,3 +81,4 @@ release-1.5-1g0-eco1,runs/release-1.5.rst,"sign-off of ECO 1 on the 1.0 GHz base
 release-1.5-1g25-eco1,runs/release-1.5.rst,"sign-off of ECO 1 on the 1.25 GHz base with --record, clean clone at 0dcdd54, layout equal to release 1.4",32,52510,0.0168,0,0.0058,0,0,22671.8,13688,60.0,14.82
 release-1.5-compact,runs/release-1.5.rst,"sign-off of ssb_tracker_compact with --record, clean clone at 0dcdd54, layout equal to release 1.4",32,47168,0.0363,0,0.0062,0,0,18256.8,13133.6,71.9,10.76
 release-1.5-lp,runs/release-1.5.rst,"sign-off of ssb_tracker_lp with --record, clean clone at 0dcdd54, layout equal to release 1.4",32,47514,0.0263,0,0.0049,0,0,22671.8,13279,58.1,10.70
+release-1.5-eco1-drc-seed160,runs/release-1.5.rst,"sign-off drc alone with --seed 160 on ECO 1 of the 1.0 GHz base, rebuilt at 1e0033d and equal to its release 1.5 digest; only drc was run",32,,,,,,0,,,,
