@@ -19,9 +19,14 @@ FORMAL_FEED := rtl/clock_gate.sv rtl/sram_64x28.sv rtl/sincos_table.sv rtl/derot
 FORMAL_DUMP := rtl/clock_gate.sv rtl/sequencer.sv rtl/track_loops.sv rtl/report.sv tb/units/snapshot_unit.sv \
 	rtl/sram_256x64.sv rtl/map_update.sv tb/units/dump_unit.sv
 
-FORMAL_PROOFS := formal-update-start-reset formal-step-first-idle formal-lanes-sign-mask formal-dump-sending
+# Sequencer, reference feed, lanes, power unit and map in the functional mode (scan_en held low)
+FORMAL_UPDATE := rtl/clock_gate.sv rtl/sram_64x28.sv rtl/sram_256x64.sv rtl/ref_feed.sv rtl/lane.sv \
+	rtl/lane_array.sv rtl/power_unit.sv rtl/map_update.sv rtl/sequencer.sv tb/units/update_unit.sv
+
+FORMAL_PROOFS := formal-update-start-reset formal-step-first-idle formal-lanes-sign-mask formal-dump-sending \
+	formal-last-offer-hyp
 FORMAL_CONTROLS := formal-fails-update-start-long formal-fails-feed-port-done formal-fails-lanes-sign-active \
-	formal-fails-dump-sending formal-fails-no-answer
+	formal-fails-dump-sending formal-fails-last-offer-skip formal-fails-last-offer-scan formal-fails-no-answer
 
 .PHONY: formal-proofs formal-proofs-fails $(FORMAL_PROOFS) $(FORMAL_CONTROLS)
 formal-proofs: $(FORMAL_PROOFS)
@@ -76,6 +81,24 @@ formal-dump-sending:
 formal-fails-dump-sending:
 	$(call formal_proof,invariant,dump-sending-control) --top dump_unit \
 		--files $(FORMAL_DUMP) tb/formal/dump_sending_control.sv --reset rst --expect failed
+
+# Hypothesis 15 left out of the last offer: in the drain the only offer of offset 127 of the last cell is
+# hypothesis 15's. The checker follows each pass's last-position mark through the feed, the lanes, the power
+# unit and the map by its age in cycles. It holds only with scan_en low, as the functional mode has it: a
+# scan_en pulse in a pass reloads the snapshot's span, and the bin count can then fall a hypothesis behind, which
+# the scan control shows on the unit with scan_en free. The skip control drops the skipped update's term.
+formal-last-offer-hyp:
+	$(call formal_proof,invariant,last-offer-hyp) --top last_offer_unit \
+		--files $(FORMAL_UPDATE) tb/units/last_offer_unit.sv tb/formal/last_offer.sv --reset rst --expect proved
+
+formal-fails-last-offer-skip:
+	$(call formal_proof,invariant,last-offer-skip) --top last_offer_unit \
+		--files $(FORMAL_UPDATE) tb/units/last_offer_unit.sv tb/formal/last_offer_control.sv --reset rst \
+		--expect failed
+
+formal-fails-last-offer-scan:
+	$(call formal_proof,invariant,last-offer-scan) --top update_unit --files $(FORMAL_UPDATE) tb/formal/last_offer.sv \
+		--reset rst --expect failed
 
 # A proof that runs out of time is no answer and fails, even where the mutant is equivalent
 formal-fails-no-answer:
