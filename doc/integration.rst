@@ -1364,9 +1364,13 @@ These were not checked, or were checked only in part:
   clock-to-output and through arcs are not raised.
 - No top level was placed, routed or timed against the views beyond the view
   check's own wrapper.
-- Four mutants of sign-off's draws are neither caught by a test nor proved
-  equivalent, because the equivalence checker left their proofs undecided
-  (run record *Mutants*, section Release 1.5). Mutants that change only a
+- The four mutants of sign-off's draws that the equivalence checker left
+  undecided are proved equivalent with Yosys and ABC instead (run record
+  *Mutants*, section Proofs with open tools). One of them, hypothesis 15 left
+  out of the last offer, is proved only with ``scan_en`` low, as in the
+  functional mode: a ``scan_en`` pulse in the middle of an update reloads the
+  snapshot's span and makes that mutant finish early on the RTL. Keep
+  ``scan_en`` low outside the shift mode. Mutants that change only a
   clock gate's openings are caught by the project's gate checks but not in
   sign-off's own runs, which model the gate cell themselves.
 - The workload run checks the idle rule only at its end, because its

@@ -407,25 +407,25 @@ command's count.
      - ``update_start`` loses its reset
      - no input within the specification shows it (a one-cycle reset
        does); the proof on the sequencer and power unit with the held reset
-       ended INCONCLUSIVE after 384 to 709 s
+       ended with no answer after 384 to 709 s
      - survivor
    * - seed 2, 23
      - ``dump_sending`` left out of ``load_dump``
      - no input shows it, because the buffer holds words only while a dump
        is sent; the proof on the snapshot unit with the map ended
-       INCONCLUSIVE after 820 s
+       with no answer after 820 s
      - survivor
    * - seed 3, 29
      - ``step_first`` set while ``step_valid`` is low
      - no input shows it, because every pass start reloads what it changes;
        the proof on the sequencer, derotator, reference feed and lanes ended
-       INCONCLUSIVE after 676 s
+       with no answer after 676 s
      - survivor
    * - seed 3, 1
      - hypothesis 15 left out of the last offer
      - no input shows it, because the only offset-127 offer of the last cell
        in the drain is hypothesis 15's; the proof on the update unit ended
-       INCONCLUSIVE after 849 s
+       with no answer after 849 s
      - survivor
    * - seed 3, 28
      - ``access_busy`` cleared one cycle after every issue
@@ -437,8 +437,9 @@ command's count.
 Each proof has a control, a mutant of the same unit that the checker found
 different (``make mutant-proofs-fails``, 3 to 169 s). The tools' page gives
 the units, the settings and every verdict. An undecided proof is not a pass,
-so the four mutants above stay survivors and ``make mutant-proofs-open``
-fails while they do.
+so at the release the four mutants above stayed survivors, and ``make
+mutant-proofs-open`` still fails while the checker leaves them undecided.
+Section Proofs with open tools answers them.
 
 Seed 3 of both levels still fails the command's bar, 24 of 30 against 26. Its
 six survivors among the 30 are the listed miss (28), a clock gate mutant that
@@ -446,3 +447,104 @@ only the gate checks see (18), two mutants that the project's proofs show
 equivalent but the command's own proof does not decide within its minute (12,
 24), and two undecided proofs (1, 29). No draw of the sign-off itself
 uses a seed, and the default draw passes with 29 of 30 and 17 of 20.
+
+Proofs with open tools
+----------------------
+
+At release 1.5 four survivors stood with undecided proofs. The equivalence
+checker had no answer on any of them within 15 minutes, so Yosys and ABC stand
+in for that step (testbench page, section Proofs). ``make formal-proofs``
+proves all four and ``make formal-proofs-fails`` finds every control; both
+passed at commit ae643ab in 603 s with ``-j 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Target
+     - Unit
+     - Result
+     - Time
+   * - seed 1, 96: ``update_start`` loses its reset
+     - ``formal-update-start-reset``
+     - sequencer and power unit, resets of 7 cycles (miter)
+     - proved
+     - 73 s
+   * - seed 3, 29: ``step_first`` set while ``step_valid`` is low
+     - ``formal-step-first-idle`` and ``formal-lanes-sign-mask``
+     - sequencer, derotator and reference feed with the signs masked
+       (miter); the lanes under that mask (checker)
+     - proved
+     - 103 s and 321 s
+   * - seed 2, 23: ``dump_sending`` left out of ``load_dump``
+     - ``formal-dump-sending``
+     - sequencer, loops, report and map (checker, 16 assertions)
+     - proved
+     - 61 s
+   * - seed 3, 1: hypothesis 15 left out of the last offer
+     - ``formal-last-offer-hyp``
+     - reference feed, lanes, power unit, map and sequencer with ``scan_en``
+       low (checker, 200 assertions)
+     - proved in the functional mode
+     - 111 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control
+     - Result
+     - Time
+   * - ``update_start`` held a second cycle
+     - an output differs at step 803
+     - 83 s
+   * - the reference feed's port read done a cycle early
+     - an output differs at step 7
+     - 38 s
+   * - the lanes' signs masked with ``reference_active``
+     - an assertion fails at step 5
+     - 33 s
+   * - ``load_dump`` without the report's priority
+     - an assertion fails at step 801 (a dump word waits behind a held
+       report beat)
+     - 108 s
+   * - the last offer's finish without the skipped update's term
+     - an assertion fails at step 2575
+     - 167 s
+   * - the last-offer checker with ``scan_en`` free
+     - an assertion fails at step 519 (a ``scan_en`` pulse in the second
+       capture cycle reloads the span)
+     - 74 s
+   * - ``step_first``'s proof with a budget of 5 s
+     - no answer, which fails
+     - 22 s
+
+A step is half a clock cycle or less, since the clock may also hold. The
+first attempts show why the equivalence checker and a plain search stall.
+The miter of the whole pass unit (20,538 registers) had no answer after
+25 minutes, because the reference signs that ``step_first`` moves run down
+all 32 lanes while ``reference_valid`` is low; the proof therefore splits at
+the lanes' inputs. The dump unit's check without lemmas had no answer after
+15 minutes, and its lemmas (the reserved words against the buffer and the
+map's read pipeline, the issued and sent counts modulo 1024, the dump flags'
+order, and the sequencer held in POST for the whole dump) let the signal
+correspondence close it. The last offer's miter on the update unit had no
+answer after 25 minutes. Its checker ties the bin count to the sequencer's
+steps through every stage by age. In probe runs on the same model it was
+inductive on its own: ABC's k-step induction over two steps without the
+signal correspondence, and Yosys's temporal induction, both proved it.
+
+The last-offer mutant is not equivalent on the RTL with ``scan_en`` free. A
+``scan_en`` pulse in the middle of a pass opens the snapshot's gate and can
+reload the span behind the current position, so that pass sends no power and
+the bin count falls 32 bins behind. A probe simulation of the update unit
+with four pulses (the span going from 400 to 50) made the mutant finish on
+hypothesis 14's offset-127 offer in the drain at cycle 12,391, where the
+design did not finish. The specification's section Modes holds ``scan_en`` at
+0 outside the shift mode, in which the netlist's flip-flops take their scan
+inputs, so no input of a defined mode shows the mutant; the proof states that
+limit.
+
+The sign-off command's own count does not change, since it runs its own
+proofs. With these proofs every survivor of the release 1.5 draws is caught
+by a test, proved, a clock gate mutant that the project's gate checks see, or
+the listed miss's mutant.
