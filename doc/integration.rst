@@ -718,8 +718,9 @@ What each reset alone does at the ports:
        acknowledge.
    * - Registers
      - every register takes its reset value, and ``FULL`` reads 0 in the
-       ECO 1 levels. The tracker then clears the map (256 ``clk`` cycles,
-       ``STATUS`` bit 0) before it accepts a window start.
+       ECO 1 levels. The tracker then clears the map (``STATUS`` bit 0) before
+       it accepts a window start (*SSB sync tracker specification*, section
+       Map).
      - no effect, and the core keeps running
 
 In test mode (``test_mode`` high) the synchronizers are bypassed, and each
@@ -756,7 +757,8 @@ enable of every clock gate, so every gated clock runs while you shift.
 ``test_mode`` bypasses the reset synchronizers, so scan controls both resets
 directly. Chains 0 to 14 hold ``clk`` flip-flops and shift on ``clk``. Chain
 15 holds the ``cfg_clk`` flip-flops and shifts on ``cfg_clk``. No chain
-crosses a clock.
+crosses a clock. Leave the shift mode as *SSB sync tracker specification*,
+section Modes, requires.
 
 The project's scan check traced and shifted the chains of the final netlist in
 the release 1.2 sign-off of each level, ``ssb_tracker_1g25_eco1`` at commit

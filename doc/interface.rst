@@ -198,8 +198,8 @@ The register port is a four-phase handshake on ``cfg_clk``:
 
 The port carries one access at a time. ``cfg_rdata`` keeps the last read value
 until the next read completes, and is zero after a configuration reset. An
-access to a register takes about five ``cfg_clk`` cycles from request to
-acknowledge, and about eight for the whole handshake, most of it in the two
+access to a register takes five ``cfg_clk`` cycles from request to
+acknowledge, and the whole handshake about eight, most of it in the two
 synchronizers. An access to an SRAM may be
 held longer (see below).
 
@@ -385,7 +385,8 @@ Requests that meet
      - sets the cell's fresh flag at once; the cell is skipped from the next
        accepted window until the bit is cleared
    * - window start during a capture, update, loop update, map clear, or
-       while a report or dump is unsent
+       while a report or dump is unsent, its last beat's edge included
+       (*SSB sync tracker specification*, section Window start)
      - ignored, and counted in ``MISSED`` if ``CTRL.ENABLE`` is set
    * - window start during a core reset
      - not transferred, because ``s_axis_tready`` is low

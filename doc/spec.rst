@@ -91,7 +91,9 @@ transfer with ``s_axis_tuser[0]`` set is a window start.
 A window start is accepted when ``CTRL.ENABLE`` is set and the tracker is
 idle. The tracker is busy from an accepted window start until its update,
 loop update, report and map dump have all been sent, and during the map clear
-after a core reset. A window start that arrives while the tracker is busy, and
+after a core reset. A window start transferred at the edge that transfers the
+last beat of the report or dump is ignored, and one at the next edge is
+accepted. A window start that arrives while the tracker is busy, and
 ``CTRL.ENABLE`` is set, is ignored and counted in ``MISSED``. With
 ``CTRL.ENABLE`` clear, window starts are ignored and not counted.
 
@@ -158,7 +160,7 @@ hypothesis continues the same sequence, so the pass at base ``b`` starts
 from ``phase(b)`` and ``freq(b)``, never from zero.
 
 One LSB of ``freq`` is 2^-40 cycles a sample (7.0 uHz at 7.68 Msps), so
-``freq`` spans +/-15.4 kHz. One LSB of ``rate`` is 2^-40 cycles a sample
+``freq`` spans +/-15.0 kHz. One LSB of ``rate`` is 2^-40 cycles a sample
 squared, or 53.6 Hz/s. The 16 fraction bits below the phase LSB keep a
 realistic Doppler rate representable: at 333 m/s, 1 km from the site and
 7.125 GHz the rate is at most 2.6 kHz/s, or 49 LSB.
@@ -207,7 +209,7 @@ is multiplied by the conjugate phasor and rounded half up::
 
 where ``>>>`` is an arithmetic shift. I and Q are 13-bit two's complement
 values. Their magnitude is at most 2,896, since ``|x|``, ``|y|`` <= 2,048 and
-``c^2 + s^2`` <= 2,047^2 x 2. The derotator then forms, for each antenna::
+the table keeps ``c^2 + s^2`` below 2,048^2. The derotator then forms, for each antenna::
 
     A = I + Q
     B = I - Q
@@ -301,14 +303,17 @@ those cells. The dump reads each map word once, in beat order.
 
 A core reset does not clear the SRAMs. After every core reset the tracker
 clears the whole map (256 cycles, all four banks at once) before it accepts a
-window start.
+window start. The clear starts as the synchronized reset releases, so the
+first window start that can be accepted is transferred at the 258th rising
+edge of ``clk`` after ``rst_n`` rises (the 256th in test mode).
 
 Candidates
 ~~~~~~~~~~
 
 Each cell has a list of four entries sorted by value, strongest first. An
 entry holds a bin's new value (16 bits), its offset (7 bits) and its
-hypothesis (4 bits). An entry of value zero is empty. At the start of each
+hypothesis (4 bits). An entry of value zero is empty and reads zero in every
+field. At the start of each
 cell's passes in an update, its list is emptied, and every new bin value of
 the cell is then offered to it, one a cycle, in the order the bins are
 updated (hypotheses in order, and offsets in increasing order). An
@@ -374,7 +379,8 @@ offset, value}`` (32 bits).
      - ``UPDATES`` after this update
    * - 0
      - [31:16]
-     - ``MISSED`` after the loops update
+     - ``MISSED``, counting the window starts transferred up to the second
+       ``clk`` edge before beat 0 is valid
    * - 0
      - [35:32]
      - cell 1 skipped, cell 0 skipped, loops updated, serving cell (bit 32)
@@ -402,7 +408,9 @@ offset, value}`` (32 bits).
      - cell 1 entries 0 and 1, then 2 and 3
 
 Unlisted bits are zero. When ``CTRL.DUMP`` is set in the snapshot, a second
-packet of 1,024 beats follows (or stands alone if ``CTRL.REPORT`` is clear):
+packet of 1,024 beats follows at once, its first beat valid from the edge that
+transfers the report's last beat (or stands alone if ``CTRL.REPORT`` is
+clear):
 beat ``i`` is the map word of cell ``i[9]``, hypothesis ``i[8:5]`` and offsets
 ``4 * i[4:0]`` to ``4 * i[4:0] + 3``, that is bank ``i[4:3]``, address
 ``{i[9:5], i[2:0]}``, and ``m_axis_tlast`` is set on beat 1,023. The report
@@ -649,6 +657,12 @@ flip-flop on one of 16 chains, stitched by location: chains 0 to 14 hold
 crosses a clock, and no chain ends on a synchronizer's first stage.
 ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. Every clock
 gate's test enable is ``scan_en``.
+
+A shift leaves every register and every SRAM word undefined. Assert both
+resets before ``test_mode`` falls, release them only after their minimum
+lengths, and load both references again. With ``test_mode`` high and
+``scan_en`` low the block works as in ``func``, except that each reset follows
+its pin. This state is not timed.
 
 Floorplan
 ---------
