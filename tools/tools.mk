@@ -37,7 +37,7 @@ endef
 
 # A proof run in folder $(1) that must not pass: its log ends in a difference or in no answer
 define equivalence_not_passed
-	grep -Eq 'Verdict: (NOT EQUIVALENT|INCONCLUSIVE)' $(1)/eqcheck.log
+	grep -Eq 'Verdict: (NOT[- ]EQUIVALENT|INCONCLUSIVE)' $(1)/eqcheck.log
 endef
 
 # Equivalence of a hand-made mutant with the RTL on a unit of the design, both after a reset. The unit holds
