@@ -2,7 +2,11 @@
 
 ECO_PATCH_DIR ?= eco/$(ECO)
 ECO_PARTS := rtl model tb cases design
-ECO_PATCHES = $(foreach part,$(ECO_PARTS),$(ECO_PATCH_DIR)/$(part).patch)
+# ECO 2, the register port's and the assertions' repair, goes on top of ECO 1 in every level that carries ECO 1
+ECO2_PATCH_DIR ?= eco/eco2
+ECO2_PARTS := rtl tb design
+ECO2_PATCHES = $(foreach part,$(ECO2_PARTS),$(ECO2_PATCH_DIR)/$(part).patch)
+ECO_PATCHES = $(foreach part,$(ECO_PARTS),$(ECO_PATCH_DIR)/$(part).patch) $(ECO2_PATCHES)
 ECO_LOCKED := $(shell git ls-files rtl model tb tests/cases design.json)
 ECO_GRADE_DESIGN := build/designs/ssb_tracker_1g25$(ECO_SUFFIX).json
 ECO_BENCH := $(ECO_SOURCE)/bench
@@ -14,6 +18,32 @@ ECO_DESIGN := $(ECO_SOURCE)/design.json
 else
 ECO_DESIGN := build/designs/$(ECO_LEVEL).json
 endif
+
+# Copy the locked files to folder $(1) and apply patches $(2) in order, logging as $(3)
+# patch -p1 runs from the copy's root with no fuzz and no reject file, so a patch that does not apply exactly
+# stops make, and so does a missing or empty patch.
+define patched_copy
+rm -rf $(1)
+mkdir -p $(1)
+cp --parents $(ECO_LOCKED) $(1)
+@for file in $(2); do \
+	echo "$(3): applying $$file"; \
+	test -s $$file || { echo "$(3): $$file is missing"; exit 1; }; \
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+		-d $(1) -i $(CURDIR)/$$file || { echo "$(3): $$file does not apply"; exit 1; }; \
+done
+python3 flow/eco_design.py --design $(1)/design.json --copy $(1) --output $(1)/design.json
+endef
+
+# ECO 1's copy without ECO 2, from which the compact derivative's base layout is built
+ECO1_BASE_SOURCE := build/eco1_base
+ECO1_BASE_PATCHES := $(foreach part,$(ECO_PARTS),eco/eco1/$(part).patch)
+$(ECO1_BASE_SOURCE).stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --value "$(ECO1_BASE_PATCHES) $(ECO1_BASE_SOURCE)" $(ECO_LOCKED) $(ECO1_BASE_PATCHES) flow/eco_design.py \
+		flow/eco_source.mk
+$(ECO1_BASE_SOURCE)/design.json: $(ECO1_BASE_SOURCE).stamp
+	$(call patched_copy,$(ECO1_BASE_SOURCE),$(ECO1_BASE_PATCHES),eco-source)
 
 .PHONY: eco-source eco-source-fails eco-model-test eco-bench
 
@@ -28,22 +58,11 @@ $(ECO_SOURCE).stamp: FORCE
 	@$(STAMP) $@ --value "$(ECO_PARTS) $(ECO_SOURCE)" $(ECO_LOCKED) $(ECO_PATCHES) flow/eco_design.py flow/eco_source.mk
 
 # Copy the locked files and apply every patch in order
-# patch -p1 runs from the copy's root with no fuzz and no reject file, so a patch that does not apply exactly
-# stops make, and so does a missing or empty patch.
 $(ECO_SOURCE)/design.json: $(ECO_SOURCE).stamp
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp --parents $(ECO_LOCKED) $(ECO_SOURCE)
-	@for part in $(ECO_PARTS); do \
-		file=$(ECO_PATCH_DIR)/$$part.patch; \
-		echo "eco-source: applying $$file"; \
-		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-			-d $(ECO_SOURCE) -i $(CURDIR)/$$file || { echo "eco-source: $$file does not apply"; exit 1; }; \
-	done
-	python3 flow/eco_design.py --design $@ --copy $(ECO_SOURCE) --output $@
+	$(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES),eco-source)
 
-# Write the 1.25 GHz grade's description beside the copy
-eco-source: $(ECO_SOURCE)/design.json
+# Write the 1.25 GHz grade's description beside the copy, and the copy without ECO 2
+eco-source: $(ECO_SOURCE)/design.json $(ECO1_BASE_SOURCE)/design.json
 	$(MAKE) GRADE=1g25 ECO=$(ECO) $(ECO_GRADE_DESIGN)
 
 ifneq ($(GRADE),)
@@ -56,8 +75,8 @@ endif
 eco-source-fails:
 	rm -rf $(ECO_BAD)
 	mkdir -p $(ECO_BAD)/shifted $(ECO_BAD)/missing
-	cp $(ECO_PATCHES) $(ECO_BAD)/shifted/
-	cp $(ECO_PATCHES) $(ECO_BAD)/missing/
+	cp $(foreach part,$(ECO_PARTS),$(ECO_PATCH_DIR)/$(part).patch) $(ECO_BAD)/shifted/
+	cp $(foreach part,$(ECO_PARTS),$(ECO_PATCH_DIR)/$(part).patch) $(ECO_BAD)/missing/
 	sed -i '0,/^ .*snap_pshift,$$/s/snap_pshift,/snap_shift,/' $(ECO_BAD)/shifted/rtl.patch
 	! cmp -s $(ECO_PATCH_DIR)/rtl.patch $(ECO_BAD)/shifted/rtl.patch
 	! $(MAKE) ECO=$(ECO) ECO_PATCH_DIR=$(ECO_BAD)/shifted ECO_SOURCE=$(ECO_BAD)/shifted/copy \

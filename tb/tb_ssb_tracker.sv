@@ -121,11 +121,22 @@ module tb_ssb_tracker;
 
   // Clocks
 
+  // A clock asked to stop halts after its next falling edge and waits low until it is let go
+  bit clk_stop = 1'b0;
+  bit cfg_clk_stop = 1'b0;
+  bit clk_stopped = 1'b0;
+  bit cfg_clk_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
+      if (clk_stop && !clk) begin
+        clk_stopped = 1'b1;
+        wait (!clk_stop);
+        clk_stopped = 1'b0;
+      end
     end
   end
 
@@ -135,6 +146,11 @@ module tb_ssb_tracker;
     forever begin
       #(cfg_period_ns / 2.0);
       cfg_clk = ~cfg_clk;
+      if (cfg_clk_stop && !cfg_clk) begin
+        cfg_clk_stopped = 1'b1;
+        wait (!cfg_clk_stop);
+        cfg_clk_stopped = 1'b0;
+      end
     end
   end
 
@@ -617,6 +633,11 @@ module tb_ssb_tracker;
     core_resets = 0;
   endtask
 
+  // A read cut by a configuration reset may still be acknowledged before the port's reset takes hold. Where a
+  // case asks for it, the data of that acknowledge is judged like any other read.
+  bit cut_reads = 1'b0;
+  bit cut_open = 1'b0;
+
   task automatic check_access();
     logic [31:0] expected;
     logic [31:0] other;
@@ -696,6 +717,7 @@ module tb_ssb_tracker;
         $display("[%0d] access to %h cut by the configuration reset", cycle, access_now.address);
         accesses_dropped++;
         accesses_acked++;
+        cut_open = cut_reads && !access_now.write;
       end
       if (port_state != PORT_IDLE) begin
         accesses_done++;
@@ -756,6 +778,18 @@ module tb_ssb_tracker;
           end
         end
       endcase
+    end
+
+    // Judge the acknowledge of a cut read until the port's reset holds
+    if (cut_open) begin
+      if (in_reset) begin
+        cut_open = 1'b0;
+      end else if (cfg_ack === 1'b1) begin
+        cut_open = 1'b0;
+        $display("[%0d] read of %h acknowledged after the configuration reset cut it, cfg_rdata %h", cycle,
+                 access_now.address, cfg_rdata);
+        check_access();
+      end
     end
   end
 
@@ -970,6 +1004,76 @@ module tb_ssb_tracker;
     test_mode = 1'b0;
     pulse_resets(3, 8, 8, 0.0, 0.0, 1'b1);
     scan_phase = 1'b0;
+  endtask
+
+  // Stop both clocks low
+  task automatic stop_clocks();
+    clk_stop = 1'b1;
+    cfg_clk_stop = 1'b1;
+    wait (clk_stopped && cfg_clk_stopped);
+  endtask
+
+  // Start both clocks at the given periods, cfg_clk 2.37 ns after clk so that no edges meet
+  task automatic start_clocks(input real clk_period, input real cfg_period);
+    period_ns = clk_period;
+    cfg_period_ns = cfg_period;
+    clk_stop = 1'b0;
+    #(2.37);
+    cfg_clk_stop = 1'b0;
+  endtask
+
+  // Shift from wherever the tracker is. Both clocks stop low, scan_en and test_mode rise with the reset pins
+  // high, and both clocks run at 10 ns. A shift leaves every register and SRAM word undefined, so both reset
+  // pins fall while scan_en is still high and the clocks are stopped, and the synchronizers take them before
+  // test_mode falls. The resets then last their minimum lengths in func mode.
+  task automatic scan_cut(input int cycles);
+    real period_saved;
+    real cfg_period_saved;
+    @(negedge clk);
+    scan_phase = 1'b1;
+    stream_flush = 1'b1;
+    period_saved = period_ns;
+    cfg_period_saved = cfg_period_ns;
+    stop_clocks();
+    $display("[%0d] shift of %0d cycles entered with both clocks stopped low", cycle, cycles);
+    activity::gate_openings.delete();
+    activity::port_openings = 0;
+    activity::watch_openings = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    start_clocks(10.0, 10.0);
+    repeat (cycles) @(posedge clk);
+
+    // Leave the shift in reset
+    stop_clocks();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    activity::watch_openings = 1'b0;
+    if (activity::gates != 0 && activity::gate_openings.num() != activity::gates) begin
+      fail($sformatf("%0d of %0d clock gates opened while scan_en was high", activity::gate_openings.num(),
+                     activity::gates));
+    end
+    activity::port_openings = 0;
+    $display("[%0d] shift left with both reset pins low, %0d clock gates opened while scan_en was high", cycle,
+             activity::gate_openings.num());
+    start_clocks(period_saved, cfg_period_saved);
+    repeat (3) @(posedge cfg_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    fork
+      begin
+        #(8 * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(8 * cfg_period_ns);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    after_core_reset();
+    scan_phase = 1'b0;
+    $display("[%0d] both resets released after their minimum lengths in func mode", cycle);
   endtask
 
   // Case operations
@@ -1320,6 +1424,14 @@ module tb_ssb_tracker;
       end else if (op == "scan") begin
         read_values(1, value);
         scan_shift(int'(value[0]));
+
+      end else if (op == "midshift") begin
+        read_values(1, value);
+        scan_cut(int'(value[0]));
+
+      end else if (op == "cutread") begin
+        read_values(1, value);
+        cut_reads = value[0][0];
 
       end else if (op == "wdfe") begin
         read_values(1, value);

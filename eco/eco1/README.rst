@@ -4,9 +4,11 @@ ECO 1 testbench and cases
 ECO 1 adds the full-scale flag ``FULL``, read in ``STATUS[7]`` and in bit 36
 of report beat 0 (*SSB sync tracker specification*, section ECO 1). The locked
 testbench and cases stay as released, so the ECO's bench runs in the patched
-copy: ``make ECO=eco1 eco-source`` applies the patches of this folder to copies
-of the locked files in ``build/eco1``, and every bench run of the copy's design
-description reads its case files from ``build/eco1/tests/cases``.
+copy: ``make ECO=eco1 eco-source`` applies the patches of this folder, and then
+ECO 2's (``eco/eco2``), to copies of the locked files in ``build/eco1``, and
+every bench run of the copy's design description reads its case files from
+``build/eco1/tests/cases``. The copy with this folder's patches alone goes to
+``build/eco1_base``, and the results below are those of ECO 1 alone.
 
 Patches
 -------

@@ -9,8 +9,11 @@ tracker specification*, section Low-power drop-in).
 
 The locked RTL and testbench stay as released. ``make DERIVATIVE=lp
 lp-source`` copies the locked files to ``build/lp``, applies ECO 1's patches
-(see *ECO 1 testbench and cases*) and then the two patches of this folder, with
-``patch -p1 --fuzz=0``. A patch that does not apply stops the build.
+(see *ECO 1 testbench and cases*), the two patches of this folder and then
+ECO 2's (``eco/eco2``), with ``patch -p1 --fuzz=0``. A patch that does not
+apply stops the build. The copy without ECO 2 goes to ``build/lp_base``, from
+which the drop-in's base layout is built, and the results below are those of
+that copy.
 
 Patches
 -------

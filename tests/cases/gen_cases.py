@@ -1620,9 +1620,10 @@ def case_test_mode():
 
 def case_config_reset_at_issue():
     # A listed miss of the frozen RTL: the register port stops for good when the port's synchronized reset
-    # first rises in the cycle that a REF or MAP access is issued. The run is kept out of the design
-    # description, since a run that fails on the design stops the sign-off's mutant runs.
-    case = Case("config_reset_at_issue", 11, 7_500)
+    # first rises in the cycle that a REF or MAP access is issued. The frozen design description does not run
+    # it, since a run that fails on the design stops the sign-off's mutant runs. The cfg_clk paces the run, so
+    # its limit is 1.25 times its length at the 1.25 GHz grade's 0.8 ns.
+    case = Case("config_reset_at_issue", 11, 9_200)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 3)
@@ -1640,6 +1641,112 @@ def case_config_reset_at_issue():
     return case
 
 
+def case_config_reset_read_data():
+    # A listed miss of the frozen RTL: a configuration reset while a read's acknowledge crosses back to cfg_clk
+    # gives an acknowledge with cfg_rdata zero. The frozen design description does not run it. Its limit is
+    # 1.25 times its length at 0.8 ns, as for config_reset_at_issue.
+    case = Case("config_reset_read_data", 12, 132_000)
+    rng = case.rng
+    references = [random_reference(rng), random_reference(rng)]
+    setup(case, references, 2)
+
+    # Sweep the reset in 0.2 ns steps from 20 to 46 ns after the request rises. The request rises 5 ns before
+    # the cfg_clk edge that takes it, and the acknowledge crosses back from 20 to 35 ns after that edge.
+    case.note("configuration reset across the acknowledge of a read, any acknowledge with the read's data")
+    case.emit("cutread", 1)
+    for address, next_address in ((sm.ID, sm.CAPS), (sm.CAPS, sm.ID), (sm.REF + sm.REF_WORDS + 1, sm.ID)):
+        value = case.model.read(address)
+        for delay in range(20_000, 46_000, 200):
+            case.emit("arm", 2, delay, 0, 8)
+            case.emit("rdq", address, value, FULL, value, 0, 0)
+            case.emit("wrel")
+            case.join()
+            case.read(next_address)
+    case.emit("cutread", 0)
+    case.read(sm.REF + sm.REF_WORDS + 1, latency=HELD_FREE_LATENCY)
+    return case
+
+
+def case_scan_shift_mid_update():
+    # A listed miss of the frozen RTL: its assertions fire in a shift from the middle of an update. The open
+    # snapshot gate loads the configuration registers, so a span written for the next window moves the last
+    # position of the running pass. The frozen design description does not run it.
+    case = Case("scan_shift_mid_update", 13, 157_000)
+    rng = case.rng
+    references = [random_reference(rng), random_reference(rng)]
+    setup(case, references, 1)
+    freq, rate = standard_hypotheses()
+    length = 8
+    count = length + OFFSETS - 1
+    config = dict(span=length, pshift=20, thresh=1, freq=freq, rate=rate)
+
+    def samples(offset):
+        return mix(count, cell_signal(references[0], length, count, offset, 900, hyp_step(freq[1])),
+                   cell_signal(references[1], length, count, 100 - offset, 500, hyp_step(freq[2]), (0.3, 1.7)),
+                   noise(rng, count, 30))
+
+    # A shift leaves every register and SRAM word undefined, so both references are loaded again after it
+    def shift(cycles):
+        case.lines[:] = strip_expectations(case.lines)
+        case.emit("midshift", cycles)
+        case.model.core_reset()
+        case.read(sm.STATUS, MAP_CLEAR, 0x7F)
+        case.wait_idle()
+        for cell in range(2):
+            case.load_reference(cell, references[cell], words_for(length))
+
+    case.configure(**config)
+    case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+    case.note("a window against the model before the shifts")
+    case.window(samples(20))
+    case.check_results()
+
+    # Enter a shift at each cycle of one pass, 100 cycles into the update
+    next_span = 16
+    lengths = (30, 60, 120, 250, 400)
+    pass_cycles = length + LANES - 1
+    case.note(f"shifts at each cycle of a pass of {pass_cycles} cycles, SPAN {next_span} written for the next window")
+    for step in range(pass_cycles + 1):
+        case.open_window(samples(50 + step % 20), period=1)
+        case.write(sm.SPAN, next_span)
+        case.close_window(wait=False)
+        case.emit("sjoin")
+        case.emit("wait", 100 + step)
+        shift(lengths[step % len(lengths)])
+        case.write(sm.SPAN, length)
+        case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+
+    # Enter shifts in a capture and across an update, each followed by the reset values and a window against
+    # the model
+    update = update_cycles(length, 2)
+    points = (("capture", 200, 30, None), ("update", 10, 120, next_span), ("update", update // 3, 400, None),
+              ("update", update // 2, 60, next_span), ("update", update - 60, 250, None))
+    for step, (phase, wait, cycles, span) in enumerate(points):
+        written = f", SPAN {span} written for the next window" if span else ""
+        case.note(f"shift of {cycles} cycles, {wait} cycles into the {phase}{written}")
+        if phase == "capture":
+            case.open_window(samples(30 + step), period=4)
+            case.close_window(wait=False)
+            case.emit("wait", wait)
+            case.emit("inwindow")
+        else:
+            case.open_window(samples(30 + step), period=1)
+            if span:
+                case.write(sm.SPAN, span)
+            case.close_window(wait=False)
+            case.emit("sjoin")
+            case.emit("wait", wait)
+        shift(cycles)
+        case.status()
+        case.check_registers()
+        case.note("configuration loaded again, then a window against the model")
+        case.configure(**config)
+        case.write(sm.CTRL, ENABLE | TRACK | REPORT)
+        case.window(samples(40 + step))
+        case.check_results()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "requests": case_requests,
@@ -1654,6 +1761,12 @@ CASES = {
     "test_mode": case_test_mode,
     "config_reset_at_issue": case_config_reset_at_issue,
 }
+
+# Add the later listed misses apart, so that the patched copies' generator patch still finds its context
+CASES.update({
+    "config_reset_read_data": case_config_reset_read_data,
+    "scan_shift_mid_update": case_scan_shift_mid_update,
+})
 
 
 def main():
