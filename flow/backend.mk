@@ -61,9 +61,9 @@ congestion-picture: $(BUILD)/congestion.png
 # Whole sign-off, both modes, slow and fast corners with extracted parasitics, then the project's own checks on
 # the sign-off's own parasitics
 # SIGNOFF_ARGS passes more options, such as --record
-# With ECO set, flow/eco_layout.mk signs off the ECO layout instead.
+# With ECO or DERIVATIVE set, flow/eco_layout.mk signs off the metal change instead.
 SIGNOFF_ARGS ?=
-ifeq ($(ECO),)
+ifeq ($(ECO)$(DERIVATIVE),)
 signoff: $(BUILD)/1_synth.v $(BUILD)/14_final.odb $(BUILD)/14_final.gds $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(BACKEND_THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
 		status=$$?; $(MAKE) -k checks SPEF_SS=$(BUILD)/signoff/parasitics/SS.spef \

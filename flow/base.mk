@@ -36,7 +36,7 @@ check-spares-fails:
 # the router draws, recorded per level from the release build
 BASE_DIGEST ?= runs/base_digest_$(LEVEL).txt
 # The ECO layout is routed by the same router, so its drawn layers count as well where it is built
-BASE_ECO_DEF ?= build/flow$(GRADE_SUFFIX)_eco1/14_final.def
+BASE_ECO_DEF ?= $(if $(DERIVATIVE),$(ECO_BUILD),build/flow$(GRADE_SUFFIX)_eco1)/14_final.def
 BASE_DIGEST_RUN = $(PYTHON_EXE) runs/base_digest.py --gds $(BUILD)/14_final.gds --tech-lef $(TECH_LEF) \
 	--tech $(KLAYOUT_TECH) --level $(LEVEL) $(if $(wildcard $(BASE_ECO_DEF)),--routed $(BASE_ECO_DEF))
 .PHONY: base-digest base-digest-check base-digest-check-fails

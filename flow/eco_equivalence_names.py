@@ -21,8 +21,6 @@ def main():
         if len(fields) >= 3 and not line.startswith(('#', 'stage')):
             instances[fields[0]] = fields[2]
     pairs = [line.split() for line in open(args.registers) if line.strip()]
-    if not pairs:
-        sys.exit(f'eco_equivalence_names: {args.registers} names no flip-flop')
 
     text = open(args.netlist).read()
     for spare, register in pairs:
@@ -33,6 +31,26 @@ def main():
         if count != 1:
             sys.exit(f'eco_equivalence_names: no instance {spare} in {args.netlist}')
         print(f'eco_equivalence_names: {spare} is checked as {instances[register]}')
+
+    # Give each base register the instance name of its register in that synthesis, whose cell kind in the name may
+    # differ where the patched RTL changed the register's logic
+    names = set(instances.values())
+    taken = set(re.findall(r'^\s*\S+\s+\\(\S+)\s+\(', text, flags=re.M))
+    renamed = 0
+
+    def rename(match):
+        nonlocal renamed
+        name = match.group(2)
+        register = name.split('$_')[0]
+        if name in names or register not in instances or instances[register] in taken:
+            return match.group(0)
+        renamed += 1
+        taken.add(instances[register])
+        print(f'eco_equivalence_names: {name} is checked as {instances[register]}')
+        return f'{match.group(1)}\\{instances[register]} {match.group(3)}'
+
+    text = re.sub(r'^(\s*\S+\s+)\\(\S+\$_[A-Z]+(?:_[A-Z0-9]+)*_)(\s+\()', rename, text, flags=re.M)
+    print(f'eco_equivalence_names: {len(pairs)} spare flip-flops and {renamed} base registers renamed')
     open(args.output, 'w').write(text)
 
 

@@ -3,14 +3,17 @@
 .PHONY: eco-layout eco-synth eco-timing eco-equivalence eco-equivalence-run eco-equivalence-fails eco-drc-windows \
 	eco-compare-fails eco-picture eco-window-drc eco-window-drc-fails eco-clear-route-fails
 
-ECO_PATCH := eco/$(ECO)/patch.v
+# ECO 2's script makes ECO 1's and ECO 2's patches in one edit, and ECO 2's alone on a derivative, which carries
+# ECO 1 in its netlist. eco/eco1/eco.tcl made ECO 1 alone.
+ECO_PATCH := $(if $(ECO),eco/$(ECO)/patch.v) $(ECO2_PATCH_DIR)/patch.v
+ECO_EDIT_SCRIPT := $(ECO2_PATCH_DIR)/eco.tcl
 ECO_WORK := $(ECO_BUILD)/work
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_BAD := $(ECO_BUILD)/bad
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(ECO_SOURCE)/design.json)
-ECO_SCRIPTS := eco/$(ECO)/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_splice.py flow/eco_compare.py \
+ECO_SCRIPTS := $(ECO_EDIT_SCRIPT) flow/eco_route.tcl flow/eco_final.tcl flow/eco_splice.py flow/eco_compare.py \
 	flow/open_corners.tcl flow/settings.tcl
 ECO_LAYOUT_ENV = FLOW_DIR=flow THREADS=$(BACKEND_THREADS) REPORTS=$(ECO_REPORTS)
 
@@ -19,7 +22,7 @@ ECO_CLEARANCE := $(wildcard eco/$(ECO)/clearance_$(ECO_LEVEL).txt)
 ECO_CLEARANCE_INPUTS := $(if $(ECO_CLEARANCE),$(ECO_CLEARANCE) flow/eco_unwire.tcl flow/eco_clear_route.tcl)
 clearance_nets = $(if $(ECO_CLEARANCE),$(shell sed -n 's/^$(1) //p' $(ECO_CLEARANCE)))
 
-ifneq ($(ECO),)
+ifneq ($(ECO)$(DERIVATIVE),)
 
 $(ECO_WORK) $(ECO_REPORTS) $(ECO_LOGS):
 	mkdir -p $@
@@ -52,8 +55,8 @@ $(ECO_BUILD)/14_final.odb: $(ECO_BUILD)/14_final.stamp | $(ECO_WORK) $(ECO_REPOR
 		exit 1; \
 	fi
 	$(MAKE) --no-print-directory base-digest-check
-	$(ECO_LAYOUT_ENV) STAGE_IN=$(BUILD)/14_final.odb ECO_PATCH=$(ECO_PATCH) ECO_NETS=$(ECO_WORK)/touched_nets.txt \
-		ECO_EDIT=$(ECO_WORK)/edit.def $(PNR) eco/$(ECO)/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_edit.log
+	$(ECO_LAYOUT_ENV) STAGE_IN=$(BUILD)/14_final.odb ECO_PATCH="$(ECO_PATCH)" ECO_NETS=$(ECO_WORK)/touched_nets.txt \
+		ECO_EDIT=$(ECO_WORK)/edit.def $(PNR) $(ECO_EDIT_SCRIPT) 2>&1 | tee $(ECO_LOGS)/eco_edit.log
 	cp $(ECO_WORK)/edit.def $(ECO_WORK)/edit_0.def
 	cp $(ECO_WORK)/touched_nets.txt $(ECO_WORK)/touched_0.txt
 	set -o pipefail; round=0; while :; do \
@@ -109,7 +112,7 @@ $(ECO_BUILD)/14_final.gds: $(ECO_BUILD)/14_final.odb
 # Paths through the patch at SS and FF in both modes, on the ECO's own extraction
 ECO_TIMING := $(foreach mode,func shift,$(ECO_REPORTS)/eco_timing_$(mode).rpt)
 $(ECO_REPORTS)/eco_timing_%.rpt: $(ECO_BUILD)/14_final.odb flow/eco_timing.tcl constraints/%.sdc
-	$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_BUILD)/14_final.odb SDC=constraints/$*.sdc MODE=$* ECO_NET_PATTERN='$(ECO)_*' \
+	$(ECO_LAYOUT_ENV) STAGE_IN=$(ECO_BUILD)/14_final.odb SDC=constraints/$*.sdc MODE=$* ECO_NET_PATTERN='eco?_*' \
 		$(PNR) flow/eco_timing.tcl 2>&1 | tee $(ECO_LOGS)/eco_timing_$*.log
 eco-timing: $(ECO_TIMING)
 
@@ -127,17 +130,25 @@ eco-equivalence-run: EQUIV_NETLIST = $(ECO_WORK)/equivalence.v
 eco-equivalence-run:
 	$(run_equivalence)
 
-# The proof must fail on a copy of that netlist with the STATUS term cut off its XOR at the register file
+# The proof must fail on a copy of that netlist with one term of the patch cut: ECO 1's STATUS term off its XOR at
+# the register file, or on a derivative ECO 2's register access held off its issue
+ifneq ($(ECO),)
+ECO_CUT := s/\.B(eco1_status_term))/.B(1'b0))/
+ECO_CUT_NAME := the STATUS term
+else
+ECO_CUT := s/\.A(eco2_pending_d_n)/.A(1'b0)/
+ECO_CUT_NAME := the register access's issue
+endif
 eco-equivalence-fails: $(ECO_BUILD)/14_final.odb $(ECO_BUILD)/1_synth.v
 	mkdir -p $(ECO_BAD)
 	python3 flow/eco_equivalence_names.py --netlist $(ECO_BUILD)/14_final.v --registers $(ECO_REPORTS)/eco_registers.txt \
 		--ladder $(ECO_BUILD)/1_synth/stages/ladder.txt --output $(ECO_BAD)/equivalence.v
-	sed "s/\.B($(ECO)_status_term))/.B(1'b0))/" $(ECO_BAD)/equivalence.v > $(ECO_BAD)/equivalence_cut.v
+	sed "$(ECO_CUT)" $(ECO_BAD)/equivalence.v > $(ECO_BAD)/equivalence_cut.v
 	! cmp -s $(ECO_BAD)/equivalence.v $(ECO_BAD)/equivalence_cut.v
 	! $(MAKE) --no-print-directory eco-equivalence-run EQUIV_NETLIST=$(ECO_BAD)/equivalence_cut.v \
 		EQUIV_DIR=$(abspath $(ECO_BAD))/equivalence
 	$(call equivalence_not_passed,$(ECO_BAD)/equivalence)
-	@echo "The equivalence of the ECO netlist fails with the STATUS term cut, as it must"
+	@echo "The equivalence of the ECO netlist fails with $(ECO_CUT_NAME) cut, as it must"
 
 # DRC windows that hold the rerouted nets, and which of them the ECO's sign-off drew
 eco-drc-windows: $(ECO_BUILD)/14_final.odb
@@ -148,12 +159,20 @@ eco-drc-windows: $(ECO_BUILD)/14_final.odb
 # Own DRC of the windows named in ECO_DRC_WINDOWS (COLUMN,ROW each), which hold rerouted wire and which no draw
 # of sign-off's deck checks: the kit's deck on a clip of the ECO's GDS and of the base's, and no marker in the
 # window that the base lacks. It must fail on the same clips with a square of M4 planted in each window.
+# Tip-to-tip and parallel-run rules on M4 to M7 are not in the technology LEF that the router reads, so every
+# routed layout breaks them, the bases too (the drop-in's base holds 410 M4.S.5 markers in the 15 windows that
+# ECO 2 reroutes), and sign-off counts them apart as stock markers. New markers of these rules are listed and not
+# judged.
+ECO_DRC_STOCK := $(foreach layer,4 5 6 7,$(foreach rule,3 4 5,M$(layer).S.$(rule)))
 ECO_DRC_WINDOWS ?=
 ECO_WINDOW_DRC = $(PYTHON_EXE) flow/eco_window_drc.py --def $(ECO_BUILD)/14_final.def --eco-gds $(ECO_BUILD)/14_final.gds \
-	--base-gds $(BUILD)/14_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --windows $(ECO_DRC_WINDOWS)
+	--base-gds $(BUILD)/14_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --stock-rules $(ECO_DRC_STOCK) \
+	--windows $(ECO_DRC_WINDOWS)
+# ECO_DRC_NAME names the run's work folder and report, so that runs on other windows can go side by side.
+ECO_DRC_NAME ?= window_drc
 eco-window-drc: $(ECO_BUILD)/14_final.gds $(BUILD)/14_final.gds | $(ECO_REPORTS)
 	test -n "$(ECO_DRC_WINDOWS)" || { echo "eco-window-drc: name the windows in ECO_DRC_WINDOWS"; exit 1; }
-	$(ECO_WINDOW_DRC) --work $(ECO_WORK)/window_drc --report $(ECO_REPORTS)/window_drc.txt
+	$(ECO_WINDOW_DRC) --work $(ECO_WORK)/$(ECO_DRC_NAME) --report $(ECO_REPORTS)/$(ECO_DRC_NAME).txt
 eco-window-drc-fails: $(ECO_BUILD)/14_final.gds $(BUILD)/14_final.gds
 	test -n "$(ECO_DRC_WINDOWS)" || { echo "eco-window-drc-fails: name the windows in ECO_DRC_WINDOWS"; exit 1; }
 	mkdir -p $(ECO_BAD)

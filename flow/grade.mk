@@ -32,8 +32,8 @@ endif
 
 # Derivative, a new tape-out of ECO 1's function: empty for the released levels, compact for ssb_tracker_compact,
 # the 1.0 GHz design on a die a fifth smaller, and lp for ssb_tracker_lp, the 1.0 GHz block's drop-in with its SRAM
-# clocks gated. Each is built from a patched copy of the design by the same scripts, with its own settings in
-# flow/$(DERIVATIVE).tcl.
+# clocks gated. Each base layout is built from a patched copy of the design without ECO 2 by the same scripts, with
+# its own settings in flow/$(DERIVATIVE).tcl, and the level carries ECO 2 in metal on it.
 DERIVATIVE ?=
 ifeq ($(DERIVATIVE),)
 DERIVATIVE_SETTINGS :=
@@ -52,7 +52,8 @@ CLOCK_LIMITS := checks/clock_limits_compact.tcl
 # The outline holds the spares at the islands' pitch of the 1.0 GHz base, whose 95 islands took 187.0 um2 of
 # 22,672 um2 of core, so their area follows the core's
 OUTLINE_ARGS := --utilization 0.70 --spare-density 0.00825
-DERIVATIVE_SOURCE := build/eco1
+DERIVATIVE_SOURCE := build/eco1_base
+DERIVATIVE_REPAIRED := build/eco1
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(DERIVATIVE_SOURCE)/design.json)
 else ifeq ($(DERIVATIVE),lp)
@@ -64,7 +65,8 @@ GRADE_SUFFIX := _lp
 DERIVATIVE_SETTINGS := flow/lp.tcl
 DERIVATIVE_INPUTS := $(DERIVATIVE_SETTINGS) flow/cts_gated_srams.tcl
 CLOCK_LIMITS := checks/clock_limits_lp.tcl
-DERIVATIVE_SOURCE := build/lp
+DERIVATIVE_SOURCE := build/lp_base
+DERIVATIVE_REPAIRED := build/lp
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(DERIVATIVE_SOURCE)/design.json)
 else
@@ -81,12 +83,12 @@ export CLK_PERIOD GRADE PORT_LEAF_BUFFER DERIVATIVE_SETTINGS
 # Design description of the grade: design.json with the core clock period of the grade. Sign-off runs the
 # testbench and the power workload at the period that it names.
 ifneq ($(DERIVATIVE),)
-# The compact takes ECO 1's patched copy and its description as they are, and the low-power drop-in its own
-# copy, which flow/lp_source.mk writes
-GRADE_DESIGN := $(DERIVATIVE_SOURCE)/design.json
-DERIVATIVE_DESIGN := $(GRADE_DESIGN)
+# The compact takes ECO 1's patched copies and their descriptions as they are, and the low-power drop-in its own
+# copies, which flow/lp_source.mk writes. The base layout's netlist comes from the copy without ECO 2.
+GRADE_DESIGN := $(DERIVATIVE_REPAIRED)/design.json
+DERIVATIVE_DESIGN := $(DERIVATIVE_SOURCE)/design.json
 ifeq ($(DERIVATIVE),compact)
-$(GRADE_DESIGN): FORCE
+$(GRADE_DESIGN) $(DERIVATIVE_DESIGN): FORCE
 	$(MAKE) --no-print-directory DERIVATIVE= ECO=eco1 eco-source
 endif
 else ifeq ($(GRADE),)
@@ -111,3 +113,9 @@ endif
 ECO_LEVEL := $(LEVEL)$(ECO_SUFFIX)
 ECO_SOURCE := build/$(ECO)
 ECO_BUILD := build/flow$(GRADE_SUFFIX)$(ECO_SUFFIX)
+
+# A derivative's level is its base layout with ECO 2 in metal, beside the base's folder
+ifneq ($(DERIVATIVE),)
+ECO_SOURCE := $(DERIVATIVE_REPAIRED)
+ECO_BUILD := $(BUILD)_eco2
+endif

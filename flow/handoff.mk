@@ -1,9 +1,9 @@
 # Hand-off views for the top level
 
 # An ECO level hands off its own layout
-HANDOFF_DIR ?= $(if $(ECO),$(ECO_BUILD),$(BUILD))/handoff
+HANDOFF_DIR ?= $(if $(ECO)$(DERIVATIVE),$(ECO_BUILD),$(BUILD))/handoff
 # A finished layout made elsewhere, such as a copied pass, is read from its own folder and never remade
-HANDOFF_LAYOUT ?= $(if $(ECO),$(ECO_BUILD),$(BUILD))
+HANDOFF_LAYOUT ?= $(if $(ECO)$(DERIVATIVE),$(ECO_BUILD),$(BUILD))
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift

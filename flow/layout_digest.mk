@@ -1,7 +1,7 @@
 # Layout digest: every layer of the final DEF and GDS of a level, ECO metal included
 
-# The final layout of an ECO level lies in its own folder, and the base's in the grade's
-LAYOUT_DIGEST_BUILD ?= $(if $(ECO),$(ECO_BUILD),$(BUILD))
+# The final layout of an ECO level or a derivative lies in its own folder, and the base's in the grade's
+LAYOUT_DIGEST_BUILD ?= $(if $(ECO)$(DERIVATIVE),$(ECO_BUILD),$(BUILD))
 LAYOUT_DIGEST ?= runs/layout_digest_$(ECO_LEVEL).txt
 LAYOUT_DIGEST_JOBS ?= 2
 LAYOUT_DIGEST_SOURCE ?= the final layout in $(LAYOUT_DIGEST_BUILD)

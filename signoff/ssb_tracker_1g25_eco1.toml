@@ -1,4 +1,4 @@
-# SSB sync tracker sign-off, ECO 1 on the 1.25 GHz grade
+# SSB sync tracker sign-off, ECO 1 and ECO 2 on the 1.25 GHz grade
 # The design description is the patched copy's with the core clock at 0.8 ns, written by make ECO=eco1
 # eco-source. The layout is the grade's final layout changed in metal alone, so the frozen check compares it
 # with the grade's final DEF.

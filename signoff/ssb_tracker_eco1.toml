@@ -1,4 +1,4 @@
-# SSB sync tracker sign-off, ECO 1 on the 1.0 GHz grade
+# SSB sync tracker sign-off, ECO 1 and ECO 2 on the 1.0 GHz grade
 # The design description is the patched copy's, written by make ECO=eco1 eco-source. The layout is the base's
 # final layout changed in metal alone, so the frozen check compares it with the base's final DEF.
 include = ["signoff/ssb_tracker.limits.toml", "signoff/block.toml"]
