@@ -548,3 +548,79 @@ The sign-off command's own count does not change, since it runs its own
 proofs. With these proofs every survivor of the release 1.5 draws is caught
 by a test, proved, a clock gate mutant that the project's gate checks see, or
 the listed miss's mutant.
+
+ECO 2
+-----
+
+The default draw on the levels with ECO 2 left two survivors in the register
+port beside 14, 98, 100 and 108, which keep the answers of section Release
+1.5. Both were built by hand into copies of ``build/eco1`` and run in
+Verilator and in the simulator at 1.0 and 0.8 ns. The unchanged copy passes
+all twelve runs at both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+     - Caught by
+   * - default 1
+     - ``!request_write`` stuck at 1 in ``u_port.capture_read``, so the
+       completion of a write reloads ``cfg_rdata`` from
+       ``u_port.response_data``, which ECO 2 no longer resets
+     - ``config_reset_read_data`` ends with a read, a configuration reset
+       and a write, three times. ``cfg_rdata`` is zero after the reset and
+       must stay so until the next read (*SSB sync tracker interface*,
+       section Register port)
+     - the chained ``reset_port`` run; sign-off
+   * - default 94
+     - ``u_port.request`` stuck at 1 in ``u_port.complete``, so ``cfg_ack``
+       stays high after ``cfg_req`` falls until the core's acknowledge has
+       crossed back low, two ``cfg_clk`` edges late when the request falls at
+       once
+     - ``cfg_ack`` must be low at the first ``cfg_clk`` edge that samples
+       ``cfg_req`` low, checked in every run
+     - every run, at its first access; sign-off
+
+No input within the interface makes mutant 94 change a value at the ports. It
+only lengthens the handshake. At 1.0 ns the mutant's ``reset_port`` took
+249,903 cycles against 231,352, within the limit of 290,000. At 0.8 ns the
+unchanged run takes 276,577 cycles, so the mutant ran past that limit, and
+``ssb_tracker_1g25_eco1`` caught it by the watchdog alone. The limit of
+``reset_port`` is now 346,000, 1.25 times its length at 0.8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - First report at 1.0 ns
+     - First report at 0.8 ns
+   * - default 1
+     - ``reset_port`` with its chained cases
+     - ``[321542] ERROR cfg_rdata changed from 00000000 to 53534254 outside
+       the completion of a read``
+     - the same at cycle 389,233
+   * - default 94
+     - every run (``reset_port`` and ``requests`` listed)
+     - ``[200] ERROR cfg_ack still high at a cfg_clk edge that sampled
+       cfg_req low``
+     - the same at cycle 251
+
+``make hand-mutants-eco2`` repeats these runs from
+``tests/mutants/hand_mutants_eco2.txt``. The mutants check of
+``ssb_tracker_eco1`` (``build/tb28_mut_eco1``, ``-j 3``) then gave:
+
+=====================  ==================  ==================
+Draw                   Before              After
+=====================  ==================  ==================
+All                    28 of 30 (93.3%)    29 of 30 (96.7%)
+Control                16 of 20 (80%)      17 of 20 (85%)
+Survivors              1, 14, 94, 98,      14, 98, 100, 108
+                       100, 108
+=====================  ==================  ==================
+
+It caught mutant 1 in the chained ``reset_port`` run and mutant 94 in
+``snapshot``, in 372 s. The mutants checks of ``ssb_tracker_1g25_eco1`` and
+``ssb_tracker_compact`` were not run again.

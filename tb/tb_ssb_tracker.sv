@@ -602,6 +602,7 @@ module tb_ssb_tracker;
   bit          request_read = 1'b0;
   logic        ack_prev = 1'b0;
   logic [31:0] rdata_prev = '0;
+  logic        request_sampled = 1'b0;
   int          accesses_issued = 0;
   int          accesses_done = 0;
   int          accesses_acked = 0;
@@ -664,6 +665,11 @@ module tb_ssb_tracker;
     end
   endtask
 
+  // Sample cfg_req as the port does
+  always @(posedge cfg_clk) begin
+    request_sampled <= cfg_req;
+  end
+
   // Register port monitor and host, evaluated mid-cycle for the next edge
 
   always @(negedge cfg_clk) begin : port_side
@@ -697,6 +703,9 @@ module tb_ssb_tracker;
         end
         if (ack_prev && cfg_ack === 1'b0 && cfg_req !== 1'b0) begin
           fail("cfg_ack lowered while cfg_req was high");
+        end
+        if (cfg_ack === 1'b1 && request_sampled === 1'b0 && cfg_rst_n && cfg_sync == 2'b00) begin
+          fail("cfg_ack still high at a cfg_clk edge that sampled cfg_req low");
         end
         if (cfg_rdata !== rdata_prev) begin
           if (ack_prev || cfg_ack !== 1'b1 || !request_read) begin

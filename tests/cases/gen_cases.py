@@ -1317,7 +1317,8 @@ def case_reset_lengths():
 
 
 def case_reset_port():
-    case = Case("reset_port", 9, 290_000)
+    # The cfg_clk paces most of the run, so its limit is 1.25 times its length at 0.8 ns
+    case = Case("reset_port", 9, 346_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 3)
@@ -1645,7 +1646,7 @@ def case_config_reset_read_data():
     # A listed miss of the frozen RTL: a configuration reset while a read's acknowledge crosses back to cfg_clk
     # gives an acknowledge with cfg_rdata zero. The frozen design description does not run it. Its limit is
     # 1.25 times its length at 0.8 ns, as for config_reset_at_issue.
-    case = Case("config_reset_read_data", 12, 132_000)
+    case = Case("config_reset_read_data", 12, 133_000)
     rng = case.rng
     references = [random_reference(rng), random_reference(rng)]
     setup(case, references, 2)
@@ -1664,6 +1665,19 @@ def case_config_reset_read_data():
             case.read(next_address)
     case.emit("cutread", 0)
     case.read(sm.REF + sm.REF_WORDS + 1, latency=HELD_FREE_LATENCY)
+
+    # Write first after a configuration reset that follows a read. The reset clears cfg_rdata, and the write
+    # must leave it zero until the next read. The host drops each request at once, so cfg_ack must fall at
+    # the next edge.
+    case.note("configuration reset between a read and a write, cfg_rdata zero until the next read")
+    case.emit("slow", 0)
+    for read_address, write_address, value in ((sm.ID, sm.SPAN, 300), (sm.CAPS, sm.GAP, gap_word(5, 3)),
+                                               (sm.REF + 1, sm.REF + 1, 0x0A5C3E1)):
+        case.read(read_address)
+        case.reset(2)
+        case.write(write_address, value)
+        case.read(write_address)
+    case.emit("slow", 1)
     return case
 
 
