@@ -17,7 +17,7 @@ hand_mutants = python3 tools/hand_mutants.py --catalogue $(1) --build $(2) --rtl
 	--runs $(BENCH_TESTS) --simulator verilator '$(HAND_VERILATOR)' '{out}/tb +test={run} +period_ns=1' \
 	--simulator poppy '' '$(HAND_POPPY)'
 
-.PHONY: hand-mutants hand-mutants-fails
+.PHONY: hand-mutants hand-mutants-fails hand-mutants-eco2
 hand-mutants:
 	mkdir -p $(HAND_BUILD)
 	@$(call hand_mutants,$(HAND_CATALOGUE),$(HAND_BUILD)) --only $(HAND_MUTANTS) 2>&1 | tee $(HAND_BUILD)/hand_mutants.log
@@ -42,3 +42,29 @@ hand-mutants-fails:
 	grep -F 'wrong-line verilator: resets BENCH FAIL, but without the listed line' $(HAND_FAILS)/runner.log
 	grep -F 'wrong-line poppy: resets BENCH FAIL, but without the listed line' $(HAND_FAILS)/runner.log
 	@echo "hand-mutants rejects a mutant that passes, an old text found twice and a run without its line, as it must"
+
+# Hand-made mutants of the repaired copy, built from its RTL with its own bench and cases. Each run takes all the
+# plusargs of the copy's design description and runs at both grades' clk periods, 1.0 and 0.8 ns.
+HAND_ECO2_SOURCE ?= build/eco1
+HAND_ECO2_BUILD ?= build/hand_mutants_eco2
+HAND_ECO2_CATALOGUE ?= tests/mutants/hand_mutants_eco2.txt
+HAND_ECO2_THREADS ?= 3
+HAND_ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(path.replace(sys.argv[2] + "/", "", 1) \
+	for path in json.load(open(sys.argv[1]))["files"]))' $(HAND_ECO2_SOURCE)/design.json $(HAND_ECO2_SOURCE))
+HAND_ECO2_BENCH = $(wildcard $(HAND_ECO2_SOURCE)/tb/models/*.sv) $(HAND_ECO2_SOURCE)/tb/tb_ssb_tracker.sv
+HAND_ECO2_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(HAND_ECO2_THREADS) \
+	--top tb_ssb_tracker -I$(HAND_ECO2_SOURCE)/tb -I$(HAND_ECO2_SOURCE) {rtl} $(HAND_ECO2_BENCH) --Mdir {out} -o tb
+HAND_ECO2_POPPY = poppy sim -f {files} -I $(HAND_ECO2_SOURCE)/tb -I $(HAND_ECO2_SOURCE) --top tb_ssb_tracker \
+	--timescale 1ns/1ps --seed $(BENCH_SEED) --threads 1 --build-threads $(HAND_ECO2_THREADS) {plusargs}
+
+hand-mutants-eco2:
+	@test -f $(HAND_ECO2_SOURCE)/design.json || { echo "hand-mutants-eco2: no $(HAND_ECO2_SOURCE), run make ECO=eco1 eco-source"; exit 1; }
+	mkdir -p $(HAND_ECO2_BUILD)
+	@python3 tools/hand_mutants.py --catalogue $(HAND_ECO2_CATALOGUE) --build $(HAND_ECO2_BUILD) \
+		--rtl-source $(HAND_ECO2_SOURCE)/rtl --rtl $(HAND_ECO2_RTL) --bench $(HAND_ECO2_BENCH) \
+		--design $(HAND_ECO2_SOURCE)/design.json \
+		--simulator verilator '$(HAND_ECO2_VERILATOR)' '{out}/tb {plusargs} +period_ns=1' \
+		--simulator verilator-0.8 '' '{folder}/verilator/tb {plusargs} +period_ns=0.8' \
+		--simulator poppy '' '$(HAND_ECO2_POPPY) +period_ns=1' \
+		--simulator poppy-0.8 '' '$(HAND_ECO2_POPPY) +period_ns=0.8' \
+		--only $(HAND_MUTANTS) 2>&1 | tee $(HAND_ECO2_BUILD)/hand_mutants.log

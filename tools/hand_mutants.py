@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hand-made mutants against the testbench."""
 import argparse
+import json
 import os
 import re
 import shlex
@@ -84,9 +85,9 @@ def read_catalogue(path, known_runs):
     return entries
 
 
-def make_copy(entry, folder):
-    """Copy rtl/ into the folder and apply the edits in order. Returns an error or None."""
-    shutil.copytree("rtl", f"{folder}/rtl")
+def make_copy(entry, folder, source):
+    """Copy the RTL folder into the folder's rtl/ and apply the edits in order. Returns an error or None."""
+    shutil.copytree(source, f"{folder}/rtl")
     for edit in entry["edits"]:
         path = f"{folder}/rtl/{edit['file']}"
         if not os.path.isfile(path):
@@ -103,7 +104,12 @@ def make_copy(entry, folder):
 def execute(command, log, timeout):
     """Run a command into a log in a process group of its own. Returns the exit status, or None on a time-out."""
     with open(log, "w") as out:
-        process = subprocess.Popen(shlex.split(command), stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process = subprocess.Popen(shlex.split(command), stdout=out, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+        except OSError as error:
+            out.write(f"hand_mutants.py: cannot start {command}: {error}\n")
+            return 127
         try:
             return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
@@ -127,17 +133,35 @@ def main():
     parser.add_argument("--catalogue", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files of the design description, in order")
+    parser.add_argument("--rtl-source", default="rtl", help="folder of the RTL that each mutant copies")
     parser.add_argument("--bench", nargs="+", required=True, help="bench files after the RTL")
-    parser.add_argument("--runs", nargs="+", required=True, help="runs of the design description")
+    parser.add_argument("--runs", nargs="+", help="runs of the design description")
+    parser.add_argument("--design", help="design description whose bench plusargs give the runs, each named by "
+                                         "its +test and run with all its plusargs")
     parser.add_argument("--simulator", nargs=3, action="append", required=True, metavar=("LABEL", "BUILD", "RUN"),
-                        help="a build command (or an empty one) and a run command, with {rtl}, {files}, {out} "
-                             "and {run} filled in")
+                        help="a build command (or an empty one) and a run command, with {rtl}, {files}, {out}, "
+                             "{folder}, {run} and {plusargs} filled in")
     parser.add_argument("--only", nargs="*", default=[], help="names of the mutants to run, all if none")
     parser.add_argument("--build-timeout", type=int, default=1800)
     parser.add_argument("--run-timeout", type=int, default=600)
     args = parser.parse_args()
 
-    entries = read_catalogue(args.catalogue, args.runs)
+    # Runs by name, with their plusargs
+    if bool(args.runs) == bool(args.design):
+        fail("give either --runs or --design")
+    if args.design:
+        with open(args.design) as design:
+            plusargs = json.load(design)["bench"]["plusargs"]
+        run_args = {}
+        for line in plusargs:
+            tests = [word.split("=", 1)[1] for word in line.split() if word.startswith("+test=")]
+            if len(tests) != 1:
+                fail(f"{args.design}: no single +test in '{line}'")
+            run_args[tests[0]] = line
+    else:
+        run_args = {run: f"+test={run}" for run in args.runs}
+
+    entries = read_catalogue(args.catalogue, list(run_args))
     unknown = set(args.only) - {entry["name"] for entry in entries}
     if unknown:
         fail(f"no mutant named {', '.join(sorted(unknown))} in {args.catalogue}")
@@ -156,7 +180,7 @@ def main():
         os.makedirs(folder)
 
         # Copy of the RTL with the edits
-        error = make_copy(entry, folder)
+        error = make_copy(entry, folder, args.rtl_source)
         if error:
             print(f"hand-mutants: {name}: {error}", flush=True)
             missed.append(name)
@@ -170,7 +194,7 @@ def main():
         for label, build, run_command in args.simulator:
             out = f"{folder}/{label}"
             os.makedirs(out)
-            fields = {"rtl": " ".join(rtl), "files": f"{folder}/files.f", "out": out}
+            fields = {"rtl": " ".join(rtl), "files": f"{folder}/files.f", "out": out, "folder": folder}
             if build:
                 status = execute(build.format(**fields), f"{out}/build.log", args.build_timeout)
                 if status != 0:
@@ -182,7 +206,8 @@ def main():
             for run in entry["runs"]:
                 log = f"{out}/{run}.log"
                 began = time.time()
-                status = execute(run_command.format(run=run, **fields), log, args.run_timeout)
+                status = execute(run_command.format(run=run, plusargs=run_args[run], **fields), log,
+                                 args.run_timeout)
                 seconds = f"{time.time() - began:.1f}"
                 if status is None:
                     verdicts.append(f"{run} timed out after {args.run_timeout} s")
