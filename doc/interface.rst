@@ -193,8 +193,9 @@ The register port is a four-phase handshake on ``cfg_clk``:
 2. The tracker performs the access and raises ``cfg_ack``. For a read,
    ``cfg_rdata`` is valid from that edge on.
 3. You lower ``cfg_req``.
-4. The tracker lowers ``cfg_ack``. You may raise the next request at the edge
-   after the one at which ``cfg_ack`` is seen low.
+4. The tracker lowers ``cfg_ack`` at the first ``cfg_clk`` edge that samples
+   ``cfg_req`` low. You may raise the next request at the edge after the one
+   at which ``cfg_ack`` is seen low.
 
 The port carries one access at a time. ``cfg_rdata`` keeps the last read value
 until the next read completes, and is zero after a configuration reset. An

@@ -462,7 +462,9 @@ the receiving clock. Every flip-flop that holds control state (valids,
 states, counters, handshakes) has a synchronous reset from a synchronizer's
 registered output, and every clock gate's functional enable includes that
 reset, so gated registers are reset too. Data registers, whose contents are
-qualified by a valid, and the stages of the data synchronizers have no reset. The handshake outputs
+qualified by a valid, and the stages of the data synchronizers have no reset,
+and in the levels with ECO 2 the gate of the register port's read data has no
+reset term either (section ECO 2). The handshake outputs
 ``s_axis_tready``, ``m_axis_tvalid``, ``dfe_valid`` and ``cfg_ack`` are gated
 by the same registered reset, so every output changes only after a clock edge
 and none is high in a cycle in which the logic behind it is in reset. A short
@@ -1106,6 +1108,38 @@ beat 0 of the report, which carries the flag of the update that the packet
 reports. Every other bit at the ports and registers is the same as in the base
 levels.
 
+ECO 2
+-----
+
+ECO 2 repairs three faults of the frozen RTL in every level that ships:
+``ssb_tracker_eco1``, ``ssb_tracker_1g25_eco1``, ``ssb_tracker_compact`` and
+``ssb_tracker_lp``. It is a change in metal on each of their layouts, built
+from spare cells and from pins moved onto other nets, so no cell, clock tree,
+pin or outline changes. The base levels keep the faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault of the base levels
+     - Behaviour with ECO 2
+   * - A configuration reset that reaches the core side in the ``clk`` cycle
+       in which a ``REF`` or ``MAP`` access is issued leaves the port busy,
+       and no later access is acknowledged until a core reset.
+     - The core side issues no access while its reset is asserted, so the
+       access is dropped (section Configuration reset alone).
+   * - A configuration reset that reaches the core side while a read's
+       acknowledge crosses back clears the read data, so ``cfg_ack`` can rise
+       with ``cfg_rdata`` zero.
+     - The core side's copy of the read data has no reset, and neither has
+       the enable of its clock gate, so an acknowledged read carries its
+       data.
+   * - The RTL's assertions in the capture unit, the lane array and the map
+       unit stop a simulation of the ``shift`` mode.
+     - Each assertion is disabled while ``scan_en`` is high.
+
+Every bit at the ports and registers is that of the level without ECO 2
+wherever no configuration reset meets an access.
+
 Compact derivative
 ------------------
 
@@ -1115,8 +1149,9 @@ change in metal, so it carries ECO 1's function in its netlist. It is built
 from ECO 1's patched copy of the design (RTL, design description, testbench
 and cases), and you read the full-scale flag in ``STATUS[7]`` and in bit 36 of
 report beat 0 as in ``ssb_tracker_eco1`` (section ECO 1). ``make
-DERIVATIVE=compact`` builds it into ``build/flow_compact`` with the same
-scripts and constraints as the 1.0 GHz block.
+DERIVATIVE=compact`` builds its base layout into ``build/flow_compact`` with
+the same scripts and constraints as the 1.0 GHz block, and the level, with
+ECO 2 in metal, into ``build/flow_compact_eco2``.
 
 Everything else that the modem's top level and its software see is that of
 ``ssb_tracker_eco1``. This covers the behaviour at the ports and registers,
@@ -1284,8 +1319,9 @@ macro's clock pin to ``clk``, and the macro's view charges 1.345 pJ on every
 edge of that clock whatever its chip enable holds, although an SRAM is enabled
 in only a small share of the cycles. The level is a new tape-out of ECO 1's
 function, built from ECO 1's patched copy of the design with a second set of
-patches in ``eco/lp/``. ``make DERIVATIVE=lp`` builds it into
-``build/flow_lp``.
+patches in ``eco/lp/``. ``make DERIVATIVE=lp`` builds its base layout into
+``build/flow_lp``, and the level, with ECO 2 in metal, into
+``build/flow_lp_eco2``.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
