@@ -11,16 +11,18 @@ interface*, and the formats and rules in *SSB sync tracker specification*.
 Levels
 ------
 
-Release 1.5 delivers the six layouts of release 1.4 unchanged, with a
-testbench that checks more. The base layouts of both
-grades hold spare cells in their base layers, and ECO 1 adds the full-scale
-flag to each base by wiring some of those spares in metal. The ECO 1 levels
-ship to the top level, and you integrate their views (section Hand-off
-views). The base levels stay the starting point of any later change in metal.
-The compact derivative carries ECO 1's function in its netlist on a smaller
-die, and is a block of its own (section Compact derivative). The low-power
-drop-in replaces ``ssb_tracker_eco1`` with every SRAM's clock gated (section
-Low-power drop-in).
+Release 1.6 carries ECO 2, the repair of the register port and of the RTL's
+assertions, into the four levels that ship, in metal on the layouts of
+release 1.5 (section ECO 2 at the ports). The base layouts of both grades
+hold spare cells in their base layers, and ECO 1 adds the full-scale flag to
+each base by wiring some of those spares in metal, together with ECO 2. The
+ECO levels ship to the top level, and you integrate their views (section
+Hand-off views). The base levels, which keep the frozen RTL and its faults,
+stay the starting point of any later change in metal. The compact derivative
+carries ECO 1's function in its netlist on a smaller die, and is a block of
+its own (section Compact derivative). The low-power drop-in replaces
+``ssb_tracker_eco1`` with every SRAM's clock gated (section Low-power
+drop-in).
 
 .. list-table::
    :header-rows: 1
@@ -29,59 +31,53 @@ Low-power drop-in).
      - ``clk`` in ``func``
      - Layout
      - ``STATUS[7]``, beat 0 bit 36
-     - Release 1.5 sign-off
+     - Sign-off
    * - ``ssb_tracker``
      - 1.0 ns
      - base, with spare cells (``build/flow``)
      - read 0
-     - SIGNOFF PASS, project checks passed
+     - SIGNOFF PASS in release 1.5, project checks passed
    * - ``ssb_tracker_1g25``
      - 0.8 ns
      - base, with spare cells (``build/flow_1g25``)
      - read 0
-     - SIGNOFF PASS, project checks passed
+     - SIGNOFF PASS in release 1.5, project checks passed
    * - ``ssb_tracker_eco1``
      - 1.0 ns
-     - ``ssb_tracker`` with ECO 1 in metal (``build/flow_eco1``)
+     - ``ssb_tracker`` with ECO 1 and ECO 2 in metal (``build/flow_eco1``)
      - full-scale flag
-     - SIGNOFF PASS, project checks passed
+     - SIGNOFF PASS in release 1.6, project checks passed
    * - ``ssb_tracker_1g25_eco1``
      - 0.8 ns
-     - ``ssb_tracker_1g25`` with ECO 1 in metal (``build/flow_1g25_eco1``)
+     - ``ssb_tracker_1g25`` with ECO 1 and ECO 2 in metal
+       (``build/flow_1g25_eco1``)
      - full-scale flag
-     - SIGNOFF PASS, project checks passed
+     - SIGNOFF PASS in release 1.6, project checks passed
    * - ``ssb_tracker_compact``
      - 1.0 ns
-     - derivative on a smaller die (``build/flow_compact``)
+     - derivative on a smaller die with ECO 2 in metal
+       (``build/flow_compact_eco2``)
      - full-scale flag
-     - SIGNOFF PASS, project checks passed
+     - SIGNOFF PASS in release 1.6, project checks passed
    * - ``ssb_tracker_lp``
      - 1.0 ns
-     - drop-in for ``ssb_tracker_eco1`` with gated SRAM clocks
-       (``build/flow_lp``)
+     - drop-in for ``ssb_tracker_eco1`` with gated SRAM clocks and ECO 2 in
+       metal (``build/flow_lp_eco2``)
      - full-scale flag
-     - SIGNOFF PASS, project checks passed
+     - SIGNOFF PASS in release 1.6, project checks passed
 
 Each level is signed off in a clean checkout by its own make target (``make
 signoff``, ``make GRADE=1g25 signoff``, ``make ECO=eco1 signoff``, ``make
-GRADE=1g25 ECO=eco1 signoff`` and ``make DERIVATIVE=compact signoff``, each
-run with ``SIGNOFF_ARGS=--record``). The target runs the sign-off command on
-the final layout and then the project's checks with the parasitics that
-sign-off extracted. The ECO levels rebuild their base in their own checkout
-and stop unless it matches the recorded base digest. Every figure on this page
-comes from one of these runs, named by its level and commit, for example
-"release 1.2 sign-off of ``ssb_tracker_1g25_eco1``".
-
-Release 1.3 signed off every level at commit 2cc6c14, and the release runs of
-sign-off (``--release``) on the same layouts ended SIGNOFF PASS with nothing
-open. The final layouts of ``ssb_tracker``, ``ssb_tracker_1g25`` and
-``ssb_tracker_1g25_eco1`` equal those of release 1.2 in every layer (run
-record *Release 1.3*), so the release 1.2 figures that this page gives for
-them still hold. ``ssb_tracker_eco1`` changed on M1 to M6, where the ECO now
-routes two nets clear of a clock trunk, and its figures on this page come
-from its release 1.3 sign-off.
-Figures of release 1.1 and of the run records are not repeated here, because
-they belong to other layouts.
+GRADE=1g25 ECO=eco1 signoff``, ``make DERIVATIVE=compact signoff`` and ``make
+DERIVATIVE=lp signoff``, each run with ``SIGNOFF_ARGS=--record``). The target
+runs the sign-off command on the final layout and then the project's checks
+with the parasitics that sign-off extracted. The four shipped levels rebuild
+their base in their own checkout and stop unless it matches the recorded base
+digest. The base levels were signed off at commit 0dcdd54 (release 1.5) and
+the shipped levels at commit f426cbe (release 1.6). Every figure of a shipped
+level on this page comes from its release 1.6 sign-off, and every figure of a
+base level from an earlier sign-off of the same layout, named where it is
+given.
 
 ECO 1 at the ports and registers
 --------------------------------
@@ -122,7 +118,38 @@ outline, clock tree or the layers V7 to M9. It found 90 nets rerouted in
 ``ssb_tracker_eco1`` and 102 in ``ssb_tracker_1g25_eco1``. The grade's count
 includes 13 nets that ECO 1 does not change. The ECO's first route left
 violations beside them, so they were unwired and routed again with ECO 1's
-nets.
+nets. The layouts of release 1.6 carry ECO 1 and ECO 2 in one edit, and
+their counts are given in section ECO 2 at the ports.
+
+ECO 2 at the ports
+------------------
+
+ECO 2 repairs the register port's behaviour when a configuration reset meets
+an access, and the RTL's assertions in the shift mode, in the four levels
+that ship (*SSB sync tracker specification*, section ECO 2). No port,
+register or budget changes, and the rules of *SSB sync tracker interface*,
+section Register port, and of the specification's section Configuration
+reset alone hold in these levels:
+
+- A configuration reset that reaches the core side in the ``clk`` cycle in
+  which a ``REF`` or ``MAP`` access is issued drops the access, and the next
+  access completes. In the base levels the port stays busy until a core
+  reset.
+- A read whose acknowledge is crossing back when a configuration reset
+  arrives is either not acknowledged or acknowledged with its data. In the
+  base levels ``cfg_ack`` can rise with ``cfg_rdata`` zero, for resets from
+  about 25 to 33 ns after the request at ``cfg_clk`` 10 ns.
+- Simulations of the RTL in the ``shift`` mode run without assertions. A
+  capture cycle, with ``test_mode`` high and ``scan_en`` low, arms them
+  again, so leave the shift in reset as the specification's section Modes
+  says.
+
+In the base levels assert ``cfg_rst_n`` only while no access is
+outstanding. ECO 2 is wired in metal like ECO 1: eight spare cells and 34
+pins moved onto other nets, with no cell added, removed, moved or resized,
+and the clock trees, pins, outline and the grid on V7 to M9 as they were.
+The derivatives take it on the layouts that release 1.5 signed off, so their
+trees and placement are those of release 1.5.
 
 Spare cells
 -----------
@@ -134,7 +161,8 @@ flip-flop (SDFHx1), behind a tie cell that holds every input low, with the
 outputs left open. Their instance names start with ``spare_``. The final DEFs
 of both bases in the release 1.2 runs (commit 2f3e422) hold 95 islands, 1,710
 spare and tie cells, in the 1.0 GHz base and 104 islands, 1,872 cells, in the
-grade.
+grade. ECO 1 and ECO 2 together wire 54 of them in each ECO level, and ECO 2
+wires eight in each derivative.
 
 Nothing changes at the pins. The spares stand among the block's own cells,
 under the abstract's obstructions, and the outline, pins, layers and shapes are
@@ -365,7 +393,7 @@ constraints' 5% derates, in the functional mode:
      - 63.0 ps
    * - ``ssb_tracker_1g25_eco1``
      - ``clk``
-     - 213.7 ps
+     - 213.8 ps
      - 162.0 ps
      - 134.4 ps
    * - ``ssb_tracker_1g25_eco1``
@@ -375,12 +403,13 @@ constraints' 5% derates, in the functional mode:
      - 63.1 ps
 
 The rows are from the project's clock-tree check in the release 1.3 sign-off of
-each level at commit 2cc6c14.
+the bases at commit 2cc6c14 and the release 1.6 sign-off of the ECO levels at
+commit f426cbe.
 The shift mode gives the same means within 0.1 ps.
 
 Every mean lies inside its window. The 1.0 GHz levels come closest to a window
 edge with ``cfg_clk`` at FF, 8.0 ps inside. The 1.25 GHz levels come closest
-with ``clk`` at SS, 7.2 ps (``ssb_tracker_1g25``) and 7.0 ps
+with ``clk`` at SS, 7.2 ps (``ssb_tracker_1g25``) and 6.9 ps
 (``ssb_tracker_1g25_eco1``) inside the upper edge of its window.
 
 Sign-off's ``clocks`` check takes its mean over every flip-flop of the clock,
@@ -596,19 +625,19 @@ of each level, with the block's internal paths among them:
      - ``u_report.m_axis_tdata[32]`` to ``m_axis_tdata[32]``
    * - ``ssb_tracker_eco1``
      - setup, SS
-     - +37.6 ps
+     - +37.7 ps
      - ``u_lanes.bus_a0[14]`` to ``u_lanes.gen_lane[10].u_lane.real0[23]``
    * - ``ssb_tracker_eco1``
      - output setup, SS
-     - +137.3 ps
+     - +147.7 ps
      - ``u_loops.dfe_freq[27]`` to ``dfe_freq[27]``
    * - ``ssb_tracker_eco1``
      - hold, FF
-     - +4.8 ps
+     - +4.9 ps
      - ``cfg_addr[12]`` to ``u_port.request_address[12]``
    * - ``ssb_tracker_eco1``
      - output hold, FF
-     - +48.2 ps
+     - +48.4 ps
      - ``u_report.m_axis_tdata[32]`` to ``m_axis_tdata[32]``
    * - ``ssb_tracker_1g25``
      - setup, SS
@@ -632,7 +661,7 @@ of each level, with the block's internal paths among them:
      - ``u_derot.product_negate_sine`` to ``u_derot.i0[10]``
    * - ``ssb_tracker_1g25_eco1``
      - output setup, SS
-     - +61.4 ps
+     - +62.4 ps
      - ``u_core_reset.reset_q`` to ``m_axis_tvalid``
    * - ``ssb_tracker_1g25_eco1``
      - hold, FF
@@ -640,12 +669,12 @@ of each level, with the block's internal paths among them:
      - ``u_capture.access_address[0]`` to ``u_capture.u_bank0.u_sram/addr_in[0]``
    * - ``ssb_tracker_1g25_eco1``
      - output hold, FF
-     - +47.6 ps
+     - +47.1 ps
      - ``u_report.m_axis_tdata[59]`` to ``m_axis_tdata[59]``
 
-The paths are from the release 1.2 sign-off of each level,
-``ssb_tracker_1g25_eco1`` at commit 1cc5327 and the other levels at commit
-2f3e422.
+The paths of the bases are from their release 1.2 sign-off at commit 2f3e422,
+and those of the ECO levels from their release 1.6 sign-off at commit
+f426cbe.
 
 Resets
 ------
@@ -676,19 +705,14 @@ during a reset. The resets may overlap in any way.
 The minimum lengths are derived in the specification, section Minimum reset
 lengths.
 
-The register port has one known fault in every level. When a configuration
-reset reaches the core side in the ``clk`` cycle in which a ``REF`` or
-``MAP`` access is issued, the port stays busy, and no later access is
-acknowledged. The testbench's listed miss ``config_reset_at_issue`` shows it
-(run record *Release 1.5*, section Listed miss). Reading the
-RTL, only a core reset clears the busy flag, which no test has run. Until a
-later release fixes it, assert ``cfg_rst_n`` only while no ``REF`` or ``MAP``
-access is outstanding. The project's reset check requires ``s_axis_tready``,
+The base levels keep two faults of the register port under a configuration
+reset, which ECO 2 repairs in the levels that ship (section ECO 2 at the
+ports). The project's reset check requires ``s_axis_tready``,
 ``m_axis_tvalid``, ``dfe_valid`` and ``cfg_ack`` to be low from the third
 rising edge of their clock after the reset pin falls, and every control output
 to be known once the reset ends. It passed on the final netlist of
-every level in its release 1.2 sign-off, ``ssb_tracker_1g25_eco1`` at commit
-1cc5327 and the other levels at commit 2f3e422.
+every level, in the release 1.5 sign-off of the bases at commit 0dcdd54 and
+the release 1.6 sign-off of the shipped levels at commit f426cbe.
 
 What each reset alone does at the ports:
 
@@ -761,9 +785,9 @@ crosses a clock. Leave the shift mode as *SSB sync tracker specification*,
 section Modes, requires.
 
 The project's scan check traced and shifted the chains of the final netlist in
-the release 1.2 sign-off of each level, ``ssb_tracker_1g25_eco1`` at commit
-1cc5327 and the other levels at commit 2f3e422, and passed on every chain.
-ECO 1 leaves the chains of each base as they are. The 1.0 GHz levels have these
+the release 1.5 sign-off of the bases at commit 0dcdd54 and the release 1.6
+sign-off of the shipped levels at commit f426cbe, and passed on every chain.
+ECO 1 and ECO 2 leave the chains of each base as they are. The 1.0 GHz levels have these
 chains:
 
 .. list-table::
@@ -878,9 +902,9 @@ is 2.5% less the block's own drop on each rail.
      - 9.7 mV (1.55%)
      - 9.7 mV (1.55%)
 
-The figures come from the release 1.2 sign-off of each level,
-``ssb_tracker_1g25_eco1`` at commit 1cc5327 and the other levels at commit
-2f3e422. The ECO levels' power lies within 0.01 mW of their base's. At this
+The figures of the bases come from their release 1.2 sign-off at commit
+2f3e422, and those of the ECO levels from their release 1.6 sign-off at commit
+f426cbe. The ECO levels' power lies within 0.01 mW of their base's. At this
 power the 1.0 GHz levels leave your grid 1.22% on VDD and 1.26% on VSS, and the
 1.25 GHz levels 0.90% and 0.95%, every drop worst at
 ``u_capture.u_bank2.u_sram``.
@@ -925,7 +949,7 @@ picoseconds, so less of each period is left inside the block:
 
 Sign-off gives ``ssb_tracker_1g25`` a setup slack of +16.8 ps and a hold slack
 of +5.6 ps (commit 2f3e422), and ``ssb_tracker_1g25_eco1`` +16.8 ps and +5.8 ps
-(commit 1cc5327). The grade's figures are given beside the 1.0 GHz ones in the
+(commit f426cbe). The grade's figures are given beside the 1.0 GHz ones in the
 sections above.
 
 Compact derivative
@@ -941,7 +965,7 @@ block of its own, with its own views::
 
     make DERIVATIVE=compact handoff
 
-The views go to ``build/flow_compact/handoff`` under the file names of the
+The views go to ``build/flow_compact_eco2/handoff`` under the file names of the
 1.0 GHz block, and the target checks them as it checks the ECO levels' views.
 No abstract comparison follows, because the abstract is not the 1.0 GHz
 block's.
@@ -1073,16 +1097,16 @@ neighbours to these:
      - TT
      - FF
    * - ``clk``
-     - 209.2 ps
+     - 209.3 ps
      - 159.9 ps
-     - 133.6 ps
+     - 133.7 ps
    * - ``cfg_clk``
-     - 128.8 ps
-     - 95.5 ps
-     - 77.8 ps
+     - 129.1 ps
+     - 95.7 ps
+     - 78.0 ps
 
 The figures come from the project's clock-tree check on sign-off's
-parasitics in the derivative's sign-off at commit 256ea54, and the shift mode
+parasitics in the derivative's release 1.6 sign-off at commit f426cbe, and the shift mode
 gives the same means. ``clk`` arrives within 1 ps of ``ssb_tracker_eco1``'s
 mean. ``cfg_clk`` arrives 23 ps later at SS and 15 ps later at FF, because
 its tree spans a floorplan in which the register port's registers lie farther
@@ -1093,9 +1117,9 @@ Port budgets, power and drop of the derivative
 
 The port budgets are those of section Port budgets, 400 ps on the west
 inputs, 500 ps on the report stream and 4.5 ns on ``cfg_clk``, counted from
-the derivative's mean arrivals above. Sign-off at commit 256ea54 met every
+the derivative's mean arrivals above. Sign-off at commit f426cbe met every
 budget in both modes, with a setup slack of +36.3 ps at SS and a hold slack
-of +6.2 ps at FF.
+of +6.3 ps at FF.
 
 The power at the workload is 64.03 mW at SS (54.2 mW in the SRAMs with
 their estimates, 2.5 mW in the clock tree, 4.0 mW in the flip-flops and
@@ -1106,11 +1130,11 @@ derivative has six VDD and seven VSS straps on M9, 1.6 um wide at a pitch of
 21.6 um, which the generated tables above list, and your grid must land on
 all of them along their length, as section Supplies describes.
 
-The views of the derivative passed the view check at commit 256ea54. Every
-one of 7,572 arcs lies within 0.86 ps of the flat block (2 ps allowed),
-at ``dfe_valid`` clock to output, ``func`` SS. The writer raised 109 to 111 of
-474 port checks per view to the timer's figures, by at most 0.65 ps (the
-setup of ``rst_n``).
+The views of the derivative passed the view check at commit d43d390, on the
+layout of release 1.6. Every one of 7,572 arcs lies within 0.86 ps of the flat
+block (2 ps allowed), at ``dfe_valid`` clock to output, ``func`` SS. The
+writer raised 110 to 111 of 474 port checks per view to the timer's figures,
+by at most 0.65 ps.
 
 The raised checks come from the derivative's long input wires, and no setting
 or constraint is missing. The map row stands against the north edge under the
@@ -1142,14 +1166,14 @@ level's::
     make ECO=eco1 handoff
     make DERIVATIVE=lp handoff
 
-The second target writes the views to ``build/flow_lp/handoff`` under the
+The second target writes the views to ``build/flow_lp_eco2/handoff`` under the
 file names of the 1.0 GHz block, checks them as it checks the ECO levels'
 views, and then compares the abstract with ``ssb_tracker_eco1``'s, which the
 first target writes (``HANDOFF_REFERENCE``). A missing reference fails the
 comparison.
 
-The views of the level's sign-off layout at commit c7f9025 passed the view
-check: every one of 7,572 arcs lies within 0.67 ps of the flat block (2 ps
+The views of the level's release 1.6 layout, written at commit d43d390,
+passed the view check: every one of 7,572 arcs lies within 0.67 ps of the flat block (2 ps
 allowed), at ``dfe_rate[3]`` clock to output, ``func`` SS, and the writer
 raised 2 to 4 of 474 port checks per view, by at most 0.10 ps. The abstract
 equals ``ssb_tracker_eco1``'s in outline, class, all 322 pins with their
@@ -1174,20 +1198,20 @@ Clocks, at least 3 ps inside each end, so neighbours balanced to
      - 156.4 ps
      - 130.4 ps
    * - ``cfg_clk``
-     - 106.0 ps
+     - 106.1 ps
      - 78.2 ps
-     - 63.5 ps
+     - 63.6 ps
 
 The figures come from the project's clock-tree check on sign-off's
-parasitics in the level's sign-off at commit c7f9025, and the shift mode gives
+parasitics in the level's release 1.6 sign-off at commit f426cbe, and the shift mode gives
 the same means. ``clk`` arrives 3.6 ps earlier at SS than in
 ``ssb_tracker_eco1``.
 
 Power and drop of the drop-in
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off at commit c7f9025 met every port budget in both modes, with a setup
-slack of +26.3 ps at SS and a hold slack of +4.9 ps at FF. The power at the
+Sign-off at commit f426cbe met every port budget in both modes, with a setup
+slack of +26.4 ps at SS and a hold slack of +4.9 ps at FF. The power at the
 workload, at SS, falls from 64.15 mW to 38.59 mW:
 
 .. list-table::
@@ -1291,17 +1315,15 @@ this is the longest path from ``m_axis_tready``. Each view is therefore written
 from the model with every input check raised to the block's own timing wherever
 the model falls short. These are the setup arcs of ``m_axis_tready`` (run
 record *Hand-off views*, section Views of the 1.25 GHz grade). On the release
-1.2 layouts the raised checks are small. In the views of ``ssb_tracker_eco1``
+1.6 layouts the raised checks are small. In the views of ``ssb_tracker_eco1``
 the writer raised 2 to 4 of 474 port checks per corner, the setup of ``rst_n``
 by up to 0.18 ps and of ``scan_in[14]`` by 0.05 ps. In the views of
 ``ssb_tracker_1g25_eco1`` it raised 2 to 4 of 474, the setup of
 ``m_axis_tready`` by up to 0.08 ps and of ``scan_in[15]`` by 0.06 ps. Time
 ``m_axis_tready`` with the views as they are, and add no margin.
 
-The hand-off run of ``ssb_tracker_eco1`` was made again at commit 2cc6c14, on
-the release 1.3 layout with the clock clearance, and that of
-``ssb_tracker_1g25_eco1`` at commit 1cc5327, on a layout equal to release
-1.3's. Both passed:
+The hand-off runs of both ECO levels were made at commit d43d390, on the
+layouts of release 1.6, and passed:
 
 .. list-table::
    :header-rows: 1
@@ -1313,12 +1335,12 @@ the release 1.3 layout with the clock clearance, and that of
    * - ``ssb_tracker_eco1``
      - +1.00 ps, ``dfe_timing[4]`` clock to output, ``func`` SS
      - 7,572
-     - equals the 1.0 GHz base's of release 1.3 (``make ECO=eco1
-       handoff-dropin``)
+     - not compared
    * - ``ssb_tracker_1g25_eco1``
-     - +0.92 ps, ``scan_out[11]`` clock to output, ``func`` SS
+     - +0.91 ps, ``scan_out[11]`` clock to output, ``func`` SS
      - 7,572
-     - equals release 1.1's
+     - equals ``ssb_tracker_eco1``'s (``make GRADE=1g25 ECO=eco1 handoff``
+       with ``HANDOFF_REFERENCE`` on its abstract)
 
 Time the block at the top with propagated clocks and with the derates of the
 mode's SDC. The views hold the derates in their setup and hold arcs but not in
@@ -1333,10 +1355,13 @@ Not checked
 
 These were not checked, or were checked only in part:
 
-- Sign-off's DRC runs on 51 of the die's 255 windows in one draw, and windows
-  outside its draws are not checked. In the ECO levels the rerouted nets reach
-  windows that one draw can miss, and ``make ECO=eco1 eco-drc-windows`` lists
-  them.
+- Sign-off's DRC runs on a fifth of the die's windows in one draw (51 of the
+  1.0 GHz die's 255), and windows outside its draws are not checked. In the
+  four shipped levels every window that holds rerouted wire of ECO 1 or
+  ECO 2 was also checked by the project's own window DRC against its base
+  (run record *ECO 2*, section DRC windows), which leaves out new markers of
+  the tip-to-tip and parallel-run rules of M4 to M7 as sign-off does.
+  ``make ECO=eco1 eco-drc-windows`` lists those windows.
 - The kit has no LVS deck and no antenna rules. LVS traces the metal and vias
   of the GDS to the cells' pins and extracts no device, and no antenna check
   runs.
@@ -1350,9 +1375,11 @@ These were not checked, or were checked only in part:
   with ``scan_en`` at 0 only, and the scan outputs are left out of it.
 - Sign-off's comparison of the RTL with the netlist rests some compare points
   of the derotator's registers (such as ``u_derot.i0``) on 20,000 random
-  cycles rather than on a proof. They are 545 of 25,778 in ``ssb_tracker``,
-  547 of 25,782 in ``ssb_tracker_eco1``, 545 of 25,780 in
-  ``ssb_tracker_1g25`` and 547 of 25,785 in ``ssb_tracker_1g25_eco1``.
+  cycles rather than on a proof. They are 545 of 25,778 in ``ssb_tracker``
+  and 545 of 25,780 in ``ssb_tracker_1g25`` (release 1.2), and 544 of 25,782
+  in ``ssb_tracker_eco1``, 547 of 25,785 in ``ssb_tracker_1g25_eco1``, 551 of
+  25,778 in ``ssb_tracker_compact`` and 550 of 25,798 in ``ssb_tracker_lp``
+  (release 1.6).
 - The crossings check does not search the shift mode, and the bypass of the
   reset synchronizers in test mode is listed with its reason but not
   verified.
@@ -1377,3 +1404,9 @@ These were not checked, or were checked only in part:
   sign-off's own runs, which model the gate cell themselves.
 - The workload run checks the idle rule only at its end, because its
   stimulus gives the power figure and stays as released.
+- In the levels with ECO 2 the read gate ``u_port.u_read_gate`` is not
+  checked in a configuration reset, since its enable has no reset term, and
+  a case chained into a run starts from the state that the case before it
+  left, so the gate-level runs from a random or all-ones start reach only a
+  run's first case. The RTL's assertions are armed again in a capture cycle
+  with ``test_mode`` high and ``scan_en`` low, which no run makes.

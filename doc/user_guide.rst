@@ -26,10 +26,10 @@ the repository's root. You choose the level with the variables ``GRADE``,
      - ``build/flow_1g25_eco1``
    * - ``ssb_tracker_compact``
      - ``DERIVATIVE=compact``
-     - ``build/flow_compact``
+     - ``build/flow_compact_eco2``, on the base in ``build/flow_compact``
    * - ``ssb_tracker_lp``
      - ``DERIVATIVE=lp``
-     - ``build/flow_lp``
+     - ``build/flow_lp_eco2``, on the base in ``build/flow_lp``
 
 The tools' page in ``tools`` says which tool runs each step.
 
@@ -57,18 +57,21 @@ stage of the build folder with ``SRAM_PATHS_STAGE``, and set
 Which views ship, where they go and how they are checked is given in *SSB sync
 tracker integration*, section Hand-off views.
 
-ECO 1
------
+ECO 1 and ECO 2
+---------------
 
 The frozen design never changes, so ECO 1's changes to the RTL, the model,
-the testbench and the cases are kept as patches in ``eco/eco1/``. ``make
-ECO=eco1 eco-source`` applies them to a copy in ``build/eco1``, and stops if
-a patch does not apply exactly.
+the testbench and the cases are kept as patches in ``eco/eco1/``, and ECO 2's
+repair of the register port and the assertions in ``eco/eco2/`` (*ECO 2
+patches*). ``make ECO=eco1 eco-source`` applies ECO 1's patches and
+then ECO 2's to a copy in ``build/eco1``, writes the copy with ECO 1 alone to
+``build/eco1_base``, and stops if a patch does not apply exactly.
 
 ``make ECO=eco1 signoff`` and ``make GRADE=1g25 ECO=eco1 signoff`` rebuild
-the base, stop if it differs from its digest in ``runs/``, apply ECO 1 in
-metal from ``eco/eco1/`` and sign the ECO level off. On the 1.0 GHz grade the
-ECO then routes two of its nets again clear of a clock net's trunk. The nets
+the base, stop if it differs from its digest in ``runs/``, apply ECO 1 and
+ECO 2 in metal in one edit (``eco/eco2/eco.tcl``) and sign the ECO level off.
+On the 1.0 GHz grade the ECO then routes two of its nets again clear of a
+clock net's trunk. The nets
 are named in ``eco/eco1/clearance_ssb_tracker_eco1.txt`` (run record *ECO 1*,
 section Clock pin slew). ``make ECO=eco1 eco-clear-route-fails`` moves one
 rerouted wire of that route onto a held net and shows that the route's
@@ -78,16 +81,20 @@ rebuilds it.
 Derivatives
 -----------
 
-``make DERIVATIVE=compact signoff`` builds and signs off the compact
-derivative from ECO 1's patched copy, with its settings in
-``flow/compact.tcl``. Its views are described in *SSB sync tracker
-integration*, section Compact derivative.
+Each derivative's base layout is built from its copy without ECO 2, must
+equal its base digest in ``runs/``, and takes ECO 2 in metal, as the ECO
+levels do. ``make DERIVATIVE=compact signoff`` builds and signs off the
+compact derivative from ECO 1's patched copies, with its settings in
+``flow/compact.tcl``. Run ``make ECO=eco1 eco-source`` first in a new
+checkout. Its views are described in *SSB sync tracker integration*, section
+Compact derivative.
 
 ``make DERIVATIVE=lp signoff`` builds and signs off the low-power drop-in
-from its own patched copy, with its settings in ``flow/lp.tcl``. Its views
+from its own patched copies, with its settings in ``flow/lp.tcl``. Its views
 replace those of ``ssb_tracker_eco1`` (*SSB sync tracker integration*,
 section Low-power drop-in). ``make DERIVATIVE=lp lp-source`` writes the copy
-to ``build/lp`` from ECO 1's patches followed by those of ``eco/lp/``.
+to ``build/lp`` from ECO 1's patches, those of ``eco/lp/`` and ECO 2's, and
+the copy without ECO 2 to ``build/lp_base``. Run it first in a new checkout.
 
 ``make DERIVATIVE=lp lp-bench-fails`` builds two failing copies of the
 drop-in, one with the capture banks gated by the next value of their chip
@@ -97,26 +104,22 @@ reject both, and sign-off's goal on idle SRAM clock edges the second.
 DRC windows
 -----------
 
-Sign-off's DRC deck checks 51 of the die's 255 windows in a draw, and the
-draw changes with ``--seed``. The bases had the default draw, and the compact
-derivative and the low-power drop-in the default draw and ``--seed`` 1 to 4.
-Each ECO layout had the default draw and the seeds that reach every window
-that holds ECO 1's rerouted wire, but for window (10, 13), which no draw chose
-up to release 1.3. The grade's
-window (16, 14) was checked by ``--seed`` 52 in release 1.3 (run record
-*ECO 1*, section DRC windows, and *Release 1.3*), and its window (10, 13) by
-``--seed`` 74 in release 1.4 (*Release 1.4*). The other seeds of the five
-released levels were drawn in release 1.3 on the same layouts. No draw up to
-seed 159 chose window (10, 13) of the 1.0 GHz ECO level, and the project's own
-window DRC checked it until ``--seed`` 160 chose it and passed on the release
-1.5 layout (*Release 1.5*, section Open items tried again).
+Sign-off's DRC deck checks a fifth of the die's windows in a draw (51 of 255
+on the 1.0 GHz die), and the draw changes with ``--seed``. The bases had the
+default draw, and the compact and drop-in bases also ``--seed`` 1 to 4. Each of the four shipped levels has the default draw of its
+sign-off and the project's own window DRC on every window that holds
+rerouted wire of ECO 1 or ECO 2 (run record *ECO 2*, section DRC windows).
 
 ``make ECO=eco1 eco-drc-windows`` lists the DRC windows that hold the ECO's
-rerouted wire, and which of them the ECO level's sign-off drew. For a window
-that no draw chooses, run the project's own window DRC::
+rerouted wire, and which of them the level's sign-off drew. Run the project's
+own window DRC on any of them::
 
-    make ECO=eco1 eco-window-drc ECO_DRC_WINDOWS="10,13"
+    make ECO=eco1 eco-window-drc ECO_DRC_WINDOWS="10,13 11,13"
 
 It runs the kit's deck on clips of the named windows of the ECO layout and of
-its base, and fails on a marker in a window that the base lacks. Name each
-window as column and row, and separate windows by spaces.
+its base, and fails on a marker in a window that the base lacks. New markers
+of the tip-to-tip and parallel-run rules of M4 to M7, which the router is not
+given and which every routed base breaks too, are listed and not judged, as
+sign-off counts them apart. Name each window as column and row, and separate
+windows by spaces. ``ECO_DRC_NAME`` names the run's work folder and report,
+so that runs on other windows can go side by side.

@@ -82,3 +82,8 @@ release-1.5-1g25-eco1,runs/release-1.5.rst,"sign-off of ECO 1 on the 1.25 GHz ba
 release-1.5-compact,runs/release-1.5.rst,"sign-off of ssb_tracker_compact with --record, clean clone at 0dcdd54, layout equal to release 1.4",32,47168,0.0363,0,0.0062,0,0,18256.8,13133.6,71.9,10.76
 release-1.5-lp,runs/release-1.5.rst,"sign-off of ssb_tracker_lp with --record, clean clone at 0dcdd54, layout equal to release 1.4",32,47514,0.0263,0,0.0049,0,0,22671.8,13279,58.1,10.70
 release-1.5-eco1-drc-seed160,runs/release-1.5.rst,"sign-off drc alone with --seed 160 on ECO 1 of the 1.0 GHz base, rebuilt at 1e0033d and equal to its release 1.5 digest; only drc was run",32,,,,,,0,,,,
+eco2-lp-new-layout,runs/eco2.rst,"new layout run of ssb_tracker_lp from the repaired copy (the RTL patch of d7ec900), judged with the flow's own extraction: clk mean arrival at the port registers 202.0 ps at SS against 203.7 ps, not kept",32,,0.0207,0,0.0087,,not judged,22671.8,,,
+release-1.6-eco1,runs/eco2.rst,"sign-off of ssb_tracker_eco1 (ECO 1 and ECO 2 in metal) with --record, clean clone at f426cbe",32,47745,0.0377,0,0.0049,0,0,22671.8,13181.3,58.1,10.19
+release-1.6-1g25-eco1,runs/eco2.rst,"sign-off of ssb_tracker_1g25_eco1 (ECO 1 and ECO 2 in metal) with --record, clean clone at f426cbe",32,52510,0.0168,0,0.0058,0,0,22671.8,13688,60.0,14.82
+release-1.6-compact,runs/eco2.rst,"sign-off of ssb_tracker_compact (ECO 2 in metal on the release 1.5 layout) with --record, clean clone at f426cbe",32,47168,0.0363,0,0.0063,0,0,18256.8,13133.6,71.9,10.76
+release-1.6-lp,runs/eco2.rst,"sign-off of ssb_tracker_lp (ECO 2 in metal on the release 1.5 layout) with --record, clean clone at f426cbe",32,47514,0.0264,0,0.0049,0,0,22671.8,13279,58.1,10.70

@@ -1,5 +1,5 @@
-ECO 2
-=====
+ECO 2 patches
+=============
 
 ECO 2 repairs three faults of the frozen RTL in every level that ships:
 ``ssb_tracker_eco1``, ``ssb_tracker_1g25_eco1``, ``ssb_tracker_compact`` and
