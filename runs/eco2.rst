@@ -67,6 +67,8 @@ the project's checks on sign-off's parasitics and ``make layout-digest-check``.
 4   ``make DERIVATIVE=lp signoff``                              SIGNOFF PASS, 29 passed, project checks passed, 3,975 s
 5   ``make layout-digest-check`` with each level's variables,   all four layouts equal their digests in ``runs/``
     in the clones of runs 1 to 4
+6   ``signoff run signoff/NAME.toml -j 3 --release`` on each    SIGNOFF PASS on all four, nothing open (30 passed each),
+    level, in its own ``--out``, on the layouts of runs 1 to 4  3,087 to 3,336 s
 ==  ==========================================================  =============================================================
 
 The verdicts, as printed::
@@ -75,6 +77,13 @@ The verdicts, as printed::
     SIGNOFF PASS ssb_tracker_1g25_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ssb_tracker_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ssb_tracker_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and of the release runs::
+
+    SIGNOFF PASS ssb_tracker_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ssb_tracker_1g25_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ssb_tracker_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ssb_tracker_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The derivatives gain the ``frozen`` check and the four metal-only goals, so
 each level runs 29 checks. The figures against release 1.5, from sign-off and

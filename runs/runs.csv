@@ -87,3 +87,4 @@ release-1.6-eco1,runs/eco2.rst,"sign-off of ssb_tracker_eco1 (ECO 1 and ECO 2 in
 release-1.6-1g25-eco1,runs/eco2.rst,"sign-off of ssb_tracker_1g25_eco1 (ECO 1 and ECO 2 in metal) with --record, clean clone at f426cbe",32,52510,0.0168,0,0.0058,0,0,22671.8,13688,60.0,14.82
 release-1.6-compact,runs/eco2.rst,"sign-off of ssb_tracker_compact (ECO 2 in metal on the release 1.5 layout) with --record, clean clone at f426cbe",32,47168,0.0363,0,0.0063,0,0,18256.8,13133.6,71.9,10.76
 release-1.6-lp,runs/eco2.rst,"sign-off of ssb_tracker_lp (ECO 2 in metal on the release 1.5 layout) with --record, clean clone at f426cbe",32,47514,0.0264,0,0.0049,0,0,22671.8,13279,58.1,10.70
+release-1.6-release-runs,runs/eco2.rst,"signoff run --release on the four shipped levels, on the layouts of the release-1.6 sign-offs: SIGNOFF PASS, 30 passed each, nothing open",32,,,,,,0,,,,
